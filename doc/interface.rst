@@ -1,0 +1,292 @@
+Gibbsite-LCP interface
+======================
+
+This is what is seen at the ports and registers of ``lcp``. The function behind
+them is in *Gibbsite-LCP specification*. Every port is synchronous to the clock
+in its table, except where the table says asynchronous.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_a``
+     - in
+     - 1
+     -
+     - 1.0 GHz PLL clock (DDR5-8000)
+   * - ``clk_b``
+     - in
+     - 1
+     -
+     - 800 MHz PLL clock (DDR5-6400), asynchronous to clk_a
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - 100 MHz scan shift clock
+   * - ``clk_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - power-on reset, active low
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core domain reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - cfg domain reset, active low
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - test mode: every tree from scan_clk
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - scan_clk
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan_clk
+     - chain outputs
+
+DFI
+~~~
+
+One set for each channel, ``dfi0_`` and ``dfi1_``, on core_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``dfiN_rddata``
+     - in
+     - 320
+     - read data; bit 40b + q is DQ q of beat b of the DFI cycle
+   * - ``dfiN_rddata_valid``
+     - in
+     - 1
+     - a half-burst is on ``rddata``
+   * - ``dfiN_wrdata``
+     - out
+     - 320
+     - write data, same bit order
+   * - ``dfiN_wrdata_en``
+     - out
+     - 1
+     - a half-burst is on ``wrdata``
+
+Scheduler
+~~~~~~~~~
+
+On core_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``sch_req_valid``
+     - in
+     - 1
+     - request valid
+   * - ``sch_req_ready``
+     - out
+     - 1
+     - request accepted when valid and ready are high
+   * - ``sch_req_write``
+     - in
+     - 1
+     - write (1) or read (0)
+   * - ``sch_req_mirror``
+     - in
+     - 1
+     - access to a mirrored region
+   * - ``sch_req_chan``
+     - in
+     - 1
+     - channel of a mirrored read
+   * - ``sch_req_tag``
+     - in
+     - 7
+     - first reorder line of a read
+   * - ``sch_req_region``
+     - in
+     - 8
+     - region table index
+   * - ``sch_rate_sel``
+     - in
+     - 1
+     - 0 selects clk_a, 1 selects clk_b
+   * - ``sch_rate_ack``
+     - out
+     - 1
+     - rate in force, 1 while clk_b drives core_clk
+
+Host
+~~~~
+
+On core_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``host_rd_valid``
+     - out
+     - 1
+     - a line is offered
+   * - ``host_rd_ready``
+     - in
+     - 1
+     - the host takes the line
+   * - ``host_rd_data``
+     - out
+     - 512
+     - line data
+   * - ``host_rd_tag``
+     - out
+     - 7
+     - line index
+   * - ``host_rd_status``
+     - out
+     - 2
+     - 0 clean, 1 corrected, 2 uncorrectable (3 is never driven)
+   * - ``host_wr_valid``
+     - in
+     - 1
+     - a write line is offered
+   * - ``host_wr_ready``
+     - out
+     - 1
+     - the write queue has room
+   * - ``host_wr_data``
+     - in
+     - 512
+     - write line
+
+AXI4-Lite
+~~~~~~~~~
+
+On cfg_clk, except ``axi_phase`` on core_clk. Addresses are byte addresses
+of 32-bit registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+   * - ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``axi_arvalid``, ``axi_rready``
+     - in
+     - 1
+   * - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
+     - out
+     - 1
+   * - ``axi_awaddr``, ``axi_araddr``
+     - in
+     - 12
+   * - ``axi_wdata``
+     - in
+     - 32
+   * - ``axi_wstrb``
+     - in
+     - 4
+   * - ``axi_rdata``
+     - out
+     - 32
+   * - ``axi_bresp``, ``axi_rresp``
+     - out
+     - 2
+   * - ``axi_phase``
+     - out
+     - 1
+
+``axi_phase`` is high in the core_clk cycle that ends with a cfg_clk rising edge.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C435001
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - bit 0 region table walk running, bit 1 clk_b in force
+   * - 0x010
+     - ``CORRECTED``
+     - RO, write clears
+     - codewords corrected, saturating at 0xFFFFFFFF
+   * - 0x014
+     - ``UNCORRECTABLE``
+     - RO, write clears
+     - codewords returned uncorrectable, saturating
+   * - 0x018
+     - ``MISMATCH``
+     - RO, write clears
+     - requests that disagreed with their region entry or tag sequence, saturating
+   * - 0x020
+     - ``FIRST_ERROR``
+     - RO, write clears bit 0
+     - first corrected or uncorrectable codeword since the last clear: bit 0 valid, bit 1 uncorrectable, bits 10:4 line tag, bits 19:12 region, bits 22:20 codeword within the line (0 to 3, or 0 to 7 for mirrored half-lines), bits 28:24 corrected position (device, or local position for mirrored)
+   * - 0x400 + 4r
+     - ``REGION[r]``
+     - RW
+     - region entry r (r = 0 to 255), all 32 bits stored
+
+Region entry fields: bits 1:0 mode (0 normal, 1 failed device, 2 mirrored, 3
+reserved and decoded as normal), bits 12:8 failed device, bit 16 healthy
+channel. The other bits are stored and read back.
+
+A write with ``axi_wstrb`` other than 0xF, or to an address with no register,
+changes nothing and is answered SLVERR (2). A read of an address with no
+register returns 0 with OKAY. Every other access is answered OKAY (0).
+
+AXI behaviour
+~~~~~~~~~~~~~
+
+The slave handles one transaction at a time. It takes a write only when
+``axi_awvalid`` and ``axi_wvalid`` are both high, and then raises
+``axi_awready`` and ``axi_wready`` together for one cycle. When a write and a
+read are offered in the same cycle, the write is taken first. The response
+follows once the register or region table entry has been written or read, and
+is held until the master takes it. Register and region table accesses take a
+variable number of cycles, because the region table port gives lookups
+priority.

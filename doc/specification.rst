@@ -1,0 +1,531 @@
+Gibbsite-LCP specification
+==========================
+
+Gibbsite-LCP is the ECC data path of one lockstep pair of DDR5 RDIMM channels.
+It takes read bursts from two DFI 1:4 PHYs, aligns the two halves of a lockstep
+burst, decodes and corrects them, and returns 64-byte lines to the host in tag
+order. Writes from the host are encoded and driven to both PHYs. The block is
+one flat level with the top module ``lcp``, implemented in ASAP7 for 1.0 GHz at
+the slow corner (SS, 0.63 V, 100 C).
+
+Each channel is 40 bits wide (32 data and 8 check bits, ten x4 devices). A
+lockstep access is a burst of 16 beats of 80 bits on the two channels together,
+that is 128 bytes of data. Each PHY delivers eight beats per DFI cycle, so a
+burst is two DFI cycles per channel. A DFI cycle of one channel is called a
+half-burst.
+
+The port and register details are in the interface description
+(*Gibbsite-LCP interface*). This document fixes the function, the pipeline,
+the clocks and resets, and the physical plan.
+
+Code
+----
+
+Field and symbols
+~~~~~~~~~~~~~~~~~
+
+Symbols are elements of GF(2^8) with the field polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and the primitive element alpha = 0x02.
+
+Beats 2c and 2c+1 of a burst form codeword c (c = 0 to 7). Codewords 0 to 3
+lie in the first half-burst and 4 to 7 in the second. Device d gives one
+symbol per codeword. Devices 0 to 9 are on channel 0 and devices 10 to 19 on
+channel 1, and device d uses DQ 4k to 4k+3 of its channel with k = d mod 10.
+Bit j (j = 0 to 3) of the symbol is DQ 4k+j of beat 2c, and bit 4+j is DQ 4k+j
+of beat 2c+1. Devices 8, 9, 18 and 19 (DQ 32 to 39 of each channel) hold the
+check symbols.
+
+Lockstep code
+~~~~~~~~~~~~~
+
+A lockstep codeword is a word of RS(20,16). The symbol of device d stands at
+position p = d, and position p is located by alpha^p. A received word r is a
+codeword when its four syndromes are zero:
+
+.. math::
+
+   S_j = \sum_{p=0}^{19} r_p \alpha^{p j}, \qquad j = 0, 1, 2, 3
+
+Equivalently, r(x) = sum r_p x^p is a multiple of the generator
+
+   g(x) = (x + 1)(x + alpha)(x + alpha^2)(x + alpha^3)
+   = x^4 + 0x0F x^3 + 0x36 x^2 + 0x78 x + 0x40
+
+The encoder sets the four check positions 8, 9, 18 and 19 so that every
+syndrome is zero. Because the check positions are not the lowest ones, this is
+a fixed linear map from the 16 data symbols to the 4 check symbols, found by
+solving the four syndrome equations for the check positions.
+
+Mirrored code
+~~~~~~~~~~~~~
+
+In a mirrored region each channel holds a whole copy of the line, and each
+channel's half of a beat pair is a word of RS(10,8). The symbol of device d
+stands at the local position q = d mod 10, with checks at q = 8 and 9, and
+
+   S_j = sum over q = 0..9 of r_q alpha^(q j), j = 0, 1
+
+   g(x) = (x + 1)(x + alpha) = x^2 + 0x03 x + 0x02
+
+A mirrored write drives the same half-codewords to both channels.
+
+Decoding
+~~~~~~~~
+
+Every codeword is decoded by the rules below. A codeword that cannot be
+corrected is returned exactly as received, with status uncorrectable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region mode
+     - condition
+     - result
+   * - normal
+     - S0 = S1 = S2 = S3 = 0
+     - clean
+   * - normal
+     - S0 /= 0 and, for one p in 0..19, S1 = alpha^p S0, S2 = alpha^p S1 and S3 = alpha^p S2
+     - r_p + S0 replaces r_p, corrected
+   * - normal
+     - any other syndrome
+     - uncorrectable
+   * - failed device f
+     - S0 = S1 = S2 = S3 = 0
+     - clean
+   * - failed device f
+     - T0 = T1 = T2 = 0 and S0 /= 0
+     - r_f + S0 replaces r_f, corrected
+   * - failed device f
+     - T0 /= 0 and, for one p /= f in 0..19, T1 = alpha^p T0 and T2 = alpha^p T1
+     - e_p = T0 / (alpha^p + alpha^f) and e_f = S0 + e_p are added to r_p and r_f, corrected
+   * - failed device f
+     - any other syndrome
+     - uncorrectable
+   * - mirrored
+     - S0 = S1 = 0
+     - clean
+   * - mirrored
+     - S0 /= 0 and, for one q in 0..9, S1 = alpha^q S0
+     - r_q + S0 replaces r_q, corrected
+   * - mirrored
+     - any other syndrome
+     - uncorrectable
+
+The erasure-adjusted syndromes are T_j = S_(j+1) + alpha^f S_j for j = 0, 1, 2.
+With an erasure at f and one error e_p at p, T_j = e_p alpha^(p j)
+(alpha^p + alpha^f), so the location is found from T without dividing by S0,
+which can be zero when e_f = e_p. A region in failed-device mode with f above
+19 is decoded as normal. Region mode 3 is reserved and decoded as normal.
+
+Detection coverage
+~~~~~~~~~~~~~~~~~~
+
+The lockstep code has minimum distance 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region mode
+     - error
+     - outcome
+   * - normal
+     - one symbol
+     - corrected
+   * - normal
+     - two or three symbols
+     - always uncorrectable, never miscorrected
+   * - failed device f
+     - device f alone, or device f and one other symbol
+     - corrected
+   * - failed device f
+     - device f and two other symbols
+     - always uncorrectable, never miscorrected
+   * - mirrored
+     - one symbol in the half-codeword of the channel read
+     - corrected
+   * - mirrored
+     - two symbols in one half-codeword
+     - the fraction given by the reference model's exhaustive count (see below) is miscorrected, the rest is uncorrectable
+
+The mirrored double-symbol figure is counted by the reference model over all
+45 position pairs and all 255 x 255 pairs of nonzero error values, and is
+stated in the section *Reference model*.
+
+Status
+~~~~~~
+
+The status of a line is the worst status of its codewords: uncorrectable
+(2) over corrected (1) over clean (0). A read that disagrees with its region
+entry (see *Requests*) returns every line as uncorrectable, whatever its
+codewords decode to.
+
+Line layout
+~~~~~~~~~~~
+
+A line is 512 bits. For a lockstep read of tag t, the first half-burst gives
+line t and the second gives line (t + 1) mod 128. Within the line, bits
+128c + 8i to 128c + 8i + 7 hold data symbol i of codeword c of that
+half-burst (c = 0 to 3), where data symbol i is device i for i < 8 and device
+i + 2 for i = 8 to 15.
+
+For a mirrored read of tag t, both half-bursts of the chosen channel give line
+t. Bits 256h + 64c + 8i to 256h + 64c + 8i + 7 hold data symbol i (device i of
+the channel, i = 0 to 7) of codeword c of half-burst h (h = 0, 1). Each half of
+256 bits is called a half-line.
+
+Writes use the same layouts. A lockstep write takes two host lines, the first
+for beats 0 to 7 and the second for beats 8 to 15. A mirrored write takes one
+line and drives it to both channels.
+
+Requests
+--------
+
+The scheduler presents one request per cycle on the ``sch_`` port, with
+valid/ready. A request is accepted in the cycle in which ``sch_req_valid`` and
+``sch_req_ready`` are both high.
+
+Fields
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - ``sch_req_write``
+     - 1 for a write, 0 for a read
+   * - ``sch_req_mirror``
+     - 1 for an access to a mirrored region
+   * - ``sch_req_chan``
+     - channel of a mirrored read; ignored otherwise
+   * - ``sch_req_tag``
+     - first reorder line of a read; ignored for a write
+   * - ``sch_req_region``
+     - region table index
+
+Ready
+~~~~~
+
+``sch_req_ready`` is high only when all of these hold:
+
+- no reset of the core domain is asserted or being released, and the region
+  table walk has finished;
+- no AXI access has waited 16 cycles for the region table (the request port is
+  then held off for one cycle);
+- for a write: the write queue holds the lines that it needs (two for
+  lockstep, one for mirrored), and no write was accepted in the previous
+  cycle;
+- for a read: each channel that the read uses (both for lockstep, the one of
+  ``sch_req_chan`` for mirrored) has two free return buffer entries, and the
+  reorder buffer has free lines for it (two for lockstep, one for mirrored).
+
+``sch_req_ready`` depends on ``sch_req_write``, ``sch_req_mirror`` and
+``sch_req_chan`` of the same cycle, and on registered state. It never depends on
+``sch_req_valid``, the tag or the region.
+
+Tags
+~~~~
+
+Reorder lines are used in sequence. After a core reset the first read must
+have tag 0, and each read's tag must be the previous read's tag plus the lines
+that the previous read used (two for lockstep, one for mirrored), modulo 128.
+Lockstep tags may be odd. A read whose tag is out of sequence is placed on the
+lines that the sequence expects, returned as uncorrectable with those lines'
+tags, and counted as a mismatch.
+
+A line is busy from the acceptance of its read until it leaves the reorder
+macros or the bypass register for the host output stage. A read is held off
+while any line that it needs is busy, so a stalled host can never have a line
+overwritten (second review, case 1).
+
+Return buffer credits
+~~~~~~~~~~~~~~~~~~~~~
+
+Each channel's return buffer holds 64 half-bursts. ``lcp_request`` keeps a
+credit count of free entries for each channel, takes two at the acceptance of
+a read that uses the channel, and gets one back each time the aligner reads a
+half-burst of that channel. At most 32 reads per channel are outstanding, and
+the buffers cannot overflow, because the PHY cannot be held off.
+
+Region lookup and mismatch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every request is looked up in the region table in the cycle after its
+acceptance. A request disagrees with its region entry when
+
+- ``sch_req_mirror`` is 1 and the entry is not mirrored, or 0 and it is;
+- or it is a mirrored read whose ``sch_req_chan`` is not the entry's healthy
+  channel (second review, case 4).
+
+A read that disagrees is completed as requested (a lockstep read from both
+channels, decoded as normal, or a mirrored read from ``sch_req_chan``),
+returned as uncorrectable, and counted as a mismatch. A write that disagrees
+is performed as requested and counted as a mismatch.
+
+Read timing towards the PHY
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The PHY returns reads on each channel in the order in which they were
+accepted. A read's first ``rddata_valid`` on a channel comes at least 8 and its
+last at most 64 core_clk cycles after the cycle in which the read was
+accepted. The two half-bursts of a channel come in consecutive cycles. The two
+channels of a lockstep read may come at different times within that window.
+A half-burst that arrives on a channel with no read outstanding is dropped.
+
+Write timing
+~~~~~~~~~~~~
+
+A write accepted in cycle t drives ``dfi0_wrdata`` and ``dfi1_wrdata`` with
+``wrdata_en`` high in cycles t+W and t+W+1, with W = 3. A lockstep write
+drives devices 0 to 9 on channel 0 and 10 to 19 on channel 1. A mirrored
+write drives the same RS(10,8) half-codewords on both channels. The write
+queue holds four host lines, which are taken at the acceptance of the write
+that uses them. Because writes are at least two cycles apart, two writes
+never drive the DFI in the same cycle (second review, case 3).
+
+Read pipeline
+-------------
+
+Latency is counted in cycles, from the cycle in which the later channel's
+last beat of a read is on the DFI pins (cycle 0, captured at edge E0) to the
+cycle in which ``host_rd_valid`` first shows the read's last line. A register
+loaded at edge Ek shows its value in cycle k+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - E0
+     - DFI input registers
+   * - E1
+     - return buffer write, half-burst-ready flag
+   * - E2
+     - return buffer read of both halves (lockstep) or one half-burst (mirrored)
+   * - E3
+     - first XOR levels of the syndromes
+   * - E4
+     - syndromes and raw codewords registered
+   * - E5
+     - unit allocation; T(j) for a failed device; inverse table of alpha^p + alpha^f formed from f
+   * - E6
+     - error location, from S in normal mode and from T with an erasure
+   * - E7
+     - error values
+   * - E8
+     - corrected codewords and status
+   * - E9
+     - line into the reorder macros, or into the bypass register when it is the head
+   * - E10
+     - reorder read or bypass, into the host output stage
+
+The last line shows at the host in cycle 11 with no contention, against the
+limit of 13. The aligner issues one slot per cycle: one half-burst pair of a
+lockstep read (one line), or one half-burst of a mirrored read (one
+half-line). One 128-byte lockstep read per two cycles is sustained, and
+mirrored reads sustain one 64-byte line per two cycles whatever the channel
+mix.
+
+The plan had the region lookup form the 20 inverses of alpha^p + alpha^f and
+carry them with the request. Carried through the per-channel queues of 32
+reads that is 168 bits a read and over 10,000 flip-flops, so each correction
+unit forms them instead from f by a constant table while the syndromes are
+adjusted (E5). No inverse is computed from data on the return path.
+
+Correction units
+~~~~~~~~~~~~~~~~
+
+A codeword requests a correction unit when its syndrome is nonzero or its
+region is in failed-device mode. The number of units is ``CORRECTION_UNITS``
+(2 to 4). When more codewords of a slot request a unit than there are units,
+the lowest-numbered ones are served first, the aligner holds the pipeline for
+one cycle, and the rest are served in the next cycle. The return buffers absorb
+the DFI data within the entries that each read reserved. With four units no
+read ever waits.
+
+Aligner
+~~~~~~~
+
+``lcp_request`` keeps one in-order queue of expected returns per channel. A
+lockstep read is entered in both, a mirrored read in the queue of its channel.
+The aligner looks at the head of each queue. A mirrored head is issued when its
+next half-burst is buffered. A lockstep head is issued when it heads both
+queues and its next half-burst is buffered on both channels. When both
+channels have a mirrored head ready, the channel not served in the previous
+slot goes first. A lockstep read can head one queue while the other queue
+still holds an earlier mirrored read of that channel. That read is served
+first, so the order of each channel's returns is kept and no read waits on
+a later one.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The reorder buffer holds 128 lines of 512 bits in eight macros, four for each
+half-line. It records for each half-line whether it is in the macros or in the
+bypass register, because a mirrored line can arrive in two halves on either
+side of a change of head. Lines leave in tag order, starting from line 0 after
+a core reset. The line at the head goes to the bypass register when both
+halves arrive while it is the head; otherwise it is read from the macros.
+
+Host output
+~~~~~~~~~~~
+
+The host output is a two-entry skid buffer. ``host_rd_ready`` is the load
+enable of the output register, and the reorder buffer sees only a registered
+ready. With ``host_rd_ready`` held high a line leaves every cycle.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - ``clk_a``
+     - pin, from the DDR5-8000 PLL
+     - 1.0 ns
+   * - ``clk_b``
+     - pin, from the DDR5-6400 PLL, asynchronous to clk_a
+     - 1.25 ns
+   * - ``core_clk``
+     - generated at the output of the glitch-free mux
+     - clk_a's or clk_b's
+   * - ``cfg_clk``
+     - generated at the divider's clock gate, core_clk divided by 2
+     - 2.0 ns or 2.5 ns
+   * - ``scan_clk``
+     - pin, shift only
+     - 10 ns
+
+The sign-off modes are ``ddr8000`` (the main mode, mux on clk_a), ``ddr6400``
+(mux on clk_b) and ``scan_shift`` (``scan_mode`` and ``scan_en`` high, every
+tree fed from scan_clk).
+
+Clock mux and rate switch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lcp_clocks`` holds a glitch-free mux of clk_a and clk_b, a test mux that
+selects scan_clk when ``scan_mode`` is high, the cfg_clk clock gate with its
+toggling enable, and the reset synchronizers. Each side of the mux has a
+two-flop synchronizer clocked on the falling edge of its own clock, whose input
+is that side's select and the other side's synchronized enable, inverted. The
+enables drive clock gates. An old clock therefore stops at its low phase
+before the new one starts, and no core_clk phase is shorter than a phase of
+either input clock.
+
+``sch_rate_sel`` selects clk_b when high. The scheduler changes it only with
+traffic drained and keeps requests off until ``sch_rate_ack`` equals the new
+``sch_rate_sel``. ``sch_rate_ack`` is high while clk_b is in force. The switch is
+done within 8 cycles of the new clock, counted from the core_clk edge that
+samples the new ``sch_rate_sel`` to the first core_clk edge from the new clock.
+No core_clk phase is shorter than 450 ps. The region table, the error log and
+every other register keep their contents across a switch.
+
+cfg_clk and axi_phase
+~~~~~~~~~~~~~~~~~~~~~
+
+cfg_clk is core_clk through a clock gate whose enable toggles every core_clk
+cycle, so both trees share one root and their edges align. ``axi_phase`` is
+high in the core_clk cycle that ends with a cfg_clk rising edge. In scan mode
+the gate's test enable is held high.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - clears
+     - keeps
+     - minimum length
+   * - ``clk_rst_n``
+     - power-on
+     - everything; the region table is then cleared by a 256-cycle walk
+     -
+     - 16 cycles of clk_a, with clk_a running
+   * - ``core_rst_n``
+     - core_clk
+     - request queues, credits, buffer pointers, write queue, pipeline, reorder state, host output
+     - region table, error log, mux state
+     - 72 cycles of core_clk
+   * - ``cfg_rst_n``
+     - cfg_clk
+     - AXI slave state
+     - region table, error log
+     - 4 cycles of cfg_clk
+
+Each reset is asserted asynchronously at its pin. Inside the block both its
+assertion and its release pass a two-flop synchronizer on the domain's clock,
+and every register, macro control and internal ready uses only that
+synchronized reset (second review, case 2). ``clk_rst_n`` also resets the
+core and cfg domains through their synchronizers. The mux's own flip-flops
+reset to clk_a, asynchronously, only under ``clk_rst_n``, so a core or cfg
+reset never disturbs a clock.
+
+Every ready output (``sch_req_ready``, ``host_wr_ready``, ``axi_awready``,
+``axi_wready``, ``axi_arready``) and every valid output (``host_rd_valid``,
+``axi_bvalid``, ``axi_rvalid``, ``dfi0_wrdata_en``, ``dfi1_wrdata_en``) is
+also gated by its domain's raw reset pins, so no port accepts or offers a
+transfer, even for the rest of the cycle in which reset asserts, while the
+logic behind it is in reset, its synchronizer is releasing, or the walk is
+running. A transfer offered in that cycle may still be acted on inside; every
+such effect is cleared by the synchronized reset before it reaches a port or
+the kept state.
+
+The minimum length of ``core_rst_n`` covers the 64 cycles from a read's
+acceptance to its last ``rddata_valid``, the synchronizer's two cycles, and a
+margin. While the synchronized core reset is asserted the return buffers
+ignore ``rddata_valid``, so no return of a read accepted before the reset
+reaches the pipeline after it. A write whose burst is cut by the reset is
+lost. An AXI transaction cut by ``cfg_rst_n`` is lost; a region table write
+that it carried either takes effect whole or not at all. Error log counts of
+reads cut by ``core_rst_n`` may or may not be counted.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - count
+     - macro
+     - organization
+   * - return buffer
+     - 5 per channel
+     - fakeregfile_64x64
+     - 64 half-bursts x 320 bits per channel
+   * - reorder buffer
+     - 8
+     - fakeregfile_128x64
+     - 128 lines x 512 bits
+   * - region table
+     - 1
+     - fakeram7_256x32
+     - 256 regions x 32 bits
+
+All macros are clocked by core_clk and sit behind the wrappers
+``lcp_sram_2p_64x64``, ``lcp_sram_2p_128x64`` and ``lcp_sram_1p_256x32``.
+Write masks are tied to all ones. A read returns the word at the address
+presented at the clock edge, and a read of the word written at the same edge
+returns the old word. The project's own models of the three macros follow
+this, and the RTL never reads a word in the cycle it is written.
+
+The region table port serves lookups and AXI accesses. Lookups have priority.
+An AXI access takes the next cycle without a lookup, and the request port is
+held off for one cycle after an AXI access has waited 16 cycles. AXI read data
+is captured in a core_clk register in the cycle after its access, because the
+next lookup overwrites the macro output before cfg_clk samples it.
+
+Reference model
+---------------
+
+``model/lcp_model.py`` implements the code, the decoding rules, the line
+layouts, the status and the release order of this document. It writes the
+vectors in ``tests/cases/`` that the bench reads, and counts the mirrored
+double-symbol outcomes.
