@@ -146,19 +146,26 @@ The lockstep code has minimum distance 5.
      - corrected
    * - mirrored
      - two symbols in one half-codeword
-     - the fraction given by the reference model's exhaustive count (see below) is miscorrected, the rest is uncorrectable
+     - 91,800 of the 2,926,125 patterns (8/255, 3.14%) are miscorrected, the rest are uncorrectable
 
-The mirrored double-symbol figure is counted by the reference model over all
-45 position pairs and all 255 x 255 pairs of nonzero error values, and is
-stated in the section *Reference model*.
+The mirrored figure counts all 45 position pairs and all 255 x 255 pairs of
+nonzero error values. For each pair of positions, 8 of the 254 possible
+syndrome ratios point at one of the other eight positions of the
+half-codeword. The lockstep guarantees were confirmed by exhaustive counts of
+every two-symbol and three-symbol pattern in normal mode and every erasure
+with two further errors.
 
 Status
 ~~~~~~
 
 The status of a line is the worst status of its codewords: uncorrectable
 (2) over corrected (1) over clean (0). A read that disagrees with its region
-entry (see *Requests*) returns every line as uncorrectable, whatever its
-codewords decode to.
+entry (see *Requests*) returns every line as uncorrectable. Its data is
+the decoded data, as for any other read.
+
+The error log records, for a corrected codeword, the position that was
+corrected. In failed-device mode with a further error at p that is p, and it
+is f when only the failed device was corrected.
 
 Line layout
 ~~~~~~~~~~~
@@ -526,6 +533,26 @@ Reference model
 ---------------
 
 ``model/lcp_model.py`` implements the code, the decoding rules, the line
-layouts, the status and the release order of this document. It writes the
-vectors in ``tests/cases/`` that the bench reads, and counts the mirrored
-double-symbol outcomes.
+layouts, the status and the release order of this document, and
+``model/gen_vectors.py`` writes from it the vectors in ``tests/cases/`` that
+the testbench and the decoder unit test read. ``lcp_model.py --coverage``
+makes the exhaustive counts of the section Detection coverage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - patterns
+     - miscorrected
+   * - mirrored, two symbols in one half-codeword
+     - 2,926,125
+     - 91,800
+   * - normal, two symbols
+     - 12,354,750
+     - 0
+   * - normal, three symbols (first value scaled to 1)
+     - 74,128,500
+     - 0
+   * - failed device, erasure and two further symbols
+     - 222,385,500
+     - 0
