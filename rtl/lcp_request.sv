@@ -44,12 +44,15 @@ module lcp_request (
   logic        write_previous;
   logic [6:0]  credits0;
   logic [6:0]  credits1;
-  logic [6:0]  credits0_next;
-  logic [6:0]  credits1_next;
+  logic        reserved0;
+  logic        reserved1;
+  logic [1:0]  lines_taken;
+  logic [6:0]  credits0_base;
+  logic [6:0]  credits1_base;
   logic        credit_ok0;
   logic        credit_ok1;
   logic [7:0]  busy_lines;
-  logic [7:0]  busy_lines_next;
+  logic [7:0]  busy_base;
   logic        room_one;
   logic        room_two;
   logic        write_lockstep_ok;
@@ -57,6 +60,7 @@ module lcp_request (
   logic        kind_ok;
   logic        accept;
   logic        read_accept;
+  logic [6:0]  tag_base;
   logic [6:0]  next_tag;
 
   logic        request_valid;
@@ -64,7 +68,7 @@ module lcp_request (
   logic        request_mirror;
   logic        request_chan;
   logic [6:0]  request_tag;
-  logic        request_out_of_sequence;
+  logic [6:0]  request_given_tag;
   logic [7:0]  request_region;
 
   logic        entry_valid;
@@ -121,23 +125,24 @@ module lcp_request (
     end
   end
 
-  // return buffer credits, two per channel and read
-  always_comb begin
-    credits0_next = credits0;
-    credits1_next = credits1;
-    if (read_reserve0) begin
-      credits0_next = credits0_next - 7'd2;
-    end
-    if (read_reserve1) begin
-      credits1_next = credits1_next - 7'd2;
-    end
-    if (credit_return0) begin
-      credits0_next = credits0_next + 7'd1;
-    end
-    if (credit_return1) begin
-      credits1_next = credits1_next + 7'd1;
+  // the counters take an acceptance one cycle late, and the flags for the next
+  // cycle only select between compares of early values, to keep the request
+  // bits off the adders
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved0 <= 1'b0;
+      reserved1 <= 1'b0;
+      lines_taken <= 2'd0;
+    end else begin
+      reserved0 <= read_reserve0;
+      reserved1 <= read_reserve1;
+      lines_taken <= read_accept ? (sch_req_mirror ? 2'd1 : 2'd2) : 2'd0;
     end
   end
+
+  // return buffer credits, two per channel and read
+  assign credits0_base = credits0 + {6'd0, credit_return0} - {5'd0, reserved0, 1'b0};
+  assign credits1_base = credits1 + {6'd0, credit_return1} - {5'd0, reserved1, 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -146,24 +151,16 @@ module lcp_request (
       credit_ok0 <= 1'b0;
       credit_ok1 <= 1'b0;
     end else begin
-      credits0 <= credits0_next;
-      credits1 <= credits1_next;
-      credit_ok0 <= credits0_next >= 7'd2;
-      credit_ok1 <= credits1_next >= 7'd2;
+      credits0 <= credits0_base;
+      credits1 <= credits1_base;
+      credit_ok0 <= read_reserve0 ? (credits0_base >= 7'd4) : (credits0_base >= 7'd2);
+      credit_ok1 <= read_reserve1 ? (credits1_base >= 7'd4) : (credits1_base >= 7'd2);
     end
   end
 
   // reorder lines from acceptance to release; lines are used in sequence,
   // so the busy ones are the count below the next tag
-  always_comb begin
-    busy_lines_next = busy_lines;
-    if (read_accept) begin
-      busy_lines_next = busy_lines_next + (sch_req_mirror ? 8'd1 : 8'd2);
-    end
-    if (line_release) begin
-      busy_lines_next = busy_lines_next - 8'd1;
-    end
-  end
+  assign busy_base = busy_lines + {6'd0, lines_taken} - {7'd0, line_release};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -171,19 +168,29 @@ module lcp_request (
       room_one <= 1'b0;
       room_two <= 1'b0;
     end else begin
-      busy_lines <= busy_lines_next;
-      room_one <= busy_lines_next <= 8'd127;
-      room_two <= busy_lines_next <= 8'd126;
+      busy_lines <= busy_base;
+      if (read_accept && sch_req_mirror) begin
+        room_one <= busy_base <= 8'd126;
+        room_two <= busy_base <= 8'd125;
+      end else if (read_accept) begin
+        room_one <= busy_base <= 8'd125;
+        room_two <= busy_base <= 8'd124;
+      end else begin
+        room_one <= busy_base <= 8'd127;
+        room_two <= busy_base <= 8'd126;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_tag <= 7'd0;
-    end else if (read_accept) begin
-      next_tag <= next_tag + (sch_req_mirror ? 7'd1 : 7'd2);
+      tag_base <= 7'd0;
+    end else begin
+      tag_base <= next_tag;
     end
   end
+
+  assign next_tag = tag_base + {5'd0, lines_taken};
 
   // accepted request, looked up in the next cycle
   always_ff @(posedge clk) begin
@@ -200,7 +207,7 @@ module lcp_request (
       request_mirror <= sch_req_mirror;
       request_chan <= sch_req_chan;
       request_tag <= next_tag;
-      request_out_of_sequence <= sch_req_tag != next_tag;
+      request_given_tag <= sch_req_tag;
       request_region <= sch_req_region;
     end
   end
@@ -222,7 +229,7 @@ module lcp_request (
       entry_mirror <= request_mirror;
       entry_chan <= request_chan;
       entry_tag <= request_tag;
-      entry_out_of_sequence <= request_out_of_sequence;
+      entry_out_of_sequence <= request_given_tag != request_tag;
       entry_region <= request_region;
     end
   end
