@@ -346,8 +346,10 @@ Correction units
 A codeword requests a correction unit when its syndrome is nonzero or its
 region is in failed-device mode. The number of units is ``CORRECTION_UNITS``
 (2 to 4). When more codewords of a slot request a unit than there are units,
-the lowest-numbered ones are served first, the aligner holds the pipeline for
-one cycle, and the rest are served in the next cycle. The return buffers absorb
+the lowest-numbered ones are served first, the slot stays in the decoder for
+a second cycle, and the rest are served then. In the first of the two cycles
+the aligner issues nothing, the return buffers are not read and no credit is
+returned. Mirrored slots never wait. The return buffers absorb
 the DFI data within the entries that each read reserved. With four units no
 read ever waits.
 
@@ -363,7 +365,18 @@ channels have a mirrored head ready, the channel not served in the previous
 slot goes first. A lockstep read can head one queue while the other queue
 still holds an earlier mirrored read of that channel. That read is served
 first, so the order of each channel's returns is kept and no read waits on
-a later one.
+a later one. When both queues have a lockstep read at their head, it is the
+same read. A read leaves its queue when its second half-burst is read, so a
+queue holds at most 32 reads. The queue entry, with its failed-device flag,
+is written two cycles after acceptance, before the read's first half-burst
+can arrive.
+
+The round robin between mirrored heads looks only at mirrored slots: the
+channel other than that of the last mirrored slot is served, lockstep slots do
+not change the choice, and channel 0 goes first after a core reset.
+``sch_req_ready`` uses only registered credits and busy flags, so a credit
+given back when the aligner reads a half-burst, and a line that leaves for the
+host output stage, count from the next cycle.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
@@ -372,15 +385,45 @@ The reorder buffer holds 128 lines of 512 bits in eight macros, four for each
 half-line. It records for each half-line whether it is in the macros or in the
 bypass register, because a mirrored line can arrive in two halves on either
 side of a change of head. Lines leave in tag order, starting from line 0 after
-a core reset. The line at the head goes to the bypass register when both
-halves arrive while it is the head; otherwise it is read from the macros.
+a core reset. A half-line goes into the bypass register when its line is the
+head after the edge that writes it, and into the macros otherwise. Comparing
+against the head before that edge would lose the second line of a lone
+lockstep read. The macros are read at every edge at the address of the line
+that is the head after that edge. The head line leaves at E10 when both of
+its half-line records are set and the host output stage can take it.
 
 Host output
 ~~~~~~~~~~~
 
-The host output is a two-entry skid buffer. ``host_rd_ready`` is the load
-enable of the output register, and the reorder buffer sees only a registered
-ready. With ``host_rd_ready`` held high a line leaves every cycle.
+The host output is a two-entry skid buffer. The output register loads when
+``host_rd_ready`` is high or the register is empty, and the reorder buffer
+sees only a registered ready, the skid register's empty flag. With
+``host_rd_ready`` held high a line leaves every cycle. A load enable of
+``host_rd_ready`` alone would leave a line in the skid register with
+``host_rd_valid`` low, and a host that waits for valid before raising ready
+would never get it.
+
+Ordering model
+--------------
+
+The ordering of returns, the lockstep pairing and the release in tag order
+were model-checked before the aligner and reorder buffer were written
+(``make model``). The message model holds the scheduler's requests, the
+per-channel returns, the credits and the release to the host, and treats any
+message that a unit does not expect as an error. The pipeline model follows
+the aligner, the decoder hold, the reorder line table with its half-line
+records, the bypass register and the skid buffer cycle by cycle. Both check
+that a line is written only by the read that owns it and never while busy,
+that the host gets each tag's own data in tag order, and that every accepted
+read is released.
+
+Both run with 4 reorder lines, 4 return buffer entries per channel, 2 reads
+per queue and 2 correction units. They leave out the core reset, tags out of
+sequence and mismatches. The pipeline model folds the macro read into the
+release edge and each of E0 and E3 to E8 into one register, and lets the PHY
+return in any cycle after acceptance. The liveness check shows only that a
+drained state is always reachable. The bench repeats each of their
+counterexamples as a directed test.
 
 Clocks and modes
 ----------------
