@@ -1,0 +1,5 @@
+set lcp_mode ddr6400
+set constraints [file dirname [info script]]
+source $constraints/clocks.sdc
+source $constraints/ports.sdc
+source $constraints/asynchronous.sdc

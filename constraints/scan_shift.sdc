@@ -1,0 +1,5 @@
+set lcp_mode scan_shift
+set constraints [file dirname [info script]]
+source $constraints/clocks.sdc
+source $constraints/ports.sdc
+source $constraints/asynchronous.sdc
