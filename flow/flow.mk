@@ -1,0 +1,155 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_TOP = lcp
+FLOW_BUILD = build/flow
+FLOW_ABS = $(abspath $(FLOW_BUILD))
+FLOW_THREADS ?= 8
+FLOW_CPUS ?=
+FLOW_PIN = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
+PYTHON ?= python3
+
+# sources and constraints
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC ?= constraints/lcp.sdc
+FLOW_SDC_HELPERS = /opt/signoff
+CORRECTION_UNITS ?=
+FLOW_PARAMETERS = $(if $(CORRECTION_UNITS),CORRECTION_UNITS=$(CORRECTION_UNITS))
+
+# the kit: slow corner for synthesis, both corners for layout
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+ASAP7_LIBS = $(ASAP7)/lib/NLDM
+FLOW_VTS = L R SL
+FLOW_CELL_GROUPS = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
+FLOW_SLOW_CELL_LIBS = $(foreach vt,$(FLOW_VTS),$(foreach group,$(FLOW_CELL_GROUPS),\
+  $(ASAP7_LIBS)/asap7sc7p5t_$(subst %,$(vt)VT_SS_nldm,$(group))))
+FLOW_MACROS = fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32
+FLOW_MACRO_LIBS = $(foreach macro,$(FLOW_MACROS),$(ASAP7_LIBS)/$(macro).lib)
+FLOW_TECH_LEF = $(ASAP7)/lef/asap7_tech_1x_201209.lef
+FLOW_CELL_LEFS = $(foreach vt,$(FLOW_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOW_MACRO_LEFS = $(foreach macro,$(FLOW_MACROS),$(ASAP7)/lef/$(macro).lef)
+
+# DFFHQx4 has no scan twin; the rest is the platform's own list, which the flow would overwrite
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# synthesis
+FLOW_SYNTH = $(FLOW_BUILD)/synth
+FLOW_NETLIST = $(FLOW_SYNTH)/lcp.v
+FLOW_STAGES = $(FLOW_SYNTH)/stages
+FLOW_SYNTH_REPORTS = $(FLOW_SYNTH)/reports
+FLOW_SYNTH_LOG = $(FLOW_SYNTH)/synth.log
+
+.PHONY: synth floorplan place equiv early flow cell-counts flow-inputs
+
+# the names, parameters and constraints in use; each file is rewritten only when it changes, so
+# that another file list or constraint file, however old, rebuilds what depends on it
+FLOW_INPUTS = $(FLOW_BUILD)/inputs
+$(FLOW_INPUTS)/rtl.txt $(FLOW_INPUTS)/sdc.txt: flow-inputs
+	@true
+
+flow-inputs:
+	@mkdir -p $(FLOW_INPUTS)
+	@echo $(FLOW_RTL) $(FLOW_PARAMETERS) > $(FLOW_INPUTS)/rtl.new
+	@{ echo $(FLOW_SDC); cat $(FLOW_SDC); } > $(FLOW_INPUTS)/sdc.new
+	@for name in rtl sdc; do \
+	  cmp -s $(FLOW_INPUTS)/$$name.new $(FLOW_INPUTS)/$$name.txt || mv $(FLOW_INPUTS)/$$name.new $(FLOW_INPUTS)/$$name.txt; \
+	  rm -f $(FLOW_INPUTS)/$$name.new; \
+	done
+
+synth: $(FLOW_NETLIST)
+
+$(FLOW_NETLIST): $(FLOW_RTL) $(FLOW_INPUTS)/rtl.txt $(FLOW_INPUTS)/sdc.txt tools/synth.tcl tools/tools.mk flow/flow.mk
+	$(synthesize)
+
+# floorplan steps sized from the netlist
+FLOW_FLOORPLAN = $(FLOW_BUILD)/floorplan
+
+$(FLOW_FLOORPLAN)/floorplan.tcl: $(FLOW_NETLIST) flow/floorplan.py
+	$(PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) --liberty $(FLOW_SLOW_CELL_LIBS) \
+	  --lef $(FLOW_MACRO_LEFS) --out $(FLOW_FLOORPLAN)
+
+# the stock flow, with the synthesized netlist and the constraints as its first results
+FLOW_ORFS_WORK = $(FLOW_ABS)/orfs
+FLOW_ORFS_RESULTS = $(FLOW_ORFS_WORK)/results/asap7/lcp/base
+FLOW_ORFS_LOGS = $(FLOW_ORFS_WORK)/logs/asap7/lcp/base
+FLOW_ORFS_REPORTS = $(FLOW_ORFS_WORK)/reports/asap7/lcp/base
+FLOW_SETTINGS = flow/config.mk flow/flow.mk $(wildcard flow/*.tcl) $(FLOW_FLOORPLAN)/floorplan.tcl tools/tools.mk
+FLOW_ORFS_MAKE = $(FLOW_PIN) $(ORFS) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS_WORK) \
+  FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_ABS) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
+  FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+$(FLOW_ORFS_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_INPUTS)/sdc.txt $(FLOW_SETTINGS)
+	rm -rf $(FLOW_ORFS_WORK)
+	mkdir -p $(FLOW_ORFS_RESULTS)
+	cp $(FLOW_SDC) $(FLOW_ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_NETLIST) $@
+
+floorplan: $(FLOW_ORFS_RESULTS)/2_floorplan.odb
+
+$(FLOW_ORFS_RESULTS)/2_floorplan.odb: $(FLOW_ORFS_RESULTS)/1_2_yosys.v
+	$(FLOW_ORFS_MAKE) floorplan
+
+# placement, then the exports that sign-off and the equivalence check read
+FLOW_DEF = $(FLOW_BUILD)/placed.def
+FLOW_PLACED_NETLIST = $(FLOW_BUILD)/placed.v
+FLOW_EQUIV_NETLIST = $(FLOW_BUILD)/placed_functional.v
+FLOW_REPORTS = $(FLOW_BUILD)/reports
+FLOW_MODES = ddr8000 ddr6400
+FLOW_MODE_SDC_ddr8000 ?= $(FLOW_SDC)
+FLOW_MODE_SDC_ddr6400 ?= $(FLOW_SDC)
+
+place: $(FLOW_DEF) $(FLOW_REPORTS)/checks.txt $(FLOW_REPORTS)/paths.txt $(FLOW_REPORTS)/placed.png
+
+$(FLOW_ORFS_RESULTS)/3_place.odb: $(FLOW_ORFS_RESULTS)/2_floorplan.odb
+	$(FLOW_ORFS_MAKE) place
+
+$(FLOW_DEF): $(FLOW_ORFS_RESULTS)/3_place.odb flow/export.tcl
+	mkdir -p $(FLOW_REPORTS)
+	FLOW_DB=$< FLOW_DEF_OUT=$(abspath $@) FLOW_NETLIST_OUT=$(abspath $(FLOW_PLACED_NETLIST)) \
+	  FLOW_FUNCTIONAL_OUT=$(abspath $(FLOW_EQUIV_NETLIST)) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
+	  $(FLOW_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/export.tcl RUN_LOG_NAME_STEM=export > /dev/null
+
+$(FLOW_REPORTS)/paths.txt: $(FLOW_DEF) flow/timing.tcl flow/paths.py
+	$(foreach mode,$(FLOW_MODES),\
+	  FLOW_DB=$(FLOW_ORFS_RESULTS)/3_place.odb FLOW_MODE=$(mode) \
+	  FLOW_MODE_SDC=$(abspath $(FLOW_MODE_SDC_$(mode))) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
+	  $(FLOW_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_$(mode) > /dev/null &&) true
+	$(PYTHON) flow/paths.py $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/timing_$(mode).txt) > $@
+	cat $@
+
+$(FLOW_REPORTS)/checks.txt: $(FLOW_DEF) flow/check_flow.py
+	$(PYTHON) flow/check_flow.py --reports $(FLOW_REPORTS) --logs $(FLOW_ORFS_LOGS) > $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+$(FLOW_REPORTS)/placed.png: $(FLOW_DEF) flow/picture.tcl
+	FLOW_DEF_IN=$(abspath $<) FLOW_PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_ORFS_MAKE) OPENROAD_EXE=$(shell command -v openroad) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture > /dev/null
+
+# equivalence of the placed, stitched netlist with the RTL, in functional mode
+FLOW_EQUIV_DIR = $(FLOW_BUILD)/equiv
+FLOW_EQUIV_REMOVED = scan_out
+FLOW_EQUIV_CLOCKS = clk_a clk_b scan_clk
+FLOW_EQUIV_CONSTANTS = {scan_en: 0}
+FLOW_EQUIV_WALL ?= 1200
+
+equiv: $(FLOW_EQUIV_DIR)/result.txt
+
+$(FLOW_EQUIV_DIR)/result.txt: $(FLOW_DEF) $(FLOW_RTL) $(FLOW_INPUTS)/rtl.txt
+	$(prove)
+
+# sign-off's early checks on the placed layout
+early: $(FLOW_DEF)
+	signoff run signoff/lcp.toml --early $(FLOW_DEF) --out $(FLOW_BUILD)/early
+
+flow: place equiv early
+
+# cells for each number of correction units, from synthesis alone
+cell-counts:
+	for units in 2 3 4; do \
+	  $(MAKE) --no-print-directory -f flow/flow.mk synth CORRECTION_UNITS=$$units \
+	    FLOW_BUILD=$(FLOW_BUILD)/units$$units || exit 1; \
+	done
+	grep -H 'FLOW-040' $(FLOW_BUILD)/units*/synth/synth.log
