@@ -181,7 +181,7 @@ module lcp_reorder (
     if (rst) begin
       host_rd_tag <= 7'd0;
       host_rd_status <= 2'd0;
-    end else if (load_output) begin
+    end else if (load_output && (skid_valid || release_line)) begin
       host_rd_tag <= skid_valid ? skid_tag : head;
       host_rd_status <= skid_valid ? skid_status : status[head];
     end
