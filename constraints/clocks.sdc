@@ -10,7 +10,6 @@ switch -- $lcp_mode {
         set core_setup_uncertainty 35
     }
     scan_shift {
-        set core_source scan_clk
         set core_period 10000
         set core_setup_uncertainty 35
     }
@@ -19,10 +18,7 @@ switch -- $lcp_mode {
     }
 }
 
-# the flow sets SCAN_ENABLE_FREE to 1 so that shift paths get hold repair
-set scan_enable_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
-
-set clock_mux u_clocks.u_test_mux.u_cell
+set clock_mux u_clocks.u_mux_or.u_cell
 set clk_a_gate u_clocks.u_gate_a.u_cell
 set clk_b_gate u_clocks.u_gate_b.u_cell
 set cfg_gate u_clocks.u_cfg_gate.u_cell
@@ -60,18 +56,25 @@ if {$lcp_mode eq "ddr6400"} {
 }
 
 # core_clk
-# the test mux output is the root of the one tree for both rates and for scan
-create_generated_clock -name core_clk -source [get_ports $core_source] -master_clock $core_source \
-    -divide_by 1 [get_pins $clock_mux/Y]
+# In the functional modes the glitch-free mux output is the source of core_clk, and its one
+# tree below the test mux serves both rates. In shift scan_clk takes its place on that tree.
+if {$lcp_mode eq "scan_shift"} {
+    set core_clock scan_clk
+} else {
+    set core_clock core_clk
+    # the mux output carries the pll clock that the rate select keeps in force
+    create_generated_clock -name core_clk -source [get_ports $core_source] -master_clock $core_source \
+        -divide_by 1 [get_pins $clock_mux/Y]
+}
 
 # cfg_clk
-# The gate passes one high phase of core_clk in two, so cfg_clk is high for half a core_clk
-# period and low for one and a half. Its source is the gate's own clock pin, so that the
-# latency is not traced through the toggling enable.
+# The gate passes one high phase of the tree clock in two, so cfg_clk is high for half a
+# core_clk period and low for one and a half. Its source is the gate's own clock pin, so that
+# the latency is not traced through the toggling enable.
 if {$lcp_mode eq "scan_shift"} {
     set cfg_period $core_period
-    # the gate's test enable is high in scan, so every core_clk pulse passes
-    create_generated_clock -name cfg_clk -source [get_pins $cfg_gate/CLK] -master_clock core_clk \
+    # the gate's test enable is high in scan, so every scan_clk pulse passes
+    create_generated_clock -name cfg_clk -source [get_pins $cfg_gate/CLK] -master_clock scan_clk \
         -edges {1 2 3} -combinational [get_pins $cfg_gate/GCLK]
 } else {
     set cfg_period [expr {2 * $core_period}]
@@ -83,7 +86,7 @@ if {$lcp_mode eq "scan_shift"} {
 # uncertainty
 set_clock_uncertainty -setup 30 [get_clocks clk_a]
 set_clock_uncertainty -setup 35 [get_clocks {clk_b scan_clk}]
-set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks {core_clk cfg_clk}]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks [list $core_clock cfg_clk]]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # on-chip variation

@@ -1,4 +1,5 @@
 set lcp_mode ddr8000
+set scan_enable_free 0
 set constraints [file dirname [info script]]
 source $constraints/clocks.sdc
 source $constraints/ports.sdc

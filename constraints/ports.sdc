@@ -35,10 +35,10 @@ if {$lcp_mode eq "scan_shift"} {
 }
 
 # dfi
-port_budget {dfi0_* dfi1_*} core_clk $core_period $dfi_share
+port_budget {dfi0_* dfi1_*} $core_clock $core_period $dfi_share
 
 # scheduler
-port_budget {sch_*} core_clk $core_period $sch_share
+port_budget {sch_*} $core_clock $core_period $sch_share
 if {$lcp_mode eq "scan_shift"} {
     # The ready depends on the request fields through logic alone, which half a period in and
     # half out leaves no time for. Shift takes no request, so setup on that path is left to
@@ -47,12 +47,12 @@ if {$lcp_mode eq "scan_shift"} {
 }
 
 # host
-port_budget {host_*} core_clk $core_period $host_share
+port_budget {host_*} $core_clock $core_period $host_share
 
 # axi
 port_budget {axi_a* axi_w* axi_b* axi_r*} cfg_clk $cfg_period $axi_share
-port_budget {axi_phase} core_clk $core_period $axi_share
+port_budget {axi_phase} $core_clock $core_period $axi_share
 
 # scan
 # the functional modes time the scan ports on core_clk, which is stricter than shifting
-port_budget {scan_mode scan_en scan_in* scan_out*} core_clk $core_period 50
+port_budget {scan_mode scan_en scan_in* scan_out*} $core_clock $core_period 50
