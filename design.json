@@ -1,0 +1,54 @@
+{
+  "top": "lcp",
+  "files": [
+    "rtl/lcp_gf_pkg.sv",
+    "rtl/lcp_sync.sv",
+    "rtl/lcp_icg.sv",
+    "rtl/lcp_clock_or.sv",
+    "rtl/lcp_clock_mux2.sv",
+    "rtl/lcp_clocks.sv",
+    "rtl/lcp_sram_2p_64x64.sv",
+    "rtl/lcp_sram_2p_128x64.sv",
+    "rtl/lcp_sram_1p_256x32.sv",
+    "rtl/lcp_request.sv",
+    "rtl/lcp_return_buffer.sv",
+    "rtl/lcp_aligner.sv",
+    "rtl/lcp_syndrome_lane.sv",
+    "rtl/lcp_correction_unit.sv",
+    "rtl/lcp_channel_lane.sv",
+    "rtl/lcp_decode.sv",
+    "rtl/lcp_write_encoder.sv",
+    "rtl/lcp_write_path.sv",
+    "rtl/lcp_reorder.sv",
+    "rtl/lcp_region_table.sv",
+    "rtl/lcp_error_log.sv",
+    "rtl/lcp_axi.sv",
+    "rtl/lcp.sv",
+    "rtl/macros/fakeregfile_64x64.sv",
+    "rtl/macros/fakeregfile_128x64.sv",
+    "rtl/macros/fakeram7_256x32.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_a", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_b", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "clk_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "core_rst_n", "active": "low", "sync": false},
+    {"port": "cfg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/lcp_model.py",
+  "macros": [
+    {"name": "fakeregfile_64x64", "model": "rtl/macros/fakeregfile_64x64.sv"},
+    {"name": "fakeregfile_128x64", "model": "rtl/macros/fakeregfile_128x64.sv"},
+    {"name": "fakeram7_256x32", "model": "rtl/macros/fakeram7_256x32.sv"}
+  ],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ddr8000.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
