@@ -84,7 +84,8 @@ module lcp_aligner (
     end
   end
 
-  // slot registers, loaded at the return buffer read; a hold keeps them
+  // slot registers, loaded at the return buffer read; in a hold cycle nothing
+  // is issued and the decoder sees a gap
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= 1'b0;
@@ -96,7 +97,7 @@ module lcp_aligner (
       slot_erasure <= 1'b0;
       slot_failed <= 5'd0;
       slot_mismatch <= 1'b0;
-    end else if (!hold) begin
+    end else begin
       slot_valid <= issue;
       if (issue_mirrored1) begin
         slot_mirror <= 1'b1;
