@@ -32,6 +32,8 @@ module lcp_reorder (
   logic [255:0] readout_high;
   logic [1:0]   status [128];
   logic [1:0]   merged_status;
+  logic [1:0]   written_status;
+  logic [1:0]   head_status;
 
   logic         write_low;
   logic         write_high;
@@ -123,12 +125,25 @@ module lcp_reorder (
     end
   end
 
-  // line status, the worse of the two halves of a mirrored line
+  // line status, the worse of the two halves of a mirrored line; the status
+  // of the head line is kept in a register, like its presence, so that the
+  // output stage does not wait for a 128-way select
   assign merged_status = {status[line_tag][1] || line_status[1], !(status[line_tag][1] || line_status[1]) && (status[line_tag][0] || line_status[0])};
+  assign written_status = (line_mirror && line_half) ? merged_status : line_status;
 
   always_ff @(posedge clk) begin
     if (line_valid) begin
-      status[line_tag] <= (line_mirror && line_half) ? merged_status : line_status;
+      status[line_tag] <= written_status;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_status <= 2'd0;
+    end else if (release_line) begin
+      head_status <= (line_valid && tag_is_next) ? written_status : status[head_plus_one];
+    end else if (line_valid && tag_is_head) begin
+      head_status <= written_status;
     end
   end
 
@@ -183,7 +198,7 @@ module lcp_reorder (
       host_rd_status <= 2'd0;
     end else if (load_output && (skid_valid || release_line)) begin
       host_rd_tag <= skid_valid ? skid_tag : head;
-      host_rd_status <= skid_valid ? skid_status : status[head];
+      host_rd_status <= skid_valid ? skid_status : head_status;
     end
   end
 
@@ -198,7 +213,7 @@ module lcp_reorder (
     if (release_line && !load_output) begin
       skid_data <= released_data;
       skid_tag <= head;
-      skid_status <= status[head];
+      skid_status <= head_status;
     end
   end
 
