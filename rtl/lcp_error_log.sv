@@ -77,7 +77,7 @@ module lcp_error_log (
   assign codeword_uncorrectable = uncorrectable[codeword];
   assign codeword_position = uncorrectable[codeword] ? 5'd0 : event_position[5*codeword +: 5];
 
-  // input stage, close to the decoder outputs
+  // input stage, one cycle after the decoder outputs
   always_ff @(posedge clk) begin
     if (rst) begin
       corrected_step <= 3'd0;
