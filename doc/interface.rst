@@ -265,7 +265,7 @@ Registers
    * - 0x020
      - ``FIRST_ERROR``
      - RO, write clears bit 0
-     - first corrected or uncorrectable codeword since the last clear: bit 0 valid, bit 1 uncorrectable, bits 10:4 line tag, bits 19:12 region, bits 22:20 codeword within the line (0 to 3, or 0 to 7 for mirrored half-lines), bits 28:24 corrected position (device, or local position for mirrored)
+     - first corrected or uncorrectable codeword since the last clear: bit 0 valid, bit 1 uncorrectable, bits 10:4 line tag, bits 19:12 region, bits 22:20 codeword within the line (0 to 3, or 0 to 7 for mirrored half-lines), bits 28:24 corrected position (device, or local position for mirrored; 0 for an uncorrectable codeword)
    * - 0x400 + 4r
      - ``REGION[r]``
      - RW
@@ -276,7 +276,8 @@ reserved and decoded as normal), bits 12:8 failed device, bit 16 healthy
 channel. The other bits are stored and read back.
 
 A write with ``axi_wstrb`` other than 0xF, or to an address with no register,
-changes nothing and is answered SLVERR (2). A read of an address with no
+changes nothing and is answered SLVERR (2). The whole 12-bit address is
+decoded, so an address that is not a multiple of 4 has no register. A read of an address with no
 register returns 0 with OKAY. Every other access is answered OKAY (0).
 
 AXI behaviour
