@@ -48,7 +48,7 @@
     {"name": "fakeram7_256x32", "model": "rtl/macros/fakeram7_256x32.sv"}
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ddr8000.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lcp.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }
