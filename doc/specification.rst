@@ -599,3 +599,36 @@ makes the exhaustive counts of the section Detection coverage.
    * - failed device, erasure and two further symbols
      - 222,385,500
      - 0
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - setup and hold, both rates, at SS; hold also at FF
+     - no negative slack, with 30 ps setup uncertainty at 1.0 GHz, 35 ps at 800 MHz and 8 ps hold
+   * - core_clk insertion from the PLL pins, mux included, both rates
+     - at most 350 ps
+   * - core_clk skew, both rates
+     - at most 80 ps
+   * - cfg_clk insertion
+     - at most 420 ps
+   * - port registers from the mean clock arrival
+     - 25 ps planned, against sign-off's bar of 50 ps
+   * - read latency with no contention
+     - at most 13 cycles
+   * - sustained lockstep reads
+     - one 128-byte read per two cycles
+   * - rate switch in simulation
+     - no core_clk phase under 450 ps, done within 8 cycles of the new clock
+   * - starting utilization of the L's own area
+     - 52%
+   * - SLVT cells
+     - at most 35% of the standard cells, fill, taps and decap excluded
+   * - static IR drop
+     - at most 3% of the supply on each rail, with 3, 4 and 2 mW for each 64x64, 128x64 and 256x32 macro
+   * - routing layers
+     - signals on M1 to M7
