@@ -72,5 +72,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and the chains are stitched after global placement"
 
+# constant outputs
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp"]
+reason = "a write is answered OKAY (0) or SLVERR (2) and every read OKAY, so these response bits are always 0"
+
 [routing]
 top_supply_layer = "M7"
