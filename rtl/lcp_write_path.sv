@@ -1,0 +1,136 @@
+module lcp_write_path
+  import lcp_gf_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         host_wr_valid,
+  output logic         host_wr_ready,
+  input  logic [511:0] host_wr_data,
+  output logic [2:0]   lines_queued,
+  input  logic         write_accept,
+  input  logic         write_mirror,
+  output logic [319:0] dfi0_wrdata,
+  output logic [319:0] dfi1_wrdata,
+  output logic         wrdata_en
+);
+
+  // line queue
+  logic [511:0] queue [4];
+  logic [1:0]   write_pointer;
+  logic [1:0]   read_pointer;
+  logic [2:0]   occupied;
+  logic         push;
+  logic [2:0]   taken;
+  logic [2:0]   released;
+
+  assign push = host_wr_valid & host_wr_ready;
+  assign taken = write_accept ? (write_mirror ? 3'd1 : 3'd2) : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (push)
+      queue[write_pointer] <= host_wr_data;
+  end
+
+  // an entry stays occupied until its second half-burst has been encoded
+  always_ff @(posedge clk) begin
+    write_pointer <= write_pointer + 2'(push);
+    read_pointer <= read_pointer + taken[1:0];
+    lines_queued <= lines_queued + 3'(push) - taken;
+    occupied <= occupied + 3'(push) - released;
+    if (rst) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      lines_queued <= 3'd0;
+      occupied <= 3'd0;
+    end
+  end
+
+  assign host_wr_ready = ~occupied[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst && write_accept)
+      assert (lines_queued >= (write_mirror ? 3'd1 : 3'd2));
+  end
+
+  // accepted write, then its two half-bursts
+  logic       pending_valid;
+  logic       pending_mirror;
+  logic [1:0] pending_entry;
+  logic       read_valid;
+  logic       read_mirror;
+  logic       read_half;
+  logic [1:0] read_entry;
+
+  always_ff @(posedge clk) begin
+    pending_valid <= write_accept;
+    pending_mirror <= write_mirror;
+    pending_entry <= read_pointer;
+    if (rst)
+      pending_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && write_accept)
+      assert (!pending_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_valid) begin
+      read_valid <= 1'b1;
+      read_mirror <= pending_mirror;
+      read_half <= 1'b0;
+      read_entry <= pending_entry;
+    end else if (read_valid && !read_half) begin
+      read_half <= 1'b1;
+      read_entry <= read_mirror ? read_entry : read_entry + 2'd1;
+    end else begin
+      read_valid <= 1'b0;
+    end
+    if (rst)
+      read_valid <= 1'b0;
+  end
+
+  assign released = (read_valid & read_half) ? (read_mirror ? 3'd1 : 3'd2) : 3'd0;
+
+  // encoders, one codeword of the half-burst each
+  logic [511:0] line;
+  logic [127:0] encoder_data [4];
+  logic [159:0] codeword [4];
+
+  assign line = queue[read_entry];
+
+  for (genvar c = 0; c < 4; c++) begin : g_encoder
+    assign encoder_data[c][127:64] = line[128 * c + 64 +: 64];
+    assign encoder_data[c][63:0] = !read_mirror ? line[128 * c +: 64] : read_half ? line[256 + 64 * c +: 64] : line[64 * c +: 64];
+
+    lcp_write_encoder u_encoder (
+      .mirror   (read_mirror),
+      .data     (encoder_data[c]),
+      .codeword (codeword[c])
+    );
+  end
+
+  // DFI output registers
+  logic [319:0] wrdata0_next;
+  logic [319:0] wrdata1_next;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int d = 0; d < CHANNEL_SYMBOLS; d++) begin
+        for (int b = 0; b < 8; b++) begin
+          wrdata0_next[dfi_bit(c, d, b)] = codeword[c][8 * d + b];
+          wrdata1_next[dfi_bit(c, d, b)] = codeword[c][8 * (d + 10) + b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dfi0_wrdata <= wrdata0_next;
+    dfi1_wrdata <= wrdata1_next;
+    wrdata_en <= read_valid;
+    if (rst)
+      wrdata_en <= 1'b0;
+  end
+
+endmodule
