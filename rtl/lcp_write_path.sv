@@ -18,10 +18,8 @@ module lcp_write_path
   logic [511:0] queue [4];
   logic [1:0]   write_pointer;
   logic [1:0]   read_pointer;
-  logic [2:0]   occupied;
   logic         push;
   logic [2:0]   taken;
-  logic [2:0]   released;
 
   assign push = host_wr_valid & host_wr_ready;
   assign taken = write_accept ? (write_mirror ? 3'd1 : 3'd2) : 3'd0;
@@ -31,21 +29,18 @@ module lcp_write_path
       queue[write_pointer] <= host_wr_data;
   end
 
-  // an entry stays occupied until its second half-burst has been encoded
   always_ff @(posedge clk) begin
     write_pointer <= write_pointer + 2'(push);
     read_pointer <= read_pointer + taken[1:0];
     lines_queued <= lines_queued + 3'(push) - taken;
-    occupied <= occupied + 3'(push) - released;
     if (rst) begin
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
       lines_queued <= 3'd0;
-      occupied <= 3'd0;
     end
   end
 
-  assign host_wr_ready = ~occupied[2];
+  assign host_wr_ready = ~lines_queued[2];
 
   always_ff @(posedge clk) begin
     if (!rst && write_accept)
@@ -82,7 +77,6 @@ module lcp_write_path
       read_entry <= pending_entry;
     end else if (read_valid && !read_half) begin
       read_half <= 1'b1;
-      read_entry <= read_mirror ? read_entry : read_entry + 2'd1;
     end else begin
       read_valid <= 1'b0;
     end
@@ -90,14 +84,25 @@ module lcp_write_path
       read_valid <= 1'b0;
   end
 
-  assign released = (read_valid & read_half) ? (read_mirror ? 3'd1 : 3'd2) : 3'd0;
+  // Taken entries are free for the host from the next cycle, and the host can write the
+  // first of them one cycle after acceptance. Each line is therefore copied out of the
+  // queue at the last edge before it can change: the first line one edge after
+  // acceptance, the second line of a lockstep write one edge later.
+  logic [511:0] line;
+  logic         line_load;
+  logic [1:0]   line_entry;
+
+  assign line_load = pending_valid | (read_valid & ~read_half & ~read_mirror);
+  assign line_entry = pending_valid ? pending_entry : read_entry + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (line_load)
+      line <= queue[line_entry];
+  end
 
   // encoders, one codeword of the half-burst each
-  logic [511:0] line;
   logic [127:0] encoder_data [4];
   logic [159:0] codeword [4];
-
-  assign line = queue[read_entry];
 
   for (genvar c = 0; c < 4; c++) begin : g_encoder
     assign encoder_data[c][127:64] = line[128 * c + 64 +: 64];
