@@ -904,6 +904,7 @@ module decode_tb;
       bit accept;
       int need;
       check(int'(lines_queued) == queued_model, $sformatf("lines_queued %0d, expected %0d", lines_queued, queued_model));
+      check(host_wr_ready == (queued_model < 4), $sformatf("host_wr_ready %0d with %0d lines queued", host_wr_ready, queued_model));
       if (host_wr_valid && host_wr_ready) begin
         host_lines.push_back(host_wr_data);
         queued_model++;
