@@ -27,8 +27,11 @@ def main():
     # constraints
     setup = read(args.reports / "check_setup.txt")
     for line in setup.splitlines():
-        if re.search(r"unconstrained|no clock|not clocked|loop", line, re.IGNORECASE):
+        if re.search(r"no clock|not clocked|loop|generated clock", line, re.IGNORECASE):
             faults.append("constraints: " + line.strip())
+    for line in read(args.reports / "unconstrained.txt").splitlines():
+        if line.startswith("unconstrained "):
+            faults.append("constraints: unconstrained endpoint " + line.split(None, 1)[1])
     logs = sorted(args.logs.glob("*.log"))
     if not logs:
         faults.append("constraints: no flow logs in %s" % args.logs)

@@ -34,7 +34,7 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_ROOT)/flow/pdn.tcl
 
 # scan: the clock mux and the first stages of synchronizers keep their plain flip-flops
-export FLOW_SCAN_EXCLUDE ?= u_clocks.*
+export FLOW_SCAN_EXCLUDE ?= *.first_stage* u_clocks.u_sync_a.* u_clocks.u_sync_b.*
 
 # placement
 export PLACE_DENSITY = 0.62

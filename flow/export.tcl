@@ -7,8 +7,40 @@ set reports $::env(FLOW_REPORTS)
 write_def $::env(FLOW_DEF_OUT)
 write_verilog -remove_cells {TAPCELL*} $::env(FLOW_NETLIST_OUT)
 
-# constraints: unconstrained endpoints and other faults of the timing setup
+# constraints: faults of the timing setup, and endpoints that no constraint times; the setup
+# check also lists endpoints that only a set_max_delay bounds, so each listed one is timed
+# once more and kept only if no path to it has a slack
 check_setup -verbose > $reports/check_setup.txt
+set listed {}
+set in_list 0
+set text [open $reports/check_setup.txt]
+while {[gets $text line] >= 0} {
+  if {[regexp {unconstrained endpoints} $line]} {
+    set in_list 1
+  } elseif {$in_list && [regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend listed $pin
+  } else {
+    set in_list 0
+  }
+}
+close $text
+set out [open $reports/unconstrained.txt w]
+foreach pin [lrange $listed 0 199] {
+  set endpoint [get_ports -quiet $pin]
+  if {$endpoint eq ""} {
+    set endpoint [get_pins $pin]
+  }
+  report_checks -to $endpoint -format end > $reports/endpoint.txt
+  set text [open $reports/endpoint.txt]
+  set timed [regexp {\((MET|VIOLATED)\)} [read $text]]
+  close $text
+  puts $out "[expr {$timed ? {timed} : {unconstrained}}] $pin"
+}
+foreach pin [lrange $listed 200 end] {
+  puts $out "unconstrained $pin"
+}
+close $out
+file delete $reports/endpoint.txt
 check_placement -verbose -report_file_name $reports/check_placement.txt
 
 # macros: placed and fixed, upright, on the grid, inside the core, apart from each other

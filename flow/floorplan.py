@@ -336,6 +336,7 @@ def main():
     scan_cell_area = sum(count * scan_area(cell, areas) for cell, count in counts.items() if cell not in sizes)
     flops = sum(count for cell, count in counts.items() if FLOP.match(cell))
     cells = sum(count for cell, count in counts.items() if cell not in sizes)
+    slvt = sum(count for cell, count in counts.items() if cell.endswith("_ASAP7_75t_SL"))
     macros = sum(count for cell, count in counts.items() if cell in sizes)
     if macros != 19:
         sys.exit("floorplan: 19 macros expected, %d found" % macros)
@@ -388,6 +389,7 @@ def main():
     report = [
         "cells                %d" % cells,
         "flip-flops           %d" % flops,
+        "SLVT cells           %d (%.1f %%)" % (slvt, 100.0 * slvt / cells),
         "cell area            %.1f um2" % cell_area,
         "cell area, scan      %.1f um2" % scan_cell_area,
         "macro area           %.1f um2 (%d macros)" % (macro_area, macros),

@@ -10,7 +10,8 @@ FLOW_PIN = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
 PYTHON ?= python3
 
 # sources and constraints
-FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+# the design's own file list, without the macros' models: synthesis takes the macros from Liberty
+FLOW_RTL ?= $(filter-out rtl/macros/%,$(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])'))
 FLOW_SDC ?= constraints/lcp.sdc
 FLOW_SDC_HELPERS = /opt/signoff
 CORRECTION_UNITS ?=
@@ -68,7 +69,8 @@ $(FLOW_FLOORPLAN)/floorplan.tcl: $(FLOW_NETLIST) flow/floorplan.py
 	$(PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) --liberty $(FLOW_SLOW_CELL_LIBS) \
 	  --lef $(FLOW_MACRO_LEFS) --out $(FLOW_FLOORPLAN)
 
-# the stock flow, with the synthesized netlist and the constraints as its first results
+# the stock flow, with the synthesized netlist and the constraints as its first results; the
+# constraints are sourced where they lie, since they read files beside them
 FLOW_ORFS_WORK = $(FLOW_ABS)/orfs
 FLOW_ORFS_RESULTS = $(FLOW_ORFS_WORK)/results/asap7/lcp/base
 FLOW_ORFS_LOGS = $(FLOW_ORFS_WORK)/logs/asap7/lcp/base
@@ -81,7 +83,7 @@ FLOW_ORFS_MAKE = $(FLOW_PIN) $(ORFS) DESIGN_CONFIG=$(abspath flow/config.mk) WOR
 $(FLOW_ORFS_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_INPUTS)/sdc.txt $(FLOW_SETTINGS)
 	rm -rf $(FLOW_ORFS_WORK)
 	mkdir -p $(FLOW_ORFS_RESULTS)
-	cp $(FLOW_SDC) $(FLOW_ORFS_RESULTS)/1_2_yosys.sdc
+	echo 'source $(abspath $(FLOW_SDC))' > $(FLOW_ORFS_RESULTS)/1_2_yosys.sdc
 	cp $(FLOW_NETLIST) $@
 
 floorplan: $(FLOW_ORFS_RESULTS)/2_floorplan.odb
@@ -95,10 +97,10 @@ FLOW_PLACED_NETLIST = $(FLOW_BUILD)/placed.v
 FLOW_EQUIV_NETLIST = $(FLOW_BUILD)/placed_functional.v
 FLOW_REPORTS = $(FLOW_BUILD)/reports
 FLOW_MODES = ddr8000 ddr6400
-FLOW_MODE_SDC_ddr8000 ?= $(FLOW_SDC)
-FLOW_MODE_SDC_ddr6400 ?= $(FLOW_SDC)
+FLOW_MODE_SDC_ddr8000 ?= constraints/ddr8000.sdc
+FLOW_MODE_SDC_ddr6400 ?= constraints/ddr6400.sdc
 
-place: $(FLOW_DEF) $(FLOW_REPORTS)/checks.txt $(FLOW_REPORTS)/paths.txt $(FLOW_REPORTS)/placed.png
+place: $(FLOW_DEF) $(FLOW_REPORTS)/paths.txt $(FLOW_REPORTS)/placed.png $(FLOW_REPORTS)/checks.txt
 
 $(FLOW_ORFS_RESULTS)/3_place.odb: $(FLOW_ORFS_RESULTS)/2_floorplan.odb
 	$(FLOW_ORFS_MAKE) place
