@@ -117,7 +117,6 @@ module lcp #(
   logic         slot_erasure;
   logic [4:0]   slot_failed;
   logic         slot_mismatch;
-  logic         slot_last;
   logic         hold;
 
   logic         line_valid;
@@ -287,8 +286,7 @@ module lcp #(
     .slot_region    (slot_region),
     .slot_erasure   (slot_erasure),
     .slot_failed    (slot_failed),
-    .slot_mismatch  (slot_mismatch),
-    .slot_last      (slot_last)
+    .slot_mismatch  (slot_mismatch)
   );
 
   lcp_decode #(
@@ -305,7 +303,6 @@ module lcp #(
     .slot_erasure        (slot_erasure),
     .slot_failed         (slot_failed),
     .slot_mismatch       (slot_mismatch),
-    .slot_last           (slot_last),
     .slot_data0          (slot_data0),
     .slot_data1          (slot_data1),
     .hold                (hold),

@@ -30,8 +30,7 @@ module lcp_aligner (
   output logic [7:0] slot_region,
   output logic       slot_erasure,
   output logic [4:0] slot_failed,
-  output logic       slot_mismatch,
-  output logic       slot_last
+  output logic       slot_mismatch
 );
 
   logic half0;
@@ -120,9 +119,6 @@ module lcp_aligner (
       end
     end
   end
-
-  // every read has two slots, so the second is the last
-  assign slot_last = slot_half;
 
   lockstep_heads_agree: assert property (@(posedge clk) disable iff (rst) issue_lockstep |-> (half0 == half1) && (head_tag0 == head_tag1));
 

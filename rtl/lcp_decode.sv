@@ -14,7 +14,6 @@ module lcp_decode
   input  logic         slot_erasure,
   input  logic [4:0]   slot_failed,
   input  logic         slot_mismatch,
-  input  logic         slot_last,
   input  logic [319:0] slot_data0,
   input  logic [319:0] slot_data1,
   output logic         hold,

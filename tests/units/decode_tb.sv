@@ -260,7 +260,6 @@ module decode_tb;
   logic         slot_erasure;
   logic [4:0]   slot_failed;
   logic         slot_mismatch;
-  logic         slot_last;
   logic [319:0] slot_data0;
   logic [319:0] slot_data1;
   logic         hold;
@@ -289,7 +288,6 @@ module decode_tb;
     .slot_erasure        (slot_erasure),
     .slot_failed         (slot_failed),
     .slot_mismatch       (slot_mismatch),
-    .slot_last           (slot_last),
     .slot_data0          (slot_data0),
     .slot_data1          (slot_data1),
     .hold                (hold),
@@ -739,7 +737,6 @@ module decode_tb;
       slot_erasure <= slot.erasure;
       slot_failed <= slot.failed;
       slot_mismatch <= slot.mismatch;
-      slot_last <= 1'($urandom);
       slot_data0 <= slot.data0;
       slot_data1 <= slot.data1;
       expected.push_back(slot);
