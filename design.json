@@ -39,7 +39,34 @@
     {"port": "core_rst_n", "active": "low", "sync": false},
     {"port": "cfg_rst_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "lcp_tb",
+    "files": [
+      "tb/lcp_tb_log.sv",
+      "tb/lcp_tb_code.sv",
+      "tb/lcp_tb_phy.sv",
+      "tb/lcp_tb_axi.sv",
+      "tb/lcp_tb_board.sv",
+      "tb/lcp_tb_tests.sv",
+      "tb/lcp_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=code +seed=1",
+      "+test=mirror +seed=1",
+      "+test=writes +seed=1",
+      "+test=tags +seed=1",
+      "+test=host +seed=1",
+      "+test=axi +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_cfg +seed=1",
+      "+test=reset_power +seed=1",
+      "+test=rate +seed=1"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/lcp_model.py",
   "macros": [
