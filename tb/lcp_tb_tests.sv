@@ -1,0 +1,1361 @@
+package lcp_tb_tests;
+
+  import lcp_tb_code::*;
+  import lcp_tb_log::*;
+  import lcp_tb_axi::*;
+  import lcp_tb_board::*;
+
+  // registers
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h004;
+  localparam logic [11:0] CORRECTED_ADDRESS = 12'h010;
+  localparam logic [11:0] UNCORRECTABLE_ADDRESS = 12'h014;
+  localparam logic [11:0] MISMATCH_ADDRESS = 12'h018;
+  localparam logic [11:0] FIRST_ERROR_ADDRESS = 12'h020;
+  localparam logic [31:0] ID_VALUE = 32'h4c43_5001;
+  localparam int AXI_LIMIT = 400;
+
+  class lcp_tests;
+
+    lcp_board    board;
+    axi_master   axi;
+
+    // the bench triggers cycle once a core cycle, after it has driven its inputs
+    event        cycle;
+    int          now;
+    bit          sch_valid;
+    bit          host_valid;
+    bit          arvalid_pin;
+    int          power_edges;
+    real         core_period;
+    bit          settled;
+    int          planned_tag;
+
+    // requests to the bench
+    event        stop;
+    event        reset_go;
+    event        reset_done;
+    bit          reset_power;
+    bit          reset_core;
+    bit          reset_cfg;
+    real         reset_fraction;
+    event        rate_go;
+    event        rate_done;
+    bit          rate_select;
+
+    function new(lcp_board board_handle, axi_master axi_handle);
+      board = board_handle;
+      axi = axi_handle;
+      core_period = 1.0;
+    endfunction
+
+    // waiting
+    task cycles(int count);
+      repeat (count) @(cycle);
+    endtask
+
+    // a check that stops the run hands over to the bench, which ends it
+    task give_up(string check, string detail);
+      fail(check, detail);
+      ->stop;
+      forever
+        @(cycle);
+    endtask
+
+    task wait_idle(int limit, string what);
+      int waited;
+      waited = 0;
+      while (!(board.idle() && !axi.busy())) begin
+        @(cycle);
+        waited++;
+        if (waited > limit)
+          give_up("progress", $sformatf("%s not done after %0d cycles", what, limit));
+      end
+    endtask
+
+    task wait_reads(int target, int limit, string what);
+      int waited;
+      waited = 0;
+      while (board.reads_accepted < target) begin
+        @(cycle);
+        waited++;
+        if (waited > limit)
+          give_up("progress", $sformatf("%s: %0d of %0d reads accepted after %0d cycles", what, board.reads_accepted,
+                                        target, limit));
+      end
+    endtask
+
+    // requests
+    task issue(request_t request);
+      if (!request.write)
+        planned_tag = (planned_tag + board.lines_of(request.mirror)) % 128;
+      board.requests.push_back(request);
+    endtask
+
+    task offer_lines(int count);
+      for (int k = 0; k < count; k++)
+        board.offer_lines.push_back({16{$urandom()}});
+    endtask
+
+    task issue_write(bit mirror, logic [7:0] region);
+      offer_lines(board.lines_of(mirror));
+      issue(board.write_request(mirror, region));
+    endtask
+
+    function logic [11:0] region_address(int region);
+      return 12'h400 + 12'(4 * region);
+    endfunction
+
+    task wait_op(axi_op op, int limit);
+      int waited;
+      waited = 0;
+      while (!op.done()) begin
+        @(cycle);
+        waited++;
+        if (waited > limit)
+          give_up("axi progress", $sformatf("access to 0x%03h not answered after %0d cycles",
+                                            op.do_write ? op.write_address : op.read_address, limit));
+      end
+    endtask
+
+    task reg_write(logic [11:0] address, logic [31:0] data, logic [1:0] response = 2'd0,
+                             logic [3:0] strobe = 4'hf);
+      axi_op op;
+      op = axi_op::write_op(address, data, strobe);
+      axi.submit(op);
+      wait_op(op, AXI_LIMIT);
+      if (op.write_response !== response)
+        fail("axi write response", $sformatf("write to 0x%03h answered %0d, expected %0d", address,
+                                             op.write_response, response));
+    endtask
+
+    task reg_read(logic [11:0] address, output logic [31:0] data);
+      axi_op op;
+      op = axi_op::read_op(address);
+      axi.submit(op);
+      wait_op(op, AXI_LIMIT);
+      if (op.read_response !== 2'd0)
+        fail("axi read response", $sformatf("read of 0x%03h answered %0d", address, op.read_response));
+      data = op.read_data;
+    endtask
+
+    task reg_expect(logic [11:0] address, logic [31:0] value, string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data !== value)
+        fail(what, $sformatf("0x%03h reads 0x%08h, expected 0x%08h", address, data, value));
+    endtask
+
+    task region_write(int region, logic [31:0] value);
+      reg_write(region_address(region), value);
+      board.region_value[region] = value;
+      board.region_unsure[region] = 0;
+    endtask
+
+    task region_check(int region, string what);
+      logic [31:0] data;
+      reg_read(region_address(region), data);
+      if (board.region_unsure[region] && (data === board.region_value[region] || data === board.region_other[region]))
+      begin
+        board.region_value[region] = data;
+        board.region_unsure[region] = 0;
+      end
+      if (data !== board.region_value[region])
+        fail(what, $sformatf("region %0d reads 0x%08h, expected 0x%08h%s", region, data, board.region_value[region],
+                             board.region_unsure[region] ? $sformatf(" or 0x%08h", board.region_other[region]) : ""));
+      board.region_unsure[region] = 0;
+    endtask
+
+    task counter_check(logic [11:0] address, longint low, longint high, string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data < low || data > high)
+        fail(what, low == high ? $sformatf("0x%03h reads %0d, expected %0d", address, data, low) :
+                                 $sformatf("0x%03h reads %0d, expected %0d to %0d", address, data, low, high));
+    endtask
+
+    task log_check(string what);
+      logic [31:0] data;
+      counter_check(CORRECTED_ADDRESS, board.corrected_low, board.corrected_high, {what, ", corrected count"});
+      counter_check(UNCORRECTABLE_ADDRESS, board.uncorrectable_low, board.uncorrectable_high,
+                    {what, ", uncorrectable count"});
+      counter_check(MISMATCH_ADDRESS, board.mismatch_low, board.mismatch_high, {what, ", mismatch count"});
+      reg_read(FIRST_ERROR_ADDRESS, data);
+      if (board.first_state == 0 && data[0] !== 1'b0)
+        fail({what, ", first error"}, $sformatf("FIRST_ERROR 0x%08h valid with no error since the clear", data));
+      if (board.first_state == 1 && (data & board.first_mask) !== (board.first_value & board.first_mask))
+        fail({what, ", first error"}, $sformatf("FIRST_ERROR 0x%08h, expected 0x%08h in the bits 0x%08h", data,
+                                                board.first_value, board.first_mask));
+    endtask
+
+    // clears: 0 corrected, 1 uncorrectable, 2 mismatch
+    task counter_clear(int which);
+      axi_op op;
+      op = axi_op::write_op(CORRECTED_ADDRESS + 12'(4 * which), $urandom(), 4'hf);
+      board.clear_started(which);
+      axi.submit(op);
+      wait_op(op, AXI_LIMIT);
+      board.clear_finished(which, op.write_done_edge);
+      if (op.write_response !== 2'd0)
+        fail("axi write response", "counter clear not answered OKAY");
+    endtask
+
+    task log_clear();
+      for (int which = 0; which < 3; which++)
+        counter_clear(which);
+      first_error_clear();
+    endtask
+
+    task first_error_clear();
+      int released;
+      bit in_flight;
+      in_flight = 0;
+      foreach (board.expected[i])
+        if (board.expected[i].events > 0)
+          in_flight = 1;
+      released = board.event_lines_released;
+      reg_write(FIRST_ERROR_ADDRESS, $urandom());
+      board.first_error_cleared();
+      if (in_flight || board.event_lines_released != released)
+        board.first_state = 2;
+    endtask
+
+    task setup_regions();
+      region_write(REGION_FAILED_3, board.entry(1, 3, $urandom_range(0, 1)));
+      region_write(REGION_FAILED_12, board.entry(1, 12, $urandom_range(0, 1)));
+      region_write(REGION_MIRROR_0, board.entry(2, $urandom_range(0, 31), 0));
+      region_write(REGION_MIRROR_1, board.entry(2, $urandom_range(0, 31), 1));
+      region_write(REGION_RESERVED, board.entry(3, 3, $urandom_range(0, 1)));
+      region_write(REGION_FAILED_25, board.entry(1, 25, $urandom_range(0, 1)));
+      region_write(REGION_FAILED_0, board.entry(1, 0, $urandom_range(0, 1)));
+      region_write(REGION_FAILED_19, board.entry(1, 19, $urandom_range(0, 1)));
+      region_write(REGION_MIRROR_1B, board.entry(2, $urandom_range(0, 31), 1));
+      for (int r = 1; r <= 9; r++)
+        region_check(r, "region setup");
+    endtask
+
+    // resets and rate switches are driven by the bench at the pins
+    task reset(bit power, bit core, bit cfg, real fraction);
+      reset_power = power;
+      reset_core = core;
+      reset_cfg = cfg;
+      reset_fraction = fraction;
+      ->reset_go;
+      @(reset_done);
+    endtask
+
+    task rate(bit select);
+      wait_idle(2000, "traffic before a rate switch");
+      rate_select = select;
+      ->rate_go;
+      @(rate_done);
+    endtask
+
+    task wait_walk();
+      logic [31:0] status;
+      int waited;
+      cycles(8);
+      waited = 0;
+      do begin
+        reg_read(STATUS_ADDRESS, status);
+        waited++;
+        if (waited > 100)
+          give_up("region table walk", "STATUS bit 0 still set");
+      end while (status[0] !== 1'b0);
+      if (power_edges < 256)
+        fail("region table walk", $sformatf("walk reported done %0d cycles after reset", power_edges));
+    endtask
+
+    task start_run();
+      planned_tag = 0;
+      wait_walk();
+      settled = 1;
+      reg_expect(ID_ADDRESS, ID_VALUE, "ID register");
+      reg_expect(STATUS_ADDRESS, 32'h0, "STATUS register");
+      setup_regions();
+    endtask
+
+    // the code against the reference model's vectors
+    logic [335:0] decode_vectors [0:4095];
+    logic [291:0] encode_vectors [0:1023];
+
+    task check_vectors();
+      word_t result;
+      int status;
+      int position;
+      int mode;
+      int checked;
+      logic [335:0] vector;
+      logic [291:0] encoding;
+      for (int i = 0; i < 4096; i++)
+        decode_vectors[i] = '1;
+      for (int i = 0; i < 1024; i++)
+        encode_vectors[i] = '1;
+      $readmemh("tests/cases/decode_vectors.hex", decode_vectors);
+      $readmemh("tests/cases/encode_vectors.hex", encode_vectors);
+      checked = 0;
+      for (int i = 0; i < 4096; i++) begin
+        vector = decode_vectors[i];
+        if (vector[335:332] > 4'd3) begin
+          fail("decode vectors", $sformatf("line %0d missing or unreadable", i + 1));
+          break;
+        end
+        case (vector[335:332])
+          4'd1: mode = DECODE_FAILED;
+          4'd2: mode = DECODE_MIRRORED;
+          default: mode = DECODE_NORMAL;
+        endcase
+        lcp_code::decode(mode, vector[331:324], vector[323:164], result, status, position);
+        if (result !== vector[163:4] || status != vector[3:0])
+          fail("decode vectors", $sformatf("line %0d: status %0d word %h, expected status %0d word %h", i + 1, status,
+                                           result, vector[3:0], vector[163:4]));
+        else
+          checked++;
+      end
+      for (int i = 0; i < 1024; i++) begin
+        encoding = encode_vectors[i];
+        if (encoding[291:288] != 4'd0 && encoding[291:288] != 4'd2) begin
+          fail("encode vectors", $sformatf("line %0d missing or unreadable", i + 1));
+          break;
+        end
+        if (encoding[291:288] == 4'd2)
+          result = {80'b0, lcp_code::encode_mirrored(encoding[223:160])};
+        else
+          result = lcp_code::encode_lockstep(encoding[287:160]);
+        if (result !== encoding[159:0])
+          fail("encode vectors", $sformatf("line %0d: %h, expected %h", i + 1, result, encoding[159:0]));
+        else
+          checked++;
+      end
+      $display("bench: %0d of 5120 code vectors agree", checked);
+    endtask
+
+    task issue_mixed(int count, int error_percent);
+      request_t request;
+      for (int k = 0; k < count; k++) begin
+        request = board.mixed_request(error_percent);
+        if (request.write)
+          offer_lines(board.lines_of(request.mirror));
+        issue(request);
+      end
+    endtask
+
+    // lines lost in a core reset leave queued writes short of data
+    task refill_write_lines();
+      int needed;
+      needed = 0;
+      foreach (board.requests[i])
+        if (board.requests[i].write)
+          needed += board.lines_of(board.requests[i].mirror);
+      if (needed > board.offer_lines.size())
+        offer_lines(needed - board.offer_lines.size());
+    endtask
+
+    task wait_writes(int target, int limit, string what);
+      int waited;
+      waited = 0;
+      while (board.writes_accepted < target) begin
+        @(cycle);
+        waited++;
+        if (waited > limit)
+          give_up("progress", $sformatf("%s: write not accepted after %0d cycles", what, limit));
+      end
+    endtask
+
+    task wait_queued(int count, int limit);
+      int waited;
+      waited = 0;
+      while (board.queued.size() != count || board.offer_lines.size() != 0) begin
+        @(cycle);
+        waited++;
+        if (waited > limit)
+          give_up("progress", $sformatf("write queue holds %0d lines, expected %0d", board.queued.size(), count));
+      end
+    endtask
+
+    task check_throughput(int group, int reads, real per_read, string what);
+      int lines;
+      int span;
+      board.group_figures(group, lines, span);
+      $display("bench: %s, %0d lines in %0d cycles", what, lines, span);
+      if (span > per_read * reads)
+        fail(what, $sformatf("%0d reads took %0d cycles at the host, more than %0.1f a read", reads, span, per_read));
+    endtask
+
+    task test_workload();
+      request_t request;
+      int lines;
+      int span;
+      int codeword;
+      int error_offset;
+      start_run();
+      board.phy.fixed_delay[0] = $urandom_range(8, 40);
+      do
+        board.phy.fixed_delay[1] = $urandom_range(8, 40);
+      while (board.phy.fixed_delay[1] == board.phy.fixed_delay[0]);
+      board.host_ready_percent = 100;
+
+      // one codeword in 32 with a single-symbol error
+      error_offset = $urandom_range(0, 31);
+      codeword = 0;
+      for (int i = 0; i < 1000; i++) begin
+        request = board.read_request(0, 0, board.normal_region());
+        request.group = 1;
+        for (int c = 0; c < 8; c++) begin
+          if (codeword % 32 == error_offset)
+            board.add_error(request, c, $urandom_range(0, 19), board.nonzero());
+          codeword++;
+        end
+        issue(request);
+      end
+      wait_idle(4000, "workload");
+      board.group_figures(1, lines, span);
+      if (lines != 2000)
+        fail("workload", $sformatf("%0d lines returned, expected 2000", lines));
+      $display("FIGURE cycles_per_read %0.3f", span / 1000.0);
+
+      // isolated reads give the latency without contention
+      board.phy.fixed_delay[0] = 0;
+      board.phy.fixed_delay[1] = 0;
+      for (int i = 0; i < 24; i++) begin
+        case (i % 6)
+          3: begin
+            request = board.read_request(0, 0, REGION_FAILED_3);
+            for (int c = 0; c < 8; c++) begin
+              board.add_error(request, c, 3, board.nonzero());
+              board.add_error(request, c, 11, board.nonzero());
+            end
+          end
+          4: request = board.read_request(1, 0, REGION_MIRROR_0);
+          5: request = board.read_request(1, 1, REGION_MIRROR_1);
+          default: begin
+            request = board.read_request(0, 0, board.normal_region());
+            if (i % 2 == 1)
+              board.add_error(request, 7, $urandom_range(0, 19), board.nonzero());
+          end
+        endcase
+        request.isolated = 1;
+        issue(request);
+        wait_idle(400, "latency read");
+      end
+      if (board.latency_samples != 24)
+        fail("workload", $sformatf("%0d latency samples, expected 24", board.latency_samples));
+      $display("FIGURE read_latency %0d", board.latency_max);
+    endtask
+
+    task test_code();
+      request_t request;
+      int positions [4];
+      int failed_regions [4];
+      int failed_devices [4];
+      int c;
+      int p;
+      symbol_t value;
+      start_run();
+      check_vectors();
+      board.host_ready_percent = 90;
+
+      // normal mode: every position corrected
+      for (p = 0; p < 20; p++) begin
+        request = board.read_request(0, 0, board.normal_region());
+        for (c = 0; c < 8; c++)
+          board.add_error(request, c, p, board.nonzero());
+        board.expect_outcome(request, CORRECTED, "single symbol");
+        issue(request);
+      end
+
+      // two and three symbols are never miscorrected
+      for (int count = 2; count <= 3; count++)
+        for (int i = 0; i < 6; i++) begin
+          request = board.read_request(0, 0, board.normal_region());
+          for (c = 0; c < 8; c++) begin
+            board.pick_positions(count, 20, -1, positions);
+            for (int k = 0; k < count; k++)
+              board.add_error(request, c, positions[k], board.nonzero());
+          end
+          board.expect_outcome(request, UNCORRECTABLE, "two or three symbols");
+          issue(request);
+        end
+
+      // the reserved mode and a failed device above 19 decode as normal
+      foreach (failed_regions[i])
+        failed_regions[i] = 0;
+      for (int i = 0; i < 2; i++) begin
+        request = board.read_request(0, 0, i == 0 ? 8'(REGION_RESERVED) : 8'(REGION_FAILED_25));
+        for (c = 0; c < 8; c++)
+          board.add_error(request, c, $urandom_range(0, 19), board.nonzero());
+        board.expect_outcome(request, CORRECTED, "normal decoding of mode 3 or device 25");
+        issue(request);
+        request = board.read_request(0, 0, i == 0 ? 8'(REGION_RESERVED) : 8'(REGION_FAILED_25));
+        for (c = 0; c < 8; c++) begin
+          board.add_error(request, c, 3, board.nonzero());
+          board.add_error(request, c, 12, board.nonzero());
+        end
+        board.expect_outcome(request, UNCORRECTABLE, "normal decoding of mode 3 or device 25");
+        issue(request);
+      end
+      wait_idle(3000, "normal-mode reads");
+      log_check("normal mode");
+
+      // device 3 failed and an equal error on device 12, so S0 is zero
+      request = board.read_request(0, 0, REGION_FAILED_3);
+      for (c = 0; c < 8; c++) begin
+        value = board.nonzero();
+        board.add_error(request, c, 3, value);
+        board.add_error(request, c, 12, value);
+      end
+      board.expect_outcome(request, CORRECTED, "failed device with an equal error");
+      issue(request);
+
+      // the failed device alone, and no error at all
+      request = board.read_request(0, 0, REGION_FAILED_3);
+      for (c = 0; c < 8; c++)
+        board.add_error(request, c, 3, board.nonzero());
+      board.expect_outcome(request, CORRECTED, "failed device alone");
+      issue(request);
+      request = board.read_request(0, 0, REGION_FAILED_3);
+      board.expect_outcome(request, CLEAN, "failed device without error");
+      issue(request);
+
+      // the failed device and one more symbol, at every other position
+      for (p = 0; p < 20; p++) begin
+        if (p == 3)
+          continue;
+        request = board.read_request(0, 0, REGION_FAILED_3);
+        for (c = 0; c < 8; c++) begin
+          board.add_error(request, c, 3, board.nonzero());
+          board.add_error(request, c, p, board.nonzero());
+        end
+        board.expect_outcome(request, CORRECTED, "failed device and one symbol");
+        issue(request);
+      end
+
+      // other failed devices, with a further error or with it alone
+      failed_regions = '{REGION_FAILED_12, REGION_FAILED_0, REGION_FAILED_19, REGION_FAILED_3};
+      failed_devices = '{12, 0, 19, 3};
+      for (int i = 0; i < 4; i++) begin
+        request = board.read_request(0, 0, 8'(failed_regions[i]));
+        for (c = 0; c < 8; c++) begin
+          board.pick_positions(1, 20, failed_devices[i], positions);
+          if (i < 3)
+            board.add_error(request, c, failed_devices[i], board.nonzero());
+          board.add_error(request, c, positions[0], board.nonzero());
+        end
+        board.expect_outcome(request, CORRECTED, "failed device and one symbol");
+        issue(request);
+      end
+
+      // the failed device and two more symbols are never miscorrected
+      for (int i = 0; i < 4; i++) begin
+        request = board.read_request(0, 0, i % 2 ? 8'(REGION_FAILED_3) : 8'(REGION_FAILED_12));
+        for (c = 0; c < 8; c++) begin
+          board.pick_positions(2, 20, i % 2 ? 3 : 12, positions);
+          board.add_error(request, c, i % 2 ? 3 : 12, board.nonzero());
+          board.add_error(request, c, positions[0], board.nonzero());
+          board.add_error(request, c, positions[1], board.nonzero());
+        end
+        board.expect_outcome(request, UNCORRECTABLE, "failed device and two symbols");
+        issue(request);
+      end
+      wait_idle(3000, "failed-device reads");
+      log_check("failed-device mode");
+
+      // mirrored: every local position on both channels
+      for (int q = 0; q < 10; q++)
+        for (int chan = 0; chan < 2; chan++) begin
+          request = board.read_request(1, chan, board.mirrored_region(chan));
+          for (c = 0; c < 8; c++)
+            board.add_error(request, c, q, board.nonzero());
+          board.expect_outcome(request, CORRECTED, "mirrored single symbol");
+          issue(request);
+        end
+
+      // two symbols in a half-codeword follow the decoding rules, miscorrection included
+      for (int i = 0; i < 8; i++) begin
+        request = board.read_request(1, i % 2, board.mirrored_region(i % 2));
+        for (c = 0; c < 8; c++) begin
+          board.pick_positions(2, 10, -1, positions);
+          board.add_error(request, c, positions[0], board.nonzero());
+          board.add_error(request, c, positions[1], board.nonzero());
+        end
+        board.expect_outcome(request, -1, "mirrored two symbols");
+        issue(request);
+      end
+      wait_idle(3000, "mirrored reads");
+      log_check("mirrored mode");
+
+      // first error register
+      log_clear();
+      log_check("after clear");
+      c = $urandom_range(0, 7);
+      request = board.read_request(0, 0, board.normal_region());
+      board.add_error(request, c, $urandom_range(0, 19), board.nonzero());
+      request.first_error_probe = 1;
+      issue(request);
+      wait_idle(400, "first error read");
+      log_check("first corrected error");
+
+      request = board.read_request(0, 0, board.normal_region());
+      board.add_error(request, 2, 4, board.nonzero());
+      board.add_error(request, 2, 15, board.nonzero());
+      issue(request);
+      wait_idle(400, "second error read");
+      log_check("first error kept");
+
+      first_error_clear();
+      log_check("first error cleared");
+      request = board.read_request(0, 0, board.normal_region());
+      c = $urandom_range(0, 7);
+      board.add_error(request, c, 1, board.nonzero());
+      board.add_error(request, c, 17, board.nonzero());
+      request.first_error_probe = 1;
+      issue(request);
+      wait_idle(400, "uncorrectable read");
+      log_check("first uncorrectable error");
+
+      first_error_clear();
+      request = board.read_request(1, 1, REGION_MIRROR_1);
+      board.add_error(request, 4 + $urandom_range(0, 3), $urandom_range(0, 9), board.nonzero());
+      request.first_error_probe = 1;
+      issue(request);
+      wait_idle(400, "mirrored error read");
+      log_check("first mirrored error");
+
+      first_error_clear();
+      request = board.read_request(0, 0, REGION_FAILED_3);
+      board.add_error(request, $urandom_range(0, 7), 3, board.nonzero());
+      request.first_error_probe = 1;
+      issue(request);
+      wait_idle(400, "failed device read");
+      log_check("first error on the failed device");
+
+      first_error_clear();
+      request = board.read_request(0, 0, REGION_FAILED_3);
+      c = $urandom_range(0, 7);
+      board.add_error(request, c, 3, board.nonzero());
+      board.add_error(request, c, 16, board.nonzero());
+      request.first_error_probe = 1;
+      issue(request);
+      wait_idle(400, "failed device read");
+      log_check("first error beside the failed device");
+    endtask
+
+    task test_mirror();
+      request_t request;
+      int low_before;
+      int start;
+      int positions [4];
+      bit chan;
+      start_run();
+      board.host_ready_percent = 100;
+
+      // both channels at once outrun the aligner, so the credits must hold requests off
+      for (int phase = 0; phase < 2; phase++) begin
+        board.phy.fixed_delay[0] = phase == 0 ? 10 : 0;
+        board.phy.fixed_delay[1] = phase == 0 ? 10 : 0;
+        board.phy.delay_low = 8;
+        board.phy.delay_high = 16;
+        low_before = board.ready_low_with_valid;
+        start = now;
+        for (int i = 0; i < 300; i++) begin
+          chan = phase == 0 ? i % 2 : $urandom_range(0, 1);
+          request = board.read_request(1, chan, board.mirrored_region(chan));
+          if (i % 5 == 0)
+            board.add_error(request, $urandom_range(0, 7), $urandom_range(0, 9), board.nonzero());
+          request.group = 2 + 8 * phase;
+          issue(request);
+        end
+        wait_idle(3000, "mirrored reads on both channels");
+        $display("bench: mirrored reads on both channels for %0d cycles, request held off in %0d", now - start,
+                 board.ready_low_with_valid - low_before);
+        if (now - start < 200)
+          fail("mirrored reads", "sustained for less than 200 cycles");
+        if (board.ready_low_with_valid == low_before)
+          fail("return buffer credits", "sch_req_ready never dropped under mirrored reads on both channels");
+      end
+      check_throughput(2, 300, 2.0, "mirrored reads on both channels");
+
+      // each channel alone, at the rate the DFI delivers
+      board.phy.fixed_delay[0] = 12;
+      board.phy.fixed_delay[1] = 23;
+      for (int channel = 0; channel < 2; channel++) begin
+        for (int i = 0; i < 110; i++) begin
+          request = board.read_request(1, channel, board.mirrored_region(channel));
+          request.group = 3 + channel;
+          issue(request);
+        end
+        wait_idle(1500, "mirrored reads on one channel");
+        check_throughput(3 + channel, 110, 2.0, "mirrored reads on one channel");
+      end
+
+      // failed-device reads: every codeword asks for a correction unit
+      for (int i = 0; i < 110; i++) begin
+        request = board.read_request(0, 0, REGION_FAILED_3);
+        for (int c = 0; c < 8; c++) begin
+          board.pick_positions(1, 20, 3, positions);
+          board.add_error(request, c, 3, board.nonzero());
+          board.add_error(request, c, positions[0], board.nonzero());
+        end
+        request.group = 5;
+        issue(request);
+      end
+      wait_idle(1500, "failed-device reads");
+      check_throughput(5, 110, 2.0, "failed-device reads");
+      board.phy.fixed_delay[0] = 0;
+      board.phy.fixed_delay[1] = 0;
+      board.phy.delay_high = 63;
+      log_check("sustained reads");
+
+      // requests that disagree with their region entry
+      board.host_ready_percent = 80;
+      issue(board.read_request(0, 0, REGION_MIRROR_0));
+      issue(board.read_request(0, 0, board.normal_region()));
+      issue(board.read_request(1, $urandom_range(0, 1), board.normal_region()));
+      issue(board.read_request(1, 1, REGION_MIRROR_0));
+      issue(board.read_request(1, 0, REGION_MIRROR_1));
+      issue(board.read_request(1, 0, REGION_MIRROR_0));
+      issue(board.read_request(1, $urandom_range(0, 1), REGION_FAILED_3));
+      issue(board.read_request(0, 0, REGION_MIRROR_1B));
+      wait_idle(1000, "mismatched reads");
+      log_check("mismatched reads");
+
+      // tags out of sequence land on the lines the sequence expects
+      request = board.read_request(0, 0, board.normal_region());
+      request.tag_forced = 1;
+      request.tag = planned_tag + 3;
+      issue(request);
+      issue(board.read_request(0, 0, board.normal_region()));
+      request = board.read_request(1, 1, REGION_MIRROR_1);
+      request.tag_forced = 1;
+      request.tag = planned_tag + 64;
+      issue(request);
+      issue(board.read_request(1, 0, REGION_MIRROR_0));
+      wait_idle(1000, "out-of-sequence reads");
+      log_check("out-of-sequence tags");
+
+      // a half-burst with no read outstanding is dropped
+      board.phy.spurious_cycle[0] = now + 4;
+      board.phy.spurious_cycle[1] = now + 9;
+      cycles(12);
+      issue(board.read_request(0, 0, board.normal_region()));
+      issue(board.read_request(1, 1, REGION_MIRROR_1));
+      wait_idle(400, "reads after a stray half-burst");
+    endtask
+
+    task test_writes();
+      int accepted;
+      int edges [$];
+      start_run();
+      board.host_ready_percent = 100;
+
+      // a mirrored write needs exactly one queued line
+      offer_lines(1);
+      wait_queued(1, 32);
+      cycles(4);
+      accepted = board.writes_accepted;
+      issue(board.write_request(1, REGION_MIRROR_0));
+      wait_writes(accepted + 1, 32, "mirrored write with one line queued");
+      wait_idle(100, "mirrored write");
+
+      // a lockstep write waits for its second line
+      offer_lines(1);
+      wait_queued(1, 32);
+      accepted = board.writes_accepted;
+      issue(board.write_request(0, board.normal_region()));
+      cycles(24);
+      if (board.writes_accepted != accepted)
+        fail("write ready rule", "lockstep write accepted with one line queued");
+      offer_lines(1);
+      wait_writes(accepted + 1, 32, "lockstep write after its second line");
+      wait_idle(100, "lockstep write");
+
+      // writes back to back are two cycles apart at the least
+      for (int pair = 0; pair < 4; pair++) begin
+        bit first_mirror;
+        bit second_mirror;
+        first_mirror = pair[0];
+        second_mirror = pair[1];
+        offer_lines(board.lines_of(first_mirror) + board.lines_of(second_mirror));
+        wait_queued(board.lines_of(first_mirror) + board.lines_of(second_mirror), 32);
+        accepted = board.writes_accepted;
+        issue(board.write_request(first_mirror, first_mirror ? board.mirrored_region(0) : board.normal_region()));
+        issue(board.write_request(second_mirror, second_mirror ? board.mirrored_region(1) : board.normal_region()));
+        wait_writes(accepted + 2, 32, "writes back to back");
+        edges = board.write_accept_edges;
+        $display("bench: writes back to back accepted %0d cycles apart", edges[$] - edges[$ - 1]);
+        wait_idle(100, "writes back to back");
+      end
+
+      // the write queue holds four lines
+      offer_lines(6);
+      cycles(30);
+      if (board.queued.size() != 4)
+        fail("write queue", $sformatf("holds %0d lines with six offered, expected 4", board.queued.size()));
+      for (int k = 0; k < 3; k++)
+        issue(board.write_request(0, board.normal_region()));
+      wait_idle(200, "full write queue");
+
+      // writes that disagree with their region entry are done as requested and counted
+      issue_write(0, REGION_MIRROR_0);
+      issue_write(1, board.normal_region());
+      issue_write(1, REGION_FAILED_3);
+      wait_idle(200, "mismatched writes");
+      cycles(20);
+      log_check("mismatched writes");
+
+      // random mix of reads and writes
+      board.offer_percent = 70;
+      board.host_ready_percent = 80;
+      board.valid_percent = 70;
+      issue_mixed(240, 5);
+      wait_idle(3000, "mixed reads and writes");
+      board.valid_percent = 100;
+      issue_mixed(120, 5);
+      wait_idle(3000, "mixed reads and writes");
+    endtask
+
+    task test_tags();
+      request_t request;
+      int hits;
+      int start;
+      int reads_before;
+      bit chan;
+      start_run();
+
+      // one lockstep read at tag 0, the channels a cycle apart, the host not ready until both lines wait
+      request = board.read_request(0, 0, board.normal_region());
+      request.delay[0] = 9;
+      request.delay[1] = 10;
+      board.host_scripted = 1;
+      board.host_window_from = 0;
+      board.host_window_to = 0;
+      board.host_release = now + 60;
+      issue(request);
+      wait_idle(200, "lockstep read behind a host stall");
+
+      // lockstep, then mirrored on channel 1 and on channel 0, with a two-cycle host window moved over them
+      for (int window = 0; window < 40; window++) begin
+        start = now + 1;
+        board.host_window_from = start + window;
+        board.host_window_to = start + window + 2;
+        board.host_release = start + 70;
+        request = board.read_request(0, 0, board.normal_region());
+        request.delay[0] = 8;
+        request.delay[1] = 9;
+        issue(request);
+        request = board.read_request(1, 1, board.mirrored_region(1));
+        request.delay[1] = 10;
+        issue(request);
+        request = board.read_request(1, 0, board.mirrored_region(0));
+        request.delay[0] = 11;
+        issue(request);
+        wait_idle(200, "lockstep and two mirrored reads");
+        if (board.read_accept_edges[$] - board.read_accept_edges[$ - 2] != 2)
+          $display("bench: the three reads were accepted over %0d cycles",
+                   board.read_accept_edges[$] - board.read_accept_edges[$ - 2] + 1);
+      end
+      board.host_scripted = 0;
+
+      // lockstep and mirrored reads in any order, across tag 127
+      board.host_ready_percent = 70;
+      hits = 0;
+      for (int i = 0; i < 220 || hits < 3; i++) begin
+        chan = $urandom_range(0, 1);
+        if (planned_tag == 127) begin
+          hits++;
+          request = board.read_request(hits == 2, chan, hits == 2 ? board.mirrored_region(chan) : board.normal_region());
+        end else if (planned_tag == 126 || $urandom_range(0, 1))
+          request = board.read_request(1, chan, board.mirrored_region(chan));
+        else
+          request = board.read_request(0, 0, board.normal_region());
+        issue(request);
+      end
+      wait_idle(3000, "tag sequence");
+
+      // lockstep on tags 0 and 1 and at once a mirrored read on tag 2, host ready high and stalled
+      for (int round = 0; round < 6; round++) begin
+        while (planned_tag != 0) begin
+          if (planned_tag == 127)
+            request = board.read_request(1, 0, REGION_MIRROR_0);
+          else
+            request = board.read_request(0, 0, board.normal_region());
+          issue(request);
+        end
+        wait_idle(1000, "lines up to tag 127");
+        board.host_ready_percent = round < 3 ? 100 : 50;
+        if (round >= 3)
+          board.host_stall_until = now + 10 + $urandom_range(0, 40);
+        issue(board.read_request(0, 0, board.normal_region()));
+        chan = round % 2;
+        issue(board.read_request(1, chan, board.mirrored_region(chan)));
+        for (int i = 0; i < 10; i++) begin
+          issue(board.read_request(0, 0, board.normal_region()));
+          chan = $urandom_range(0, 1);
+          issue(board.read_request(1, chan, board.mirrored_region(chan)));
+        end
+        wait_idle(1000, "lockstep then mirrored");
+      end
+
+      // the same pattern anywhere in the sequence, with short stalls at random
+      board.host_ready_percent = 60;
+      for (int i = 0; i < 60; i++) begin
+        if (i % 8 == 0)
+          board.host_stall_until = now + $urandom_range(2, 30);
+        issue(board.read_request(0, 0, board.normal_region()));
+        chan = $urandom_range(0, 1);
+        issue(board.read_request(1, chan, board.mirrored_region(chan)));
+        if (i % 4 == 0)
+          cycles($urandom_range(0, 40));
+      end
+      wait_idle(3000, "lockstep then mirrored");
+
+      // a long host stall: reads that reuse a tag wait until the host takes its line
+      board.host_ready_percent = 100;
+      board.host_stall_until = now + 500;
+      reads_before = board.reads_accepted;
+      for (int i = 0; i < 80; i++)
+        issue(board.read_request(0, 0, board.normal_region()));
+      cycles(480);
+      $display("bench: %0d lockstep reads accepted while the host stalled", board.reads_accepted - reads_before);
+      if (2 * (board.reads_accepted - reads_before) > 130)
+        fail("tag reuse", "more lines accepted than the reorder buffer and output stage hold");
+      wait_idle(2000, "long host stall");
+
+      board.host_stall_until = now + 400;
+      reads_before = board.reads_accepted;
+      for (int i = 0; i < 150; i++) begin
+        chan = i % 2;
+        issue(board.read_request(1, chan, board.mirrored_region(chan)));
+      end
+      cycles(380);
+      if (board.reads_accepted - reads_before > 130)
+        fail("tag reuse", "more lines accepted than the reorder buffer and output stage hold");
+      wait_idle(2000, "long host stall");
+    endtask
+
+    task test_host();
+      int waited;
+      start_run();
+
+      // a line in the output stage is offered while the host is not ready
+      board.host_scripted = 1;
+      board.host_window_from = 0;
+      board.host_window_to = 0;
+      board.host_release = now + 1000;
+      issue(board.read_request(1, 1, board.mirrored_region(1)));
+      waited = 0;
+      while (!host_valid) begin
+        @(cycle);
+        waited++;
+        if (waited > 100)
+          give_up("host output", "host_rd_valid never rose for a line while host_rd_ready was low");
+      end
+      board.host_scripted = 0;
+
+      // a host that raises ready only after it sees valid
+      board.host_reactive = 1;
+      wait_idle(100, "reactive host");
+      issue_mixed(60, 5);
+      wait_idle(2000, "reactive host");
+      board.host_reactive = 0;
+
+      // random host ready with mixed traffic and stalls
+      board.host_ready_percent = 50;
+      board.valid_percent = 80;
+      for (int k = 0; k < 5; k++) begin
+        issue_mixed(50, 5);
+        cycles($urandom_range(20, 80));
+        board.host_stall_until = now + $urandom_range(10, 60);
+      end
+      wait_idle(3000, "random host ready");
+
+      // ready in every other cycle
+      board.host_ready_percent = 100;
+      board.host_ready_period = 2;
+      issue_mixed(80, 5);
+      wait_idle(2000, "host ready every other cycle");
+      board.host_ready_period = 1;
+
+      // ready held high: one lockstep read per two cycles
+      board.valid_percent = 100;
+      board.phy.fixed_delay[0] = 30;
+      board.phy.fixed_delay[1] = 17;
+      for (int i = 0; i < 200; i++) begin
+        request_t request;
+        request = board.read_request(0, 0, board.normal_region());
+        request.group = 6;
+        if (i % 4 == 0)
+          board.add_error(request, $urandom_range(0, 7), $urandom_range(0, 19), board.nonzero());
+        issue(request);
+      end
+      wait_idle(1500, "host ready high");
+      check_throughput(6, 200, 2.0, "host ready held high");
+    endtask
+
+    task region_sweep(int count);
+      int regions [$];
+      int region;
+      for (int k = 0; k < count; k++) begin
+        region = k == 0 ? 0 : (k == 1 ? 255 : $urandom_range(200, 254));
+        regions.push_back(region);
+        region_write(region, $urandom());
+      end
+      foreach (regions[k])
+        region_check(regions[k], "region table");
+    endtask
+
+    task test_axi();
+      axi_op op;
+      logic [31:0] value;
+      logic [11:0] unmapped [14] = '{12'h008, 12'h00c, 12'h01c, 12'h024, 12'h030, 12'h100, 12'h3fc, 12'h800, 12'ha00,
+                                     12'hffc, 12'h001, 12'h012, 12'h402, 12'h7ff};
+      logic [3:0] strobes [5] = '{4'h7, 4'h0, 4'h1, 4'h8, 4'he};
+      int low_before;
+      int gaps_before;
+      int start;
+      int region;
+      start_run();
+
+      // register map, with address and data of some writes offered apart
+      axi.skew_percent = 50;
+      foreach (unmapped[k])
+        reg_expect(unmapped[k], 32'h0, "unmapped read");
+      reg_write(12'h008, $urandom(), 2'd2);
+      reg_write(12'h800, $urandom(), 2'd2);
+      reg_write(12'hffc, $urandom(), 2'd2);
+      region_write(0, $urandom());
+      region_write(1, board.region_value[1]);
+      reg_write(12'h401, $urandom(), 2'd2);
+      reg_write(12'h403, $urandom(), 2'd2);
+      reg_write(12'h011, $urandom(), 2'd2);
+      region_check(0, "unaligned write");
+      region_check(1, "unaligned write");
+      region_write(220, $urandom());
+      foreach (strobes[k])
+        reg_write(region_address(220), $urandom(), 2'd2, strobes[k]);
+      region_check(220, "partial write");
+      reg_write(ID_ADDRESS, $urandom());
+      reg_expect(ID_ADDRESS, ID_VALUE, "ID after a write");
+      reg_write(STATUS_ADDRESS, $urandom());
+      reg_expect(STATUS_ADDRESS, 32'h0, "STATUS after a write");
+
+      // region table
+      region_sweep(40);
+
+      // a write and a read offered together: the write is taken first
+      op = new();
+      op.do_write = 1;
+      op.do_read = 1;
+      op.write_address = region_address(230);
+      op.read_address = region_address(230);
+      op.write_data = $urandom();
+      axi.submit(op);
+      wait_op(op, AXI_LIMIT);
+      board.region_value[230] = op.write_data;
+      if (op.read_data !== op.write_data || op.write_response !== 2'd0 || op.read_response !== 2'd0)
+        fail("axi order", $sformatf("read beside a write returned 0x%08h, written 0x%08h", op.read_data,
+                                    op.write_data));
+
+      // responses are held until the master takes them
+      axi.stall_percent = 70;
+      region_sweep(8);
+      reg_expect(ID_ADDRESS, ID_VALUE, "ID with response stalls");
+      axi.stall_percent = 0;
+
+      axi.skew_percent = 0;
+
+      // full-rate lookups: a lockstep read and a mirrored write in alternate cycles
+      board.phy.fixed_delay[0] = 16;
+      board.phy.fixed_delay[1] = 27;
+      board.host_ready_percent = 100;
+      for (int i = 0; i < 220; i++) begin
+        request_t request;
+        request = board.read_request(0, 0, board.normal_region());
+        if (i % 3 == 0)
+          board.add_error(request, $urandom_range(0, 7), $urandom_range(0, 19), board.nonzero());
+        issue(request);
+        issue_write(1, REGION_MIRROR_0);
+      end
+      wait_reads(board.reads_accepted + 20, 200, "full-rate traffic");
+      for (int k = 0; k < 12; k++) begin
+        region = k < 9 ? k + 1 : $urandom_range(200, 254);
+        low_before = board.ready_low_with_valid;
+        gaps_before = board.request_gaps;
+        start = now;
+        if (k >= 9)
+          region_write(region, $urandom());
+        else
+          region_check(region, "region read under full-rate lookups");
+        if (now - start > 100)
+          fail("axi under lookups", $sformatf("region access took %0d cycles", now - start));
+        if (board.request_gaps == gaps_before && board.ready_low_with_valid == low_before)
+          fail("axi under lookups", "region access done with no cycle free of lookups");
+        if (k == 4)
+          counter_clear(0);
+        if (k == 6)
+          log_check("error log under lookups");
+      end
+      wait_idle(3000, "full-rate traffic");
+      log_check("after full-rate traffic");
+      board.phy.fixed_delay[0] = 0;
+      board.phy.fixed_delay[1] = 0;
+      for (int r = 1; r <= 9; r++)
+        region_check(r, "regions after traffic");
+    endtask
+
+    // resets
+    task wait_busy_moment(int limit);
+      int waited;
+      waited = 0;
+      while (!(sch_valid && host_valid && !board.phy.idle())) begin
+        @(cycle);
+        waited++;
+        if (waited > limit)
+          give_up("bench reset timing", "no cycle with a request and a line offered and returns pending");
+      end
+    endtask
+
+    task wait_for_line(int limit);
+      int waited;
+      waited = 0;
+      while (!host_valid) begin
+        @(cycle);
+        waited++;
+        if (waited > limit)
+          give_up("bench reset timing", "no line offered to the host");
+      end
+    endtask
+
+    task wait_op_start(axi_op op);
+      int waited;
+      waited = 0;
+      while (!op.started()) begin
+        @(cycle);
+        waited++;
+        if (waited > AXI_LIMIT)
+          give_up("axi progress", "access not started");
+      end
+    endtask
+
+    // an access to the region table or the error log with a reset in its k-th cycle
+    task reset_in_access(bit power, bit core, bit cfg, int kind, int offset);
+      axi_op op;
+      int region;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      longint old_count;
+      region = 200 + $urandom_range(0, 50);
+      old_value = board.region_value[region];
+      new_value = $urandom();
+      old_count = board.corrected_low;
+      case (kind)
+        0: op = axi_op::write_op(region_address(region), new_value, 4'hf);
+        1: op = axi_op::read_op(region_address(region));
+        2: op = axi_op::write_op(CORRECTED_ADDRESS, $urandom(), 4'hf);
+        default: op = axi_op::read_op(CORRECTED_ADDRESS);
+      endcase
+      axi.submit(op);
+      wait_op_start(op);
+      cycles(offset);
+      reset(power, core, cfg, offset % 2 ? 0.5 : (core_period - 0.03) / core_period);
+      wait_op(op, 800);
+      if (power) begin
+        wait_walk();
+        return;
+      end
+      if (op.cut) begin
+        if (kind == 0) begin
+          board.region_other[region] = new_value;
+          board.region_unsure[region] = 1;
+        end
+        if (kind == 2 && board.corrected_low == board.corrected_high) begin
+          board.corrected_low = 0;
+        end
+      end else begin
+        if (op.do_write && op.write_response !== 2'd0)
+          fail("axi across a reset", $sformatf("write answered %0d", op.write_response));
+        if (op.do_read && op.read_response !== 2'd0)
+          fail("axi across a reset", $sformatf("read answered %0d", op.read_response));
+        if (kind == 0)
+          board.region_value[region] = new_value;
+        if (kind == 1 && op.read_data !== old_value)
+          fail("axi across a reset", $sformatf("region %0d read 0x%08h, expected 0x%08h", region, op.read_data,
+                                               old_value));
+        if (kind == 2) begin
+          board.corrected_low = 0;
+          board.corrected_high = 0;
+        end
+        if (kind == 3 && op.read_data !== old_count)
+          fail("axi across a reset", $sformatf("CORRECTED read %0d, expected %0d", op.read_data, old_count));
+      end
+      region_check(region, "region across a reset");
+      region_check(region == 250 ? 200 : region + 1, "neighbouring region across a reset");
+      counter_check(CORRECTED_ADDRESS, board.corrected_low, board.corrected_high, "CORRECTED across a reset");
+      if (kind == 2)
+        board.corrected_high = board.corrected_low;
+    endtask
+
+    task measure_access(int kind, output int length);
+      axi_op op;
+      case (kind)
+        0: op = axi_op::write_op(region_address(251), $urandom(), 4'hf);
+        1: op = axi_op::read_op(region_address(251));
+        2: op = axi_op::write_op(CORRECTED_ADDRESS, $urandom(), 4'hf);
+        default: op = axi_op::read_op(CORRECTED_ADDRESS);
+      endcase
+      if (kind == 2)
+        board.clear_started(0);
+      axi.submit(op);
+      wait_op(op, AXI_LIMIT);
+      if (kind == 0)
+        board.region_value[251] = op.write_data;
+      if (kind == 2)
+        board.clear_finished(0, now);
+      length = now - op.start_edge;
+    endtask
+
+    // corrected codewords to give the counter a value that a clear changes
+    task seed_counter();
+      request_t request;
+      request = board.read_request(0, 0, board.normal_region());
+      for (int c = 0; c < 8; c++)
+        board.add_error(request, c, $urandom_range(0, 19), board.nonzero());
+      issue(request);
+      wait_idle(400, "counter read");
+    endtask
+
+    task reset_sweep(bit power, bit core, bit cfg, int kinds);
+      int length;
+      for (int kind = 0; kind < kinds; kind++) begin
+        measure_access(kind, length);
+        $display("bench: access kind %0d takes %0d core cycles, reset in each", kind, length);
+        for (int offset = 0; offset <= length + 1; offset++) begin
+          if (kind >= 2)
+            seed_counter();
+          reset_in_access(power, core, cfg, kind, offset);
+        end
+      end
+    endtask
+
+    task traffic_reset(bit power, bit core, bit cfg, real fraction);
+      issue_mixed(120, 5);
+      wait_reads(board.reads_accepted + 30, 600, "traffic before a reset");
+      wait_busy_moment(400);
+      reset(power, core, cfg, fraction);
+      refill_write_lines();
+    endtask
+
+    task test_reset_core();
+      real fractions [4] = '{0.5, 0.97, 0.3, 0.75};
+      start_run();
+      board.host_ready_percent = 80;
+      for (int k = 0; k < 4; k++) begin
+        traffic_reset(0, 1, 0, fractions[k]);
+        wait_idle(3000, "traffic after a core reset");
+        for (int r = 1; r <= 9; r++)
+          region_check(r, "region kept by a core reset");
+        log_check("error log kept by a core reset");
+      end
+      board.host_ready_percent = 100;
+      reset_sweep(0, 1, 0, 4);
+      issue_mixed(40, 5);
+    endtask
+
+    task test_reset_cfg();
+      real fractions [3] = '{0.5, 0.97, 0.3};
+      start_run();
+      board.host_ready_percent = 80;
+      for (int k = 0; k < 3; k++) begin
+        axi_op op;
+        issue_mixed(100, 5);
+        wait_reads(board.reads_accepted + 20, 600, "traffic before a cfg reset");
+        wait_for_line(400);
+        op = axi_op::read_op(region_address(k + 1));
+        axi.submit(op);
+        wait_op_start(op);
+        reset(0, 0, 1, fractions[k]);
+        wait_op(op, AXI_LIMIT);
+        if (!op.cut && op.read_data !== board.region_value[k + 1])
+          fail("axi after a cfg reset", $sformatf("region %0d read 0x%08h", k + 1, op.read_data));
+        wait_idle(3000, "traffic across a cfg reset");
+        for (int r = 1; r <= 9; r++)
+          region_check(r, "region kept by a cfg reset");
+        log_check("error log kept by a cfg reset");
+      end
+      board.host_ready_percent = 100;
+      reset_sweep(0, 0, 1, 4);
+    endtask
+
+    task power_check(string what);
+      logic [31:0] status;
+      int released;
+      released = power_edges;
+      reg_read(STATUS_ADDRESS, status);
+      if (power_edges < 200 && status[0] !== 1'b1)
+        fail(what, "STATUS bit 0 clear during the region table walk");
+      wait_walk();
+      for (int r = 1; r <= 9; r++)
+        region_check(r, what);
+      log_check(what);
+    endtask
+
+    task test_reset_power();
+      start_run();
+      board.host_ready_percent = 80;
+
+      // power-on reset alone, then all three together
+      traffic_reset(1, 0, 0, 0.5);
+      power_check("power-on reset clears");
+      wait_idle(3000, "traffic after a power-on reset");
+      setup_regions();
+      traffic_reset(1, 1, 1, 0.97);
+      power_check("all resets together clear");
+      wait_idle(3000, "traffic after all resets");
+
+      // power-on reset in each cycle of a region table write
+      reset_sweep(1, 0, 0, 1);
+      setup_regions();
+      issue_mixed(60, 5);
+    endtask
+
+    task test_rate();
+      start_run();
+      board.host_ready_percent = 90;
+      issue_mixed(100, 5);
+      rate(1);
+      reg_expect(STATUS_ADDRESS, 32'h2, "STATUS on clk_b");
+      for (int r = 1; r <= 9; r++)
+        region_check(r, "region kept by a rate switch");
+      log_check("error log kept by a rate switch");
+      issue_mixed(150, 5);
+      region_sweep(6);
+      wait_idle(3000, "traffic on clk_b");
+      rate(0);
+      reg_expect(STATUS_ADDRESS, 32'h0, "STATUS on clk_a");
+      for (int r = 1; r <= 9; r++)
+        region_check(r, "region kept by a rate switch");
+      issue_mixed(60, 5);
+    endtask
+
+    task run(string test_name);
+      case (test_name)
+        "workload":    test_workload();
+        "code":        test_code();
+        "mirror":      test_mirror();
+        "writes":      test_writes();
+        "tags":        test_tags();
+        "host":        test_host();
+        "axi":         test_axi();
+        "reset_core":  test_reset_core();
+        "reset_cfg":   test_reset_cfg();
+        "reset_power": test_reset_power();
+        "rate":        test_rate();
+        default:       give_up("run", {"unknown test ", test_name});
+      endcase
+      wait_idle(2000, "end of run");
+      log_check("end of run");
+    endtask
+
+  endclass
+
+endpackage
