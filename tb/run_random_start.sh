@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Runs one testbench run in the four-state simulator with every register and memory of the
+# design started from random values. Usage: tb/run_random_start.sh [TEST] [SEED]
+set -uo pipefail
+
+test_name="${1:-reset_core}"
+seed="${2:-1}"
+cd "$(dirname "$0")/.."
+work=build/bench/random_start
+mkdir -p "$work"
+
+# the simulator command comes from the tool settings
+setting() {
+  make -s --no-print-directory -f tools/tools.mk --eval "setting: ; @echo \$($1)" setting
+}
+read -r -a simulate <<< "$(setting SIMULATE)"
+if ((${#simulate[@]} == 0)); then
+  echo "tools/tools.mk gives no SIMULATE command"
+  exit 1
+fi
+
+# the RTL instantiates a few kit cells, whose models the kit ships for the R flavour only
+cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
+if ! cat "$cells"/asap7sc7p5t_*_RVT_TT_*.v 2> /dev/null | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > "$work/cells_l.v" ||
+   [ ! -s "$work/cells_l.v" ]; then
+  echo "no cell models in $cells"
+  exit 1
+fi
+
+log="$work/$test_name.$seed.log"
+"${simulate[@]}" -f tb/files.f "$work/cells_l.v" --top lcp_tb --seed "$seed" \
+  --two-state="random:$seed" --two-state-module lcp \
+  "+test=$test_name" "+seed=$seed" +period_ns=1.0 > "$log" 2>&1
+status=$?
+
+grep -E '^(BENCH|FIGURE)' "$log" | tail -n 4
+if ((status != 0)) || grep -q 'BENCH FAIL' "$log" || [ "$(tail -n 1 "$log")" != "BENCH PASS" ]; then
+  echo "random start run $test_name seed $seed failed, see $log"
+  exit 1
+fi
