@@ -75,8 +75,8 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and the
 # constant outputs
 [[allow]]
 what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp"]
-reason = "a write is answered OKAY (0) or SLVERR (2) and every read OKAY, so these response bits are always 0"
+names = ["axi_rresp"]
+reason = "every read is answered OKAY, so the read response is tied to 0"
 
 [routing]
 top_supply_layer = "M7"
