@@ -311,7 +311,8 @@ module lcp_tb;
     end
   endfunction
 
-  // sch_req_ready may follow write, mirror and chan, never valid, tag or region
+  // sch_req_ready may follow write, mirror and chan, never valid, tag or region. The probe is
+  // left out during a rate switch, when core_clk edges need not line up with the bench's.
   task automatic probe_request_ready();
     logic       ready_before;
     logic       valid_kept;
@@ -379,7 +380,8 @@ module lcp_tb;
       core_edge();
       #(100ps);
       core_drive();
-      probe_request_ready();
+      if (!rate_switching)
+        probe_request_ready();
       settled = tests.settled;
       tests.now = now;
       tests.sch_valid = sch_req_valid === 1'b1;

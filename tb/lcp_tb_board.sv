@@ -110,6 +110,8 @@ package lcp_tb_board;
     int                group_lines [int];
     int                latency_max;
     int                latency_samples;
+    int                tag_arrival [128];
+    int                tag_shown [128];
 
     // host write side
     line_t             offer_lines [$];
@@ -553,6 +555,9 @@ package lcp_tb_board;
       end
       if (line.shown < 0) begin
         expected[0].shown = e;
+        tag_shown[line.tag] = e;
+        if (reads.exists(line.read_id))
+          tag_arrival[line.tag] = reads[line.read_id].arrival[line.index];
         if (line.last && reads.exists(line.read_id)) begin
           int latency;
           latency = e - reads[line.read_id].last_beat;
@@ -562,6 +567,9 @@ package lcp_tb_board;
             latency_samples++;
             if (latency > latency_max)
               latency_max = latency;
+            if (latency != 11)
+              fail("read latency", $sformatf("line %0d of a read alone shown %0d cycles after its last beat, not 11",
+                                             line.tag, latency));
           end
         end
       end
@@ -717,6 +725,15 @@ package lcp_tb_board;
         mismatch_low = 0;
         mismatch_high = mismatch_pending.size();
       end
+    endfunction
+
+    // counters: 0 corrected, 1 uncorrectable, 2 mismatch
+    function longint counter_low(int which);
+      return which == 0 ? corrected_low : (which == 1 ? uncorrectable_low : mismatch_low);
+    endfunction
+
+    function longint counter_high(int which);
+      return which == 0 ? corrected_high : (which == 1 ? uncorrectable_high : mismatch_high);
     endfunction
 
     function void clear_finished(int which, int e);

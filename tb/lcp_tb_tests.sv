@@ -166,9 +166,16 @@ package lcp_tb_tests;
       board.region_unsure[region] = 0;
     endtask
 
-    task counter_check(logic [11:0] address, longint low, longint high, string what);
+    // the lower bound counts events known before the read, the upper one events possible until its answer
+    task counter_check(int which, string what);
+      logic [11:0] address;
       logic [31:0] data;
+      longint low;
+      longint high;
+      address = CORRECTED_ADDRESS + 12'(4 * which);
+      low = board.counter_low(which);
       reg_read(address, data);
+      high = board.counter_high(which);
       if (data < low || data > high)
         fail(what, low == high ? $sformatf("0x%03h reads %0d, expected %0d", address, data, low) :
                                  $sformatf("0x%03h reads %0d, expected %0d to %0d", address, data, low, high));
@@ -176,10 +183,9 @@ package lcp_tb_tests;
 
     task log_check(string what);
       logic [31:0] data;
-      counter_check(CORRECTED_ADDRESS, board.corrected_low, board.corrected_high, {what, ", corrected count"});
-      counter_check(UNCORRECTABLE_ADDRESS, board.uncorrectable_low, board.uncorrectable_high,
-                    {what, ", uncorrectable count"});
-      counter_check(MISMATCH_ADDRESS, board.mismatch_low, board.mismatch_high, {what, ", mismatch count"});
+      counter_check(0, {what, ", corrected count"});
+      counter_check(1, {what, ", uncorrectable count"});
+      counter_check(2, {what, ", mismatch count"});
       reg_read(FIRST_ERROR_ADDRESS, data);
       if (board.first_state == 0 && data[0] !== 1'b0)
         fail({what, ", first error"}, $sformatf("FIRST_ERROR 0x%08h valid with no error since the clear", data));
@@ -803,6 +809,15 @@ package lcp_tb_tests;
       cycles(20);
       log_check("mismatched writes");
 
+      // write data trickling in, so that writes wait for their lines
+      board.offer_percent = 15;
+      for (int k = 0; k < 40; k++) begin
+        bit mirror;
+        mirror = $urandom_range(0, 1);
+        issue_write(mirror, mirror ? board.mirrored_region($urandom_range(0, 1)) : board.normal_region());
+      end
+      wait_idle(3000, "writes waiting for data");
+
       // random mix of reads and writes
       board.offer_percent = 70;
       board.host_ready_percent = 80;
@@ -853,6 +868,26 @@ package lcp_tb_tests;
         if (board.read_accept_edges[$] - board.read_accept_edges[$ - 2] != 2)
           $display("bench: the three reads were accepted over %0d cycles",
                    board.read_accept_edges[$] - board.read_accept_edges[$ - 2] + 1);
+      end
+
+      // the same three reads with random return times and host windows
+      for (int round = 0; round < 40; round++) begin
+        start = now + 1;
+        board.host_window_from = start + $urandom_range(0, 40);
+        board.host_window_to = board.host_window_from + $urandom_range(1, 4);
+        board.host_release = start + 80;
+        chan = $urandom_range(0, 1);
+        request = board.read_request(0, 0, board.normal_region());
+        request.delay[0] = $urandom_range(8, 20);
+        request.delay[1] = $urandom_range(8, 20);
+        issue(request);
+        request = board.read_request(1, chan, board.mirrored_region(chan));
+        request.delay[chan] = $urandom_range(8, 24);
+        issue(request);
+        request = board.read_request(1, !chan, board.mirrored_region(!chan));
+        request.delay[!chan] = $urandom_range(8, 24);
+        issue(request);
+        wait_idle(200, "lockstep and two mirrored reads");
       end
       board.host_scripted = 0;
 
@@ -1190,7 +1225,7 @@ package lcp_tb_tests;
       end
       region_check(region, "region across a reset");
       region_check(region == 250 ? 200 : region + 1, "neighbouring region across a reset");
-      counter_check(CORRECTED_ADDRESS, board.corrected_low, board.corrected_high, "CORRECTED across a reset");
+      counter_check(0, "CORRECTED across a reset");
       if (kind == 2)
         board.corrected_high = board.corrected_low;
     endtask
@@ -1247,6 +1282,8 @@ package lcp_tb_tests;
 
     task test_reset_core();
       real fractions [4] = '{0.5, 0.97, 0.3, 0.75};
+      request_t request;
+      int reads_before;
       start_run();
       board.host_ready_percent = 80;
       for (int k = 0; k < 4; k++) begin
@@ -1257,6 +1294,38 @@ package lcp_tb_tests;
         log_check("error log kept by a core reset");
       end
       board.host_ready_percent = 100;
+
+      // after a core reset channel 0 wins the first tie between mirrored heads, so the channel 1
+      // read on tag 0 loses two slots
+      wait_idle(1000, "traffic before a quiet core reset");
+      reset(0, 1, 0, 0.5);
+      request = board.read_request(1, 1, board.mirrored_region(1));
+      request.delay[1] = 9;
+      issue(request);
+      request = board.read_request(1, 0, board.mirrored_region(0));
+      request.delay[0] = 8;
+      issue(request);
+      wait_idle(200, "mirrored reads after a core reset");
+      if (board.tag_arrival[0] != board.tag_arrival[1])
+        fail("bench case", "the two mirrored reads after a core reset did not return together");
+      else if (board.tag_shown[0] - board.tag_arrival[0] != 13 || board.tag_shown[1] - board.tag_arrival[1] != 14)
+        fail("aligner round robin", $sformatf("lines 0 and 1 shown %0d and %0d cycles after their last beats, not 13 and 14",
+                                              board.tag_shown[0] - board.tag_arrival[0],
+                                              board.tag_shown[1] - board.tag_arrival[1]));
+
+      // right after a core reset a stalled host still bounds the lines in use
+      for (int kind = 0; kind < 2; kind++) begin
+        reset(0, 1, 0, 0.5);
+        board.host_stall_until = now + 400;
+        reads_before = board.reads_accepted;
+        for (int i = 0; i < 150; i++)
+          issue(board.read_request(kind == 0, i % 2, kind == 0 ? board.mirrored_region(i % 2) : board.normal_region()));
+        cycles(380);
+        if (board.lines_of(kind == 0) * (board.reads_accepted - reads_before) > 130)
+          fail("tag reuse", "more lines accepted after a core reset than the reorder buffer and output stage hold");
+        wait_idle(3000, "host stall after a core reset");
+      end
+
       reset_sweep(0, 1, 0, 4);
       issue_mixed(40, 5);
     endtask
@@ -1284,6 +1353,12 @@ package lcp_tb_tests;
       end
       board.host_ready_percent = 100;
       reset_sweep(0, 0, 1, 4);
+
+      // the first access after a cfg reset is a write with a partial strobe
+      region_write(210, $urandom());
+      reset(0, 0, 1, 0.5);
+      reg_write(region_address(210), $urandom(), 2'd2, 4'h3);
+      region_check(210, "partial write after a cfg reset");
     endtask
 
     task power_check(string what);
