@@ -177,15 +177,15 @@ module lcp_tb;
   end
 
   // core cycle loop: sample at the edge, drive a little later
-  bit      core_on_b;
-  int      now;
-  bit      cfg_edge;
+  bit      core_on_b = 0;
+  int      now = 0;
+  bit      cfg_edge = 0;
   event    cycle_done;
-  bit      settled;
-  int      core_edges_since_release;
-  int      power_edges_since_release;
-  int      cfg_edges_since_release;
-  bit      rate_switching;
+  bit      settled = 0;
+  int      core_edges_since_release = 0;
+  int      power_edges_since_release = 0;
+  int      cfg_edges_since_release = 0;
+  bit      rate_switching = 0;
 
   task automatic wait_core_edge();
     if (core_on_b)
@@ -395,10 +395,15 @@ module lcp_tb;
   end
 
   // axi_phase changes only at edges of the clock in force, once a cycle
-  realtime last_phase_change;
-  bit      last_phase_settled;
+  realtime last_phase_change = 0;
+  bit      last_phase_settled = 0;
 
-  always @(axi_phase) begin
+  // changes within one time step are one change, so that a glitch of zero width is not an edge
+  always @(axi_phase)
+    if ($realtime != last_phase_change)
+      phase_changed();
+
+  function automatic void phase_changed();
     bit quiet;
     quiet = settled && !rate_switching && core_pins_high() && cfg_pins_high();
     if (quiet && $realtime != (core_on_b ? b_rise : a_rise))
@@ -409,7 +414,7 @@ module lcp_tb;
       fail("core clock", $sformatf("core_clk edges %0.3f ns apart", ($realtime - last_phase_change) / 1ns));
     last_phase_change = $realtime;
     last_phase_settled = quiet;
-  end
+  endfunction
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", now);
