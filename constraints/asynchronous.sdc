@@ -1,7 +1,8 @@
 set reset_ports [get_ports {clk_rst_n core_rst_n cfg_rst_n}]
 
 # resets
-# the reset pins are asynchronous and each passes a two-flop synchronizer on its own clock
+# The reset pins are asynchronous and each passes a two-flop synchronizer on its own clock.
+# The bound keeps their flight within one core_clk cycle at the fast rate.
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 # the synchronizers resolve the release, so no hold or removal check applies
 set_false_path -hold -from $reset_ports
