@@ -48,20 +48,12 @@ package lcp_tb_board;
 
   typedef struct {
     bit          mirror;
-    bit          chan;
     bit          mismatch;
     int          accept;
     int          arrival [2];
     int          last_beat;
     bit          isolated;
-    bit          probe;
-    bit          counted_mismatch;
   } read_t;
-
-  typedef struct {
-    line_t       data;
-    int          accepted;
-  } queued_line_t;
 
   typedef struct {
     int          accept;
@@ -76,7 +68,6 @@ package lcp_tb_board;
     request_t          requests [$];
     bit                presenting;
     int                valid_percent;
-    bit                hold_requests;
     logic [6:0]        sequence_tag;
     int                next_read_id;
     read_t             reads [int];
@@ -117,7 +108,7 @@ package lcp_tb_board;
     line_t             offer_lines [$];
     bit                offering;
     int                offer_percent;
-    queued_line_t      queued [$];
+    line_t             queued [$];
     bit                write_port_live;
     int                taken_now;
 
@@ -148,7 +139,6 @@ package lcp_tb_board;
       phy = new();
       presenting = 0;
       valid_percent = 100;
-      hold_requests = 0;
       next_read_id = 0;
       reads_accepted = 0;
       writes_accepted = 0;
@@ -255,7 +245,7 @@ package lcp_tb_board;
       chan = $urandom_range(0, 1);
       tag = $urandom();
       region = $urandom();
-      if (requests.size() == 0 || hold_requests) begin
+      if (requests.size() == 0) begin
         presenting = 0;
         return;
       end
@@ -344,7 +334,7 @@ package lcp_tb_board;
         queued.delete();
         return;
       end
-      line = queued.pop_front().data;
+      line = queued.pop_front();
       taken_now = 1;
       if (request.mirror) begin
         first0 = lcp_code::mirrored_write(line, 0);
@@ -353,7 +343,7 @@ package lcp_tb_board;
         second1 = second0;
       end else begin
         lcp_code::lockstep_write(line, first0, first1);
-        line = queued.pop_front().data;
+        line = queued.pop_front();
         taken_now = 2;
         lcp_code::lockstep_write(line, second0, second1);
       end
@@ -471,15 +461,12 @@ package lcp_tb_board;
       end
 
       read.mirror = request.mirror;
-      read.chan = request.chan;
       read.mismatch = mismatch || out_of_sequence;
       read.accept = e;
       read.arrival[0] = -1;
       read.arrival[1] = -1;
       read.last_beat = -1;
       read.isolated = request.isolated;
-      read.probe = request.first_error_probe;
-      read.counted_mismatch = 0;
       reads[id] = read;
       if (mismatch || out_of_sequence) begin
         pending_mismatch_t entry;
@@ -645,7 +632,6 @@ package lcp_tb_board;
     endfunction
 
     function void host_wr_edge(int e, bit valid, bit ready, bit live);
-      queued_line_t line;
       int count;
       count = queued.size() + taken_now;
       if (ready === 1'b1)
@@ -657,9 +643,7 @@ package lcp_tb_board;
       if (count - taken_now + 1 > 4)
         fail("host write ready", "a fifth line accepted into the write queue");
       offering = 0;
-      line.data = offer_lines.pop_front();
-      line.accepted = e;
-      queued.push_back(line);
+      queued.push_back(offer_lines.pop_front());
     endfunction
 
     function void dfi_write_edge(int e, bit en0, bit en1, half_t data0, half_t data1);
