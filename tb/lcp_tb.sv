@@ -176,7 +176,7 @@ module lcp_tb;
     forever #(5ns) scan_clk = ~scan_clk;
   end
 
-  // core cycle loop: sample at the edge, drive a little later
+  // core cycle loop, sampling at the edge and driving 100 ps later
   bit      core_on_b = 0;
   int      now = 0;
   bit      cfg_edge = 0;
@@ -440,8 +440,7 @@ module lcp_tb;
     stop_now("watchdog", "the run did not end");
   end
 
-  // resets: asserted and released between edges, each for its minimum length
-  // resets are asserted at a fraction of the cycle, after the bench has driven its inputs
+  // resets at their pins, asserted after the bench has driven its inputs
   task automatic mid_cycle(real fraction);
     real offset;
     @(cycle_done);

@@ -200,7 +200,7 @@ package lcp_tb_axi;
       rready = $urandom_range(1, 100) > stall_percent;
     endfunction
 
-    // cfg reset: a transaction already taken is lost, one still offered stays offered
+    // a cfg reset loses a transaction already taken and leaves one still offered
     function void reset_cut();
       if (op != null && !op.done() && (op.write_taken || op.read_taken)) begin
         op.cut = 1;

@@ -4,7 +4,7 @@ package lcp_tb_board;
   import lcp_tb_log::*;
   import lcp_tb_phy::*;
 
-  // regions used by the runs; the rest stay normal after the walk
+  // regions set up by every run, the rest stay normal after the walk
   localparam int REGION_FAILED_3 = 1;
   localparam int REGION_FAILED_12 = 2;
   localparam int REGION_MIRROR_0 = 3;

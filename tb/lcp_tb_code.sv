@@ -259,7 +259,7 @@ package lcp_tb_code;
       return half_line;
     endfunction
 
-    // write bursts: lockstep takes one line per half-burst, mirrored one half-line
+    // write bursts, a line per half-burst for lockstep and a half-line for mirrored
     static function void lockstep_write(line_t line, output half_t channel0, output half_t channel1);
       word_t words [4];
       for (int c = 0; c < 4; c++)

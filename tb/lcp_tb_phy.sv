@@ -63,7 +63,7 @@ package lcp_tb_phy;
       bus_free[channel] = first + 2;
     endfunction
 
-    // pin values for cycle n; read_id is -1 for no return of a bench read
+    // pin values for cycle n, with read_id -1 when no bench read returns
     function void drive(int channel, int cycle, output bit valid, output half_t data, output int read_id,
                         output int half, output bit stale);
       valid = 0;
