@@ -271,6 +271,15 @@ Registers
      - RW
      - region entry r (r = 0 to 255), all 32 bits stored
 
+Every codeword of a read is counted in ``CORRECTED`` or ``UNCORRECTABLE``,
+and can set ``FIRST_ERROR``, as its own decoding says, also when the read
+disagrees with its region entry or its tag is out of sequence. Such a read
+adds one to ``MISMATCH``, as does a write that disagrees with its entry. A
+write to a counter sets it to 0, and an increment in the same cycle is lost.
+Several codewords of one slot with events are captured by the lowest one. For
+a mirrored line the codeword field of ``FIRST_ERROR`` is 4h + c, for
+codeword c of half-line h.
+
 Region entry fields: bits 1:0 mode (0 normal, 1 failed device, 2 mirrored, 3
 reserved and decoded as normal), bits 12:8 failed device, bit 16 healthy
 channel. The other bits are stored and read back.
