@@ -328,7 +328,8 @@ loaded at edge Ek shows its value in cycle k+1.
      - reorder read or bypass, into the host output stage
 
 The last line shows at the host in cycle 11 with no contention, against the
-limit of 13. The aligner issues one slot per cycle: one half-burst pair of a
+limit of 13, and in cycle 13 for a read whose slots wait for a correction
+unit (section Correction units). The aligner issues one slot per cycle: one half-burst pair of a
 lockstep read (one line), or one half-burst of a mirrored read (one
 half-line). One 128-byte lockstep read per two cycles is sustained, and
 mirrored reads sustain one 64-byte line per two cycles whatever the channel
@@ -352,6 +353,33 @@ the aligner issues nothing, the return buffers are not read and no credit is
 returned. Mirrored slots never wait. The return buffers absorb
 the DFI data within the entries that each read reserved. With four units no
 read ever waits.
+
+``CORRECTION_UNITS`` is 2. It was set after the first synthesis of the whole
+RTL, to the value whose cell count is nearest the planned 50,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CORRECTION_UNITS``
+     - cells after synthesis
+     - flip-flops
+   * - 2
+     - 52,187
+     - 12,173
+   * - 3
+     - 54,544
+     - 12,471
+   * - 4
+     - 53,804
+     - 12,556
+
+Three units cost more than four because the hold puts enables on the
+flip-flops of E3 and E4. With two units, every slot of a failed-device read
+asks for four units and takes two rounds, so such a read shows its last line
+in cycle 13 and failed-device reads sustain one 128-byte read per four
+cycles. A read to a normal region waits only when three or more codewords of
+one slot have errors. The figure ``read_latency`` of the testbench is the
+largest latency of a read alone, failed-device reads included.
 
 Aligner
 ~~~~~~~

@@ -1,5 +1,5 @@
 module lcp #(
-  parameter int CORRECTION_UNITS = 4
+  parameter int CORRECTION_UNITS = 2
 ) (
   input  logic         clk_a,
   input  logic         clk_b,
