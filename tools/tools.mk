@@ -35,22 +35,29 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_ORFS_RESULTS)/1_2_yosys.v -o $(FLOW_ORFS_RESULTS)/1_2_yosys.sdc
 
 # reference of the RTL and the check against the last netlist; the checker refuses paths through
-# links and inputs in its own folder, so it runs in the real folder with the inputs one below
+# links and inputs in its own folder, so it runs in the real folder with the inputs one below.
+# The scan cells are read from a copy of the sequential Liberty that states them true
+# (tools/scan_liberty.py).
+EQUIV_SEQUENTIAL_LIBS = $(foreach lib,$(FLOW_SLOW_CELL_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib)))
+EQUIV_LIBS = $(filter-out $(EQUIV_SEQUENTIAL_LIBS),$(FLOW_SLOW_CELL_LIBS)) \
+  $(addprefix in/lib/,$(notdir $(EQUIV_SEQUENTIAL_LIBS))) $(FLOW_MACRO_LIBS)
+
 define prove
 rm -rf $(FLOW_EQUIV_DIR) && mkdir -p $(FLOW_EQUIV_DIR)/in
 cp $(FLOW_EQUIV_NETLIST) $(FLOW_EQUIV_DIR)/in/netlist.v
 cp -r $(FLOW_STAGES) $(FLOW_EQUIV_DIR)/in/stages
+$(PYTHON) tools/scan_liberty.py --out $(FLOW_EQUIV_DIR)/in/lib $(EQUIV_SEQUENTIAL_LIBS)
 $(GATESYN) ref --top $(FLOW_TOP) $(foreach lib,$(FLOW_SLOW_CELL_LIBS) $(FLOW_MACRO_LIBS),--lib $(lib)) \
   $(foreach parameter,$(FLOW_PARAMETERS),-G $(parameter)) \
   $(foreach port,$(FLOW_EQUIV_REMOVED),--remove-port $(port)) \
   --findings $(FLOW_EQUIV_DIR)/in/findings.txt -o $(FLOW_EQUIV_DIR)/in/reference.v $(FLOW_RTL) \
   > $(FLOW_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(FLOW_EQUIV_DIR)/reference.log; exit 1; }
-{ echo "input_paths:"; \
+@{ echo "input_paths:"; \
   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
   echo "verilog_design1_top: '$(FLOW_TOP)'"; \
   echo "verilog_design2_top: '$(FLOW_TOP)'"; \
-  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(FLOW_SLOW_CELL_LIBS) $(FLOW_MACRO_LIBS)))]"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
   echo "mode: replace"; \
   echo "golden_x: free"; \
   echo "coarse_cells: true"; \
