@@ -355,7 +355,9 @@ the DFI data within the entries that each read reserved. With four units no
 read ever waits.
 
 ``CORRECTION_UNITS`` is 2. It was set after the first synthesis of the whole
-RTL, to the value whose cell count is nearest the planned 50,000 cells.
+RTL, to the value whose cell count is nearest the planned 50,000 cells. The
+counts below are from run 001, the first synthesis, on the RTL of
+commit 9d0c9c3.
 
 .. list-table::
    :header-rows: 1
@@ -364,14 +366,14 @@ RTL, to the value whose cell count is nearest the planned 50,000 cells.
      - cells after synthesis
      - flip-flops
    * - 2
-     - 52,187
-     - 12,173
+     - 53,885
+     - 12,682
    * - 3
-     - 54,544
-     - 12,471
+     - 55,419
+     - 12,980
    * - 4
-     - 53,804
-     - 12,556
+     - 54,985
+     - 13,065
 
 Three units cost more than four because the hold puts enables on the
 flip-flops of E3 and E4. With two units, every slot of a failed-device read

@@ -1,0 +1,27 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack figures
+are at the slow corner in mode ddr8000 unless a record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 001 first synthesis
+     - 9d0c9c3
+     - synthesis
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - 12,819 with macros
