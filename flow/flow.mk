@@ -139,7 +139,7 @@ FLOW_EQUIV_WALL ?= 1200
 
 equiv: $(FLOW_EQUIV_DIR)/result.txt
 
-$(FLOW_EQUIV_DIR)/result.txt: $(FLOW_DEF) $(FLOW_RTL) $(FLOW_INPUTS)/rtl.txt
+$(FLOW_EQUIV_DIR)/result.txt: $(FLOW_DEF) $(FLOW_RTL) $(FLOW_INPUTS)/rtl.txt tools/scan_liberty.py tools/tools.mk
 	$(prove)
 
 # sign-off's early checks on the placed layout
