@@ -51,6 +51,15 @@ def main():
     if placement.is_file() and placement.read_text().strip():
         faults.append("placement: check_placement reports faults, see %s" % placement)
 
+    # pins
+    pins = read(args.reports / "pins.txt").splitlines()
+    found = re.match(r"pins outside the die (\d+)", pins[0]) if pins else None
+    if not found:
+        faults.append("pins: no count of pins outside the die")
+    elif int(found.group(1)):
+        faults.append("pins: %s pins reach outside the die, such as %s" % (
+            found.group(1), ", ".join(line.split()[1] for line in pins[1:4])))
+
     # supplies
     supplies = read(args.reports / "supplies.txt").splitlines()
     found = re.match(r"unconnected supply pins (\d+)", supplies[0]) if supplies else None

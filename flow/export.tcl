@@ -101,6 +101,29 @@ foreach fault $faults {
 }
 close $out
 
+# pins: every pin shape inside the die, with at most its edge on the outline
+set outside {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      foreach x [list [expr {[$box xMin] + 1}] [expr {[$box xMax] - 1}]] {
+        foreach y [list [expr {[$box yMin] + 1}] [expr {[$box yMax] - 1}]] {
+          if {![inside $outline $x $y]} {
+            lappend outside [$bterm getName]
+          }
+        }
+      }
+    }
+  }
+}
+set outside [lsort -unique $outside]
+set out [open $reports/pins.txt w]
+puts $out "pins outside the die [llength $outside]"
+foreach name $outside {
+  puts $out "outside $name"
+}
+close $out
+
 # supplies: every supply pin on a supply net, and each grid connected
 set open_pins 0
 foreach inst [$block getInsts] {

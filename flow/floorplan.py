@@ -230,21 +230,32 @@ foreach box {{{channels}}} {{
   create_blockage -region $box
 }}
 
+# each pin is 0.2 um long and lies inside the die, with one end on its edge
 proc place_edge_pins {{ports edge start end layers}} {{
+  set tech [[ord::get_db] getTech]
+  set microns [$tech getDbUnitsPerMicron]
+  set length 0.2
+  set inset [expr {{$length / 2}}]
   set count [llength $ports]
   set pitch [expr {{($end - $start) / double($count)}}]
   set index 0
   foreach port $ports {{
     set along [expr {{$start + ($index + 0.5) * $pitch}}]
     set layer [lindex $layers [expr {{$index % [llength $layers]}}]]
+    set width [expr {{[[$tech findLayer $layer] getWidth] / double($microns)}}]
     switch $edge {{
-      south {{ set location [list $along 0] }}
-      north {{ set location [list $along {height}] }}
-      west {{ set location [list 0 $along] }}
-      notch_south {{ set location [list $along {half_height}] }}
-      notch_west {{ set location [list {half_width} $along] }}
+      south {{ set location [list $along $inset] }}
+      north {{ set location [list $along [expr {{{height} - $inset}}]] }}
+      west {{ set location [list $inset $along] }}
+      notch_south {{ set location [list $along [expr {{{half_height} - $inset}}]] }}
+      notch_west {{ set location [list [expr {{{half_width} - $inset}}] $along] }}
     }}
-    place_pin -pin_name $port -layer $layer -location $location
+    if {{$edge in {{west notch_west}}}} {{
+      set size [list $length $width]
+    }} else {{
+      set size [list $width $length]
+    }}
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
     incr index
   }}
 }}
