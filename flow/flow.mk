@@ -86,10 +86,14 @@ $(FLOW_ORFS_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_INPUTS)/sdc.txt $(FLOW_
 	echo 'source $(abspath $(FLOW_SDC))' > $(FLOW_ORFS_RESULTS)/1_2_yosys.sdc
 	cp $(FLOW_NETLIST) $@
 
-floorplan: $(FLOW_ORFS_RESULTS)/2_floorplan.odb
+floorplan: $(FLOW_BUILD)/floorplan.def
 
 $(FLOW_ORFS_RESULTS)/2_floorplan.odb: $(FLOW_ORFS_RESULTS)/1_2_yosys.v
 	$(FLOW_ORFS_MAKE) floorplan
+
+$(FLOW_BUILD)/floorplan.def: $(FLOW_ORFS_RESULTS)/2_floorplan.odb
+	$(FLOW_ORFS_MAKE) 2_floorplan.odb.def > /dev/null
+	cp $(FLOW_ORFS_RESULTS)/2_floorplan.odb.def $@
 
 # placement, then the exports that sign-off and the equivalence check read
 FLOW_DEF = $(FLOW_BUILD)/placed.def
@@ -100,7 +104,7 @@ FLOW_MODES = ddr8000 ddr6400
 FLOW_MODE_SDC_ddr8000 ?= constraints/ddr8000.sdc
 FLOW_MODE_SDC_ddr6400 ?= constraints/ddr6400.sdc
 
-place: $(FLOW_DEF) $(FLOW_REPORTS)/paths.txt $(FLOW_REPORTS)/placed.png $(FLOW_REPORTS)/checks.txt
+place: $(FLOW_BUILD)/floorplan.def $(FLOW_DEF) $(FLOW_REPORTS)/paths.txt $(FLOW_REPORTS)/placed.png $(FLOW_REPORTS)/checks.txt
 
 $(FLOW_ORFS_RESULTS)/3_place.odb: $(FLOW_ORFS_RESULTS)/2_floorplan.odb
 	$(FLOW_ORFS_MAKE) place
