@@ -152,10 +152,12 @@ early: $(FLOW_DEF)
 
 flow: place equiv early
 
-# cells for each number of correction units, from synthesis alone
+# cells and area for each number of correction units, from synthesis and the floorplan sizing
 cell-counts:
 	for units in 2 3 4; do \
-	  $(MAKE) --no-print-directory -f flow/flow.mk synth CORRECTION_UNITS=$$units \
-	    FLOW_BUILD=$(FLOW_BUILD)/units$$units || exit 1; \
+	  $(MAKE) --no-print-directory -f flow/flow.mk CORRECTION_UNITS=$$units FLOW_BUILD=$(FLOW_BUILD)/units$$units \
+	    $(FLOW_BUILD)/units$$units/floorplan/floorplan.tcl > /dev/null || exit 1; \
 	done
-	grep -H 'FLOW-040' $(FLOW_BUILD)/units*/synth/synth.log
+	for units in 2 3 4; do \
+	  echo "correction units $$units"; head -5 $(FLOW_BUILD)/units$$units/floorplan/floorplan.txt; \
+	done
