@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the kit's sequential Liberty with the state of each SDFH cell stored true, for eqcheck.
-
-The kit states SDFH's flip-flop as its inverted state IQN with a next state of sums of
-products. eqcheck then pairs the scan flip-flops with the RTL's registers by the complement
-and finds no relation on a design of this size, while the DFFHQN cells that they replace
-(next state !D) pair directly. The copy states the same cell as ff (IQ, IQN) with next state
-D * !SE + SI * SE, and QN stays IQN. The two forms are compared on all eight inputs before
-anything is written.
-"""
+"""Copy the kit's sequential Liberty with the state of each SDFH cell stored true, for eqcheck."""
 
 import argparse
 import itertools
@@ -15,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+# The kit states SDFH by its inverted state IQN, with a next state of sums of products, and
+# eqcheck then pairs the scan flip-flops with the RTL's registers by the complement and finds
+# no relation on the whole block. The copy states the same cell by IQ, and QN stays IQN.
 KIT_STATE = "ff (IQN,IQNN)"
 KIT_NEXT = "(!D * !SE) + (!D * !SI) + (SE * !SI)"
 TRUE_STATE = "ff (IQ,IQN)"
