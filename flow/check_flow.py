@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Fail the placed flow on an unconstrained endpoint, a constraint that matches nothing,
-an illegal macro or an unconnected supply, as the flow's own reports and logs show them."""
+"""Check the placed flow's own reports and logs for faults of constraints, macros, pins and supplies."""
 
 import argparse
 import re

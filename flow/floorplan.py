@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Size the L outline of lcp from the synthesized netlist and write the floorplan steps.
-
-The outputs are floorplan.mk (die and core polygons for the flow), floorplan.tcl (macros,
-channel blockages and pins, found by query at run time) and floorplan.txt (the sizing).
-"""
+"""Size the L outline of lcp from the synthesized netlist and write the floorplan steps."""
 
 import argparse
 import gzip
@@ -107,8 +103,7 @@ def polygon_area(points):
 
 
 def size_outline(needed_core, least_width):
-    # the die height is a whole number of double rows, the width follows at 1.6; the reorder
-    # row sets a least width
+    # H in steps of four rows, W of four sites; the reorder row sets a least width
     height = max(math.sqrt(needed_core / (0.75 * ASPECT)), least_width / ASPECT)
     while True:
         height = snap(height, 4 * ROW_HEIGHT)
