@@ -5,7 +5,7 @@ set reports $::env(SYNTH_REPORTS)
 
 set_thread_count $::env(SYNTH_THREADS)
 
-# standard cells first (units, flops and clock buffers follow the first Vt), macros last
+# standard cells first, since the first library sets the units; macros last
 read_liberty {*}$::env(SYNTH_CELL_LIBS)
 read_liberty {*}$::env(SYNTH_MACRO_LIBS)
 read_lef {*}$::env(SYNTH_LEFS)
