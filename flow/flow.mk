@@ -75,7 +75,8 @@ FLOW_ORFS_WORK = $(FLOW_ABS)/orfs
 FLOW_ORFS_RESULTS = $(FLOW_ORFS_WORK)/results/asap7/lcp/base
 FLOW_ORFS_LOGS = $(FLOW_ORFS_WORK)/logs/asap7/lcp/base
 FLOW_ORFS_REPORTS = $(FLOW_ORFS_WORK)/reports/asap7/lcp/base
-FLOW_SETTINGS = flow/config.mk flow/flow.mk $(wildcard flow/*.tcl) $(FLOW_FLOORPLAN)/floorplan.tcl tools/tools.mk
+FLOW_HOOKS = flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+FLOW_SETTINGS = flow/config.mk flow/flow.mk $(FLOW_HOOKS) $(FLOW_FLOORPLAN)/floorplan.tcl tools/tools.mk
 FLOW_ORFS_MAKE = $(FLOW_PIN) $(ORFS) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS_WORK) \
   FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_ABS) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
   FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
