@@ -75,12 +75,12 @@ if {$lcp_mode eq "scan_shift"} {
     set cfg_period $core_period
     # the gate's test enable is high in scan, so every scan_clk pulse passes
     create_generated_clock -name cfg_clk -source [get_pins $cfg_gate/CLK] -master_clock scan_clk \
-        -edges {1 2 3} -combinational [get_pins $cfg_gate/GCLK]
+        -edges {1 2 3} [get_pins $cfg_gate/GCLK]
 } else {
     set cfg_period [expr {2 * $core_period}]
     # divide by two, with the high phase of one core_clk cycle
     create_generated_clock -name cfg_clk -source [get_pins $cfg_gate/CLK] -master_clock core_clk \
-        -edges {1 2 5} -combinational [get_pins $cfg_gate/GCLK]
+        -edges {1 2 5} [get_pins $cfg_gate/GCLK]
 }
 
 # uncertainty
