@@ -25,3 +25,12 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - not routed
      - not routed
      - 12,819 with macros
+   * - 002 placement
+     - 9897b2e
+     - detailed placement
+     - +38.0 (ddr6400 +108.0)
+     - 0
+     - not timed
+     - 0.0985 placement overflow
+     - not routed
+     - 7,981 cells, 4,939 macros
