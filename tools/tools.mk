@@ -3,7 +3,8 @@ LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 
-SIMULATE = $(POPPY) sim
+# the simulator is run through tools/simulate, which maps the project's options onto its own
+SIMULATE = tools/simulate
 
 # synthesis: tools/synth.tcl reads its settings from the environment
 define synthesize
