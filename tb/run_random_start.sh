@@ -1,21 +1,19 @@
 #!/usr/bin/env bash
 # Runs one testbench run in the four-state simulator with every register and memory of the
-# design started from random values. Usage: tb/run_random_start.sh [TEST] [SEED]
+# design started from random values. Usage: tb/run_random_start.sh [TEST] [SEED], with
+# BENCH_WORK naming the work folder (build/bench/random_start).
 set -uo pipefail
 
 test_name="${1:-reset_core}"
 seed="${2:-1}"
 cd "$(dirname "$0")/.."
-work=build/bench/random_start
+work="${BENCH_WORK:-build/bench/random_start}"
 mkdir -p "$work"
 
-# the simulator command comes from the tool settings
-setting() {
-  make -s --no-print-directory -f tools/tools.mk --eval "setting: ; @echo \$($1)" setting
-}
-read -r -a simulate <<< "$(setting SIMULATE)"
-if ((${#simulate[@]} == 0)); then
-  echo "tools/tools.mk gives no SIMULATE command"
+# the simulator, through the tool settings
+simulate=(tools/simulate)
+if [[ ! -x ${simulate[0]} ]]; then
+  echo "no simulator command ${simulate[0]}"
   exit 1
 fi
 
@@ -28,8 +26,8 @@ if ! cat "$cells"/asap7sc7p5t_*_RVT_TT_*.v 2> /dev/null | sed 's/_ASAP7_75t_R\b/
 fi
 
 log="$work/$test_name.$seed.log"
-"${simulate[@]}" -f tb/files.f "$work/cells_l.v" --top lcp_tb --seed "$seed" \
-  --two-state="random:$seed" --two-state-module lcp \
+"${simulate[@]}" --file-list tb/files.f "$work/cells_l.v" --top lcp_tb --seed "$seed" \
+  --random-start "$seed" --random-module lcp \
   "+test=$test_name" "+seed=$seed" +period_ns=1.0 > "$log" 2>&1
 status=$?
 

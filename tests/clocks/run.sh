@@ -5,10 +5,10 @@ cd "$(dirname "$0")/../.."
 out=build/clocks/unit
 mkdir -p "$out"
 
-# the simulator command comes from the tool settings
-simulate=$(make -s --no-print-directory -f tools/tools.mk --eval 'simulate: ; @echo $(SIMULATE)' simulate)
-if [[ -z $simulate ]]; then
-  echo "tools/tools.mk gives no SIMULATE command"
+# the simulator, through the tool settings
+simulate=tools/simulate
+if [[ ! -x $simulate ]]; then
+  echo "no simulator command $simulate"
   echo "0 passed, 1 failed"
   exit 1
 fi

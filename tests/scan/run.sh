@@ -6,16 +6,9 @@ netlist=${1:-build/flow/placed.v}
 out=build/checks/scan
 mkdir -p "$out"
 
-# simulator settings come from the tool settings; options that they do not give yet are taken
-# from the environment, with these defaults
-export SIMULATE_OPTIONS=${SIMULATE_OPTIONS---threads 2}
-export SIMULATE_NETLIST_OPTIONS=${SIMULATE_NETLIST_OPTIONS--nospecify}
-setting() {
-  make -s --no-print-directory -f tools/tools.mk --eval "setting: ; @echo \$($1)" setting
-}
-simulate=$(setting SIMULATE)
-options=$(setting SIMULATE_OPTIONS)
-netlist_options=$(setting SIMULATE_NETLIST_OPTIONS)
+# the simulator, through the tool settings
+simulate=tools/simulate
+options=
 
 fail() {
   echo "$1"
@@ -23,7 +16,7 @@ fail() {
   exit 1
 }
 
-[[ -n $simulate ]] || fail "tools/tools.mk gives no SIMULATE command"
+[[ -x $simulate ]] || fail "no simulator command $simulate"
 [[ -f $netlist ]] || fail "no netlist $netlist"
 
 # chains from the netlist
@@ -44,7 +37,7 @@ python3 tests/scan/liberty_cells.py "$netlist" "${kit_models[@]/#/--kit=}" --out
   > "$out/liberty_cells.log" 2>&1 || { cat "$out/liberty_cells.log"; fail "cell models could not be written"; }
 
 # shift every chain
-$simulate $options $netlist_options --top lcp_scan_tb -f "$out/chains.f" \
+$simulate --netlist --top lcp_scan_tb --file-list "$out/chains.f" \
   "${kit_models[@]}" "$out/liberty_cells.v" rtl/macros/*.sv "$netlist" tests/scan/lcp_scan_tb.sv \
   > "$out/shift.log" 2>&1
 shift_status=$?

@@ -5,13 +5,10 @@ cd "$(dirname "$0")/../.."
 out=build/codec/unit
 mkdir -p "$out"
 
-# the simulator command comes from the tool settings
-setting() {
-  make -s --no-print-directory -f tools/tools.mk --eval "setting: ; @echo \$($1)" setting
-}
-read -r -a simulate <<< "$(setting SIMULATE)"
-if ((${#simulate[@]} == 0)); then
-  echo "tools/tools.mk gives no SIMULATE command"
+# the simulator, through the tool settings
+simulate=(tools/simulate)
+if [[ ! -x ${simulate[0]} ]]; then
+  echo "no simulator command ${simulate[0]}"
   echo "0 passed, 1 failed"
   exit 1
 fi
@@ -34,7 +31,7 @@ failed=0
 # every allowed number of correction units, each with its own seed
 for units in 4 3 2; do
   log=$out/units_$units.log
-  "${simulate[@]}" --top decode_tb -G CORRECTION_UNITS=$units --seed $units "${sources[@]}" \
+  "${simulate[@]}" --top decode_tb --param CORRECTION_UNITS=$units --seed $units "${sources[@]}" \
     > "$log" 2>&1 || status=1
   grep -E '^FAIL' "$log" | sed "s/^/units $units: /"
   summary=$(grep -E '^CORRECTION_UNITS=' "$log" | tail -n 1)

@@ -7,16 +7,9 @@ design=${2:-design.json}
 out=build/checks/xprop
 mkdir -p "$out"
 
-# simulator settings come from the tool settings; options that they do not give yet are taken
-# from the environment, with these defaults
-export SIMULATE_OPTIONS=${SIMULATE_OPTIONS---threads 2}
-export SIMULATE_NETLIST_OPTIONS=${SIMULATE_NETLIST_OPTIONS--nospecify}
-setting() {
-  make -s --no-print-directory -f tools/tools.mk --eval "setting: ; @echo \$($1)" setting
-}
-simulate=$(setting SIMULATE)
-options=$(setting SIMULATE_OPTIONS)
-netlist_options=$(setting SIMULATE_NETLIST_OPTIONS)
+# the simulator, through the tool settings
+simulate=tools/simulate
+options=
 
 fail() {
   echo "$1"
@@ -24,7 +17,7 @@ fail() {
   exit 1
 }
 
-[[ -n $simulate ]] || fail "tools/tools.mk gives no SIMULATE command"
+[[ -x $simulate ]] || fail "no simulator command $simulate"
 [[ -f $netlist ]] || fail "no netlist $netlist"
 rtl=$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' "$design") || fail "no file list in $design"
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -69,7 +62,7 @@ run() {
 }
 
 run rtl $rtl
-options="$options $netlist_options"
+options=--netlist
 run netlist rtl/macros/*.sv "$netlist"
 
 echo "$passed passed, $failed failed"
