@@ -15,6 +15,9 @@ package lcp_tb_board;
   localparam int REGION_FAILED_19 = 8;
   localparam int REGION_MIRROR_1B = 9;
 
+  // the design's CORRECTION_UNITS, which the bench cannot read
+  localparam int CORRECTION_UNITS = 2;
+
   typedef struct {
     bit          write;
     bit          mirror;
@@ -36,6 +39,7 @@ package lcp_tb_board;
     int          read_id;
     int          index;
     bit          last;
+    bit          first_known;
     int          corrected_low;
     int          corrected_high;
     int          uncorrectable_low;
@@ -53,6 +57,7 @@ package lcp_tb_board;
     int          arrival [2];
     int          last_beat;
     bit          isolated;
+    int          waits;
   } read_t;
 
   typedef struct {
@@ -134,6 +139,8 @@ package lcp_tb_board;
     logic [31:0]       first_value;
     logic [31:0]       first_mask;
     int                first_arrival;
+    logic [31:0]       first_kept;
+    bit                first_kept_known;
 
     function new();
       phy = new();
@@ -195,6 +202,8 @@ package lcp_tb_board;
       first_value = 0;
       first_mask = 0;
       first_arrival = 0;
+      first_kept = 0;
+      first_kept_known = 1;
     endfunction
 
     // a lockstep read needs lines t and t+1, a mirrored read line t
@@ -232,6 +241,23 @@ package lcp_tb_board;
       if (!disagrees(1, mirror, chan, region) && entry[1:0] == 2'd1 && entry[12:8] <= 19)
         return DECODE_FAILED;
       return DECODE_NORMAL;
+    endfunction
+
+    // A codeword asks for a correction unit when its syndrome is nonzero or its region is in
+    // failed-device mode, and a lockstep slot with more requests than units waits one cycle.
+    function int slots_waiting(int mode, int status [8]);
+      int requests;
+      int waits;
+      waits = 0;
+      for (int h = 0; h < 2; h++) begin
+        requests = 0;
+        for (int c = 4 * h; c < 4 * h + 4; c++)
+          if (mode == DECODE_FAILED || status[c] != CLEAN)
+            requests++;
+        if (requests > CORRECTION_UNITS)
+          waits++;
+      end
+      return waits;
     endfunction
 
     // request port, cycle n
@@ -385,6 +411,7 @@ package lcp_tb_board;
         fail("bench request model", $sformatf("read of region %0d whose entry is not settled", request.region));
       for (int c = 0; c < 8; c++)
         lcp_code::decode(mode, failed, request.word[c], result[c], status[c], position[c]);
+      read.waits = request.mirror ? 0 : slots_waiting(mode, status);
 
       // return bursts
       for (int h = 0; h < 2; h++) begin
@@ -413,6 +440,7 @@ package lcp_tb_board;
         line.last = k == lines_of(request.mirror) - 1;
         line.shown = -1;
         line.group = request.group;
+        line.first_known = request.first_error_probe;
         line.corrected_low = 0;
         line.uncorrectable_low = 0;
         line.events = 0;
@@ -439,22 +467,16 @@ package lcp_tb_board;
             line.corrected_low++;
           if (status[c] == UNCORRECTABLE)
             line.uncorrectable_low++;
-          if (status[c] != CLEAN) begin
-            line.events++;
+          if (status[c] != CLEAN && line.events == 0)
             line.first_error = {3'b0, 5'(position[c]), 1'b0, 3'(c - first_codeword), request.region,
                                 1'b0, line.tag, 2'b0, status[c] == UNCORRECTABLE, 1'b1};
-          end
+          if (status[c] != CLEAN)
+            line.events++;
         end
         line.corrected_high = line.corrected_low;
         line.uncorrectable_high = line.uncorrectable_low;
-        if (mismatch || out_of_sequence) begin
+        if (mismatch || out_of_sequence)
           line.status = UNCORRECTABLE;
-          line.corrected_low = 0;
-          line.uncorrectable_high = codewords;
-          line.events = 2;
-        end
-        if (!request.first_error_probe && line.events > 0)
-          line.events = 2;
         corrected_high += line.corrected_high;
         uncorrectable_high += line.uncorrectable_high;
         expected.push_back(line);
@@ -551,12 +573,14 @@ package lcp_tb_board;
           if (reads[line.read_id].last_beat < 0 || latency < 1)
             fail("host line", $sformatf("line %0d shown before its data was on the DFI pins", line.tag));
           else if (reads[line.read_id].isolated) begin
+            int wanted;
+            wanted = 11 + reads[line.read_id].waits;
             latency_samples++;
             if (latency > latency_max)
               latency_max = latency;
-            if (latency != 11)
-              fail("read latency", $sformatf("line %0d of a read alone shown %0d cycles after its last beat, not 11",
-                                             line.tag, latency));
+            if (latency != wanted)
+              fail("read latency", $sformatf("line %0d of a read alone shown %0d cycles after its last beat, not %0d",
+                                             line.tag, latency, wanted));
           end
         end
       end
@@ -583,9 +607,11 @@ package lcp_tb_board;
         uncorrectable_low += line.uncorrectable_low;
       if (line.index == 0 && reads[line.read_id].mismatch)
         mismatch_proven(line.read_id);
-      if (line.events > 0)
+      if (line.events > 0) begin
         event_lines_released++;
-      if (line.events > 0 && first_state == 0 && line.events == 1) begin
+        first_kept_known = 0;
+      end
+      if (line.events > 0 && first_state == 0 && line.first_known) begin
         first_state = 1;
         first_value = line.first_error;
         first_mask = 32'h1f7f_f7f3;
@@ -667,8 +693,11 @@ package lcp_tb_board;
     // core reset or power-on reset asserted at its pin
     function void core_reset(int e);
       foreach (expected[i])
-        if (expected[i].events > 0 && first_state == 0)
-          first_state = 2;
+        if (expected[i].events > 0) begin
+          first_kept_known = 0;
+          if (first_state == 0)
+            first_state = 2;
+        end
       expected.delete();
       reads.delete();
       phy.make_stale();
@@ -790,6 +819,22 @@ package lcp_tb_board;
       request.word[c][8 * position +: 8] ^= value;
     endfunction
 
+    // symbol errors at distinct random positions of codeword c
+    function void spoil(inout request_t request, input int c, input int symbols);
+      int positions [4];
+      pick_positions(symbols, request.mirror ? 10 : 20, -1, positions);
+      for (int k = 0; k < symbols; k++)
+        add_error(request, c, positions[k], nonzero());
+    endfunction
+
+    // the first count codewords of slot h in error, one of them uncorrectable when asked
+    function void spoil_slot(inout request_t request, input int h, input int count, input bit uncorrectable);
+      int first;
+      first = $urandom_range(0, 3);
+      for (int k = 0; k < count; k++)
+        spoil(request, 4 * h + (first + k) % 4, (uncorrectable && k == 0) ? 2 : 1);
+    endfunction
+
     // the bench's decoder must agree with what was injected
     function void expect_outcome(request_t request, int wanted, string what);
       int mode;
@@ -852,6 +897,36 @@ package lcp_tb_board;
             pick_positions(1, request.mirror ? 10 : 20, -1, positions);
             add_error(request, c, positions[0], nonzero());
           end
+      return request;
+    endfunction
+
+    // traffic in which some lockstep slots wait for a correction unit
+    function request_t unit_request();
+      request_t request;
+      bit chan;
+      chan = $urandom_range(0, 1);
+      case ($urandom_range(0, 9))
+        0, 1, 2: begin
+          request = read_request(0, 0, normal_region());
+          for (int h = 0; h < 2; h++)
+            spoil_slot(request, h, $urandom_range(0, 4), $urandom_range(0, 7) == 0);
+        end
+        3: begin
+          request = read_request(0, 0, $urandom_range(0, 1) ? 8'(REGION_FAILED_3) : 8'(REGION_FAILED_0));
+          for (int c = 0; c < 8; c++)
+            if ($urandom_range(0, 1))
+              spoil(request, c, 1);
+        end
+        4, 5: begin
+          request = read_request(1, chan, mirrored_region(chan));
+          for (int c = 0; c < 8; c++)
+            if ($urandom_range(0, 3) == 0)
+              spoil(request, c, 1);
+        end
+        6:       request = write_request(0, normal_region());
+        7:       request = write_request(1, mirrored_region(chan));
+        default: request = read_request(0, 0, normal_region());
+      endcase
       return request;
     endfunction
 
