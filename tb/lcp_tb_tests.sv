@@ -420,32 +420,62 @@ package lcp_tb_tests;
         fail("workload", $sformatf("%0d lines returned, expected 2000", lines));
       $display("FIGURE cycles_per_read %0.3f", span / 1000.0);
 
-      // isolated reads give the latency without contention
+      // Reads issued alone give the latency without contention. A lockstep slot with more
+      // codewords asking for a correction unit than there are units adds one cycle, so the
+      // failed-device reads and the slots with three or four errors are the slow cases.
       board.phy.fixed_delay[0] = 0;
       board.phy.fixed_delay[1] = 0;
-      for (int i = 0; i < 24; i++) begin
-        case (i % 6)
-          3: begin
+      for (int i = 0; i < 36; i++) begin
+        case (i % 12)
+          1: begin
+            request = board.read_request(0, 0, board.normal_region());
+            board.spoil(request, 7, 1);
+          end
+          2: begin
             request = board.read_request(0, 0, REGION_FAILED_3);
             for (int c = 0; c < 8; c++) begin
               board.add_error(request, c, 3, board.nonzero());
               board.add_error(request, c, 11, board.nonzero());
             end
           end
-          4: request = board.read_request(1, 0, REGION_MIRROR_0);
-          5: request = board.read_request(1, 1, REGION_MIRROR_1);
-          default: begin
+          3: request = board.read_request(1, 0, REGION_MIRROR_0);
+          4: request = board.read_request(1, 1, REGION_MIRROR_1);
+          5: begin
             request = board.read_request(0, 0, board.normal_region());
-            if (i % 2 == 1)
-              board.add_error(request, 7, $urandom_range(0, 19), board.nonzero());
+            board.spoil_slot(request, 0, 2, i > 12);
+            board.spoil_slot(request, 1, 2, 0);
           end
+          6: begin
+            request = board.read_request(0, 0, board.normal_region());
+            board.spoil_slot(request, 0, 3, 0);
+          end
+          7: begin
+            request = board.read_request(0, 0, board.normal_region());
+            board.spoil_slot(request, 1, 4, i > 12);
+          end
+          8: begin
+            request = board.read_request(0, 0, board.normal_region());
+            board.spoil_slot(request, 0, 3, 1);
+            board.spoil_slot(request, 1, 4, 0);
+          end
+          9: request = board.read_request(0, 0, i > 12 ? 8'(REGION_FAILED_19) : 8'(REGION_FAILED_12));
+          10: begin
+            request = board.read_request(1, i > 12, board.mirrored_region(i > 12));
+            for (int c = 0; c < 8; c++)
+              board.spoil(request, c, 1);
+          end
+          11: begin
+            request = board.read_request(0, 0, board.normal_region());
+            board.spoil_slot(request, 1, 3, 1);
+          end
+          default: request = board.read_request(0, 0, board.normal_region());
         endcase
         request.isolated = 1;
         issue(request);
         wait_idle(400, "latency read");
       end
-      if (board.latency_samples != 24)
-        fail("workload", $sformatf("%0d latency samples, expected 24", board.latency_samples));
+      if (board.latency_samples != 36)
+        fail("workload", $sformatf("%0d latency samples, expected 36", board.latency_samples));
       $display("FIGURE read_latency %0d", board.latency_max);
     endtask
 
@@ -498,6 +528,15 @@ package lcp_tb_tests;
           board.add_error(request, c, 12, board.nonzero());
         end
         board.expect_outcome(request, UNCORRECTABLE, "normal decoding of mode 3 or device 25");
+        issue(request);
+      end
+
+      // three erroneous codewords in a slot are served in two rounds
+      for (int i = 0; i < 12; i++) begin
+        request = board.read_request(0, 0, board.normal_region());
+        board.spoil_slot(request, i % 2, 3, i >= 6);
+        if (i % 3 == 0)
+          board.spoil_slot(request, 1 - i % 2, 3, 0);
         issue(request);
       end
       wait_idle(3000, "normal-mode reads");
@@ -644,6 +683,74 @@ package lcp_tb_tests;
       issue(request);
       wait_idle(400, "failed device read");
       log_check("first error beside the failed device");
+
+      // several codewords of one slot with events are captured by the lowest, also when the
+      // slot waits for a second round of the correction units
+      first_error_clear();
+      request = board.read_request(0, 0, board.normal_region());
+      for (c = 1; c < 4; c++)
+        board.spoil(request, c, 1);
+      request.first_error_probe = 1;
+      issue(request);
+      wait_idle(400, "three corrected codewords");
+      log_check("first of three corrected codewords");
+
+      first_error_clear();
+      request = board.read_request(0, 0, board.normal_region());
+      board.spoil(request, 4, 2);
+      board.spoil(request, 6, 1);
+      board.spoil(request, 7, 1);
+      request.first_error_probe = 1;
+      issue(request);
+      wait_idle(400, "three erroneous codewords");
+      log_check("first of three erroneous codewords");
+
+      first_error_clear();
+      request = board.read_request(0, 0, REGION_FAILED_12);
+      board.add_error(request, 1, 12, board.nonzero());
+      board.add_error(request, 3, 12, board.nonzero());
+      board.add_error(request, 3, 5, board.nonzero());
+      board.spoil(request, 6, 1);
+      request.first_error_probe = 1;
+      issue(request);
+      wait_idle(400, "failed device read");
+      log_check("first error of a failed-device read");
+    endtask
+
+    // lockstep reads back to back at the rate that the DFI allows; errors 1 puts the failed
+    // device and one more symbol in every codeword, 2 and 3 put that many erroneous codewords or
+    // more into each slot of a normal region
+    task sustained_lockstep(int group, int region, int errors, real per_read, string what);
+      request_t request;
+      int low_before;
+      int start;
+      int positions [4];
+      board.phy.fixed_delay[0] = 12;
+      board.phy.fixed_delay[1] = 23;
+      low_before = board.ready_low_with_valid;
+      start = now;
+      for (int i = 0; i < 120; i++) begin
+        request = board.read_request(0, 0, region == 0 ? board.normal_region() : 8'(region));
+        if (errors == 1)
+          for (int c = 0; c < 8; c++) begin
+            board.pick_positions(1, 20, 3, positions);
+            board.add_error(request, c, 3, board.nonzero());
+            board.add_error(request, c, positions[0], board.nonzero());
+          end
+        else
+          for (int h = 0; h < 2; h++)
+            board.spoil_slot(request, h, errors == 2 ? 2 : $urandom_range(3, 4), $urandom_range(0, 5) == 0);
+        request.group = group;
+        issue(request);
+      end
+      wait_idle(2000, what);
+      $display("bench: %s for %0d cycles, request held off in %0d", what, now - start,
+               board.ready_low_with_valid - low_before);
+      check_throughput(group, 120, per_read, what);
+      if (per_read > 2.0 && now - start < 200)
+        fail(what, "sustained for less than 200 cycles");
+      if (per_read > 2.0 && board.ready_low_with_valid == low_before)
+        fail("return buffer credits", $sformatf("sch_req_ready never dropped under %s", what));
     endtask
 
     task test_mirror();
@@ -694,21 +801,31 @@ package lcp_tb_tests;
         check_throughput(3 + channel, 110, 2.0, "mirrored reads on one channel");
       end
 
-      // failed-device reads: every codeword asks for a correction unit
-      for (int i = 0; i < 110; i++) begin
-        request = board.read_request(0, 0, REGION_FAILED_3);
-        for (int c = 0; c < 8; c++) begin
-          board.pick_positions(1, 20, 3, positions);
-          board.add_error(request, c, 3, board.nonzero());
-          board.add_error(request, c, positions[0], board.nonzero());
-        end
-        request.group = 5;
-        issue(request);
-      end
-      wait_idle(1500, "failed-device reads");
-      check_throughput(5, 110, 2.0, "failed-device reads");
+      // Every codeword of a failed-device read asks for a correction unit, so each slot takes two
+      // rounds, the aligner drains one read per four cycles and the credits must hold the DFI off.
+      sustained_lockstep(5, REGION_FAILED_3, 1, 4.0, "failed-device reads");
+
+      // normal reads wait only with three or more codewords of one slot in error
+      sustained_lockstep(7, 0, 2, 2.0, "normal reads with two codewords of each slot in error");
+      sustained_lockstep(8, 0, 3, 4.0, "normal reads with three or four codewords of each slot in error");
+
+      // mixed traffic with slots that wait and slots that do not
       board.phy.fixed_delay[0] = 0;
       board.phy.fixed_delay[1] = 0;
+      board.phy.delay_high = 40;
+      board.host_ready_percent = 85;
+      board.valid_percent = 80;
+      board.offer_percent = 80;
+      for (int i = 0; i < 240; i++) begin
+        request = board.unit_request();
+        if (request.write)
+          offer_lines(board.lines_of(request.mirror));
+        issue(request);
+      end
+      wait_idle(3000, "mixed traffic with waiting slots");
+      board.valid_percent = 100;
+      board.offer_percent = 100;
+      board.host_ready_percent = 100;
       board.phy.delay_high = 63;
       log_check("sustained reads");
 
