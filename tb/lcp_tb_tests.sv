@@ -1061,28 +1061,60 @@ package lcp_tb_tests;
       end
       wait_idle(3000, "lockstep then mirrored");
 
-      // a long host stall: reads that reuse a tag wait until the host takes its line
-      board.host_ready_percent = 100;
-      board.host_stall_until = now + 500;
-      reads_before = board.reads_accepted;
-      for (int i = 0; i < 80; i++)
-        issue(board.read_request(0, 0, board.normal_region()));
-      cycles(480);
-      $display("bench: %0d lockstep reads accepted while the host stalled", board.reads_accepted - reads_before);
-      if (2 * (board.reads_accepted - reads_before) > 130)
-        fail("tag reuse", "more lines accepted than the reorder buffer and output stage hold");
-      wait_idle(2000, "long host stall");
+      // With the host stalled, 128 reorder lines and the two entries of the host output stage
+      // bound the lines in use. Each case fills the buffer, waits until every return has been
+      // read, then offers reads back to back across the last free lines.
+      while (planned_tag != 0)
+        issue(board.read_request(planned_tag == 127, 0, planned_tag == 127 ? 8'(REGION_MIRROR_0) :
+                                                                             board.normal_region()));
+      wait_idle(1000, "lines up to tag 127");
+      reorder_room(64, 0, "LL", 65, "a read that reuses tag 0 behind a failed-device read");
+      reorder_room(0, 128, "MMM", 130, "mirrored reads until every line is busy");
+      reorder_room(63, 0, "MMMMM", 67, "mirrored reads on the last four lines");
+      reorder_room(63, 0, "MLMM", 66, "mirrored, lockstep and mirrored reads on the last four lines");
+      reorder_room(63, 0, "MMLM", 66, "a lockstep read on the last two lines");
+      reorder_room(63, 0, "MMMLM", 66, "a lockstep read with one line left");
+      reorder_room(0, 126, "LMML", 129, "a lockstep read behind mirrored reads");
+    endtask
 
-      board.host_stall_until = now + 400;
-      reads_before = board.reads_accepted;
-      for (int i = 0; i < 150; i++) begin
-        chan = i % 2;
-        issue(board.read_request(1, chan, board.mirrored_region(chan)));
+    // fill reads: lockstep (the first to a failed-device region) or mirrored on alternate
+    // channels; burst: L lockstep, M mirrored on alternate channels
+    task reorder_room(int lockstep_fill, int mirrored_fill, string burst, int expected, string what);
+      int accepted_before;
+      int waited;
+      request_t request;
+      board.host_stall_until = 32'h7fff_ffff;
+      accepted_before = board.reads_accepted;
+      for (int i = 0; i < lockstep_fill; i++)
+        issue(board.read_request(0, 0, i == 0 ? 8'(REGION_FAILED_3) : board.normal_region()));
+      for (int i = 0; i < mirrored_fill; i++)
+        issue(board.read_request(1, i % 2, board.mirrored_region(i % 2)));
+      waited = 0;
+      while (board.requests.size() > 0 || !board.phy.idle()) begin
+        @(cycle);
+        waited++;
+        if (waited > 1500)
+          give_up("progress", $sformatf("%s: %0d reads of the fill accepted", what, board.reads_accepted - accepted_before));
       end
-      cycles(380);
-      if (board.reads_accepted - reads_before > 130)
-        fail("tag reuse", "more lines accepted than the reorder buffer and output stage hold");
-      wait_idle(2000, "long host stall");
+      cycles(30);
+      if (!host_valid)
+        fail("host output", $sformatf("%s: no line offered to a host that is not ready", what));
+      for (int k = 0; k < burst.len(); k++) begin
+        if (burst[k] == "L")
+          request = board.read_request(0, 0, board.normal_region());
+        else
+          request = board.read_request(1, k % 2, board.mirrored_region(k % 2));
+        issue(request);
+      end
+      cycles(80);
+      $display("bench: %s, %0d reads accepted while the host stalled", what, board.reads_accepted - accepted_before);
+      if (board.reads_accepted - accepted_before != expected)
+        fail("reorder room", $sformatf("%s: %0d reads accepted while the host stalled, expected %0d", what,
+                                       board.reads_accepted - accepted_before, expected));
+      if (board.reserved[0] != 0 || board.reserved[1] != 0 || !board.phy.idle())
+        fail("bench case", $sformatf("%s: returns still outstanding while the next read waits", what));
+      board.host_stall_until = now;
+      wait_idle(2000, what);
     endtask
 
     task test_host();
