@@ -189,6 +189,9 @@ package lcp_tb_tests;
       reg_read(FIRST_ERROR_ADDRESS, data);
       if (board.first_state == 0 && data[0] !== 1'b0)
         fail({what, ", first error"}, $sformatf("FIRST_ERROR 0x%08h valid with no error since the clear", data));
+      else if (board.first_state == 0 && board.first_kept_known && data !== board.first_kept)
+        fail({what, ", first error"}, $sformatf("FIRST_ERROR 0x%08h after a clear, expected 0x%08h", data,
+                                                board.first_kept));
       if (board.first_state == 1 && (data & board.first_mask) !== (board.first_value & board.first_mask))
         fail({what, ", first error"}, $sformatf("FIRST_ERROR 0x%08h, expected 0x%08h in the bits 0x%08h", data,
                                                 board.first_value, board.first_mask));
@@ -212,18 +215,27 @@ package lcp_tb_tests;
       first_error_clear();
     endtask
 
+    // a clear writes bit 0 alone, so with no error in flight the other bits read back as they were
     task first_error_clear();
       int released;
       bit in_flight;
+      logic [31:0] data;
       in_flight = 0;
       foreach (board.expected[i])
         if (board.expected[i].events > 0)
           in_flight = 1;
       released = board.event_lines_released;
+      if (!in_flight) begin
+        reg_read(FIRST_ERROR_ADDRESS, data);
+        board.first_kept = data & 32'hffff_fffe;
+        board.first_kept_known = board.event_lines_released == released;
+      end
       reg_write(FIRST_ERROR_ADDRESS, $urandom());
       board.first_error_cleared();
-      if (in_flight || board.event_lines_released != released)
+      if (in_flight || board.event_lines_released != released) begin
         board.first_state = 2;
+        board.first_kept_known = 0;
+      end
     endtask
 
     task setup_regions();
@@ -479,6 +491,23 @@ package lcp_tb_tests;
       $display("FIGURE read_latency %0d", board.latency_max);
     endtask
 
+    // one corrected and one uncorrectable codeword
+    task issue_spoiled(request_t request);
+      int first;
+      first = $urandom_range(0, 7);
+      board.spoil(request, first, 1);
+      board.spoil(request, (first + $urandom_range(1, 7)) % 8, 2);
+      issue(request);
+    endtask
+
+    task first_error_single(request_t request, string what);
+      first_error_clear();
+      request.first_error_probe = 1;
+      issue(request);
+      wait_idle(400, what);
+      log_check(what);
+    endtask
+
     task test_code();
       request_t request;
       int positions [4];
@@ -715,6 +744,27 @@ package lcp_tb_tests;
       issue(request);
       wait_idle(400, "failed device read");
       log_check("first error of a failed-device read");
+
+      // One corrected codeword per read, so that every position and every codeword index reaches
+      // FIRST_ERROR. In failed-device mode every codeword asks for a correction unit, and the
+      // codeword order is chosen so that both units report even and odd positions.
+      for (int k = 0; k < 20; k++) begin
+        request = board.read_request(0, 0, board.normal_region());
+        board.add_error(request, k % 8, k, board.nonzero());
+        first_error_single(request, $sformatf("first error at position %0d", k));
+      end
+      for (int k = 0; k < 20; k++) begin
+        request = board.read_request(0, 0, REGION_FAILED_12);
+        board.add_error(request, (k + k / 2) % 8, 12, board.nonzero());
+        if (k != 12)
+          board.add_error(request, (k + k / 2) % 8, k, board.nonzero());
+        first_error_single(request, $sformatf("first error at position %0d beside the failed device", k));
+      end
+      for (int k = 0; k < 10; k++) begin
+        request = board.read_request(1, k % 2, board.mirrored_region(k % 2));
+        board.add_error(request, (k + 3) % 8, k, board.nonzero());
+        first_error_single(request, $sformatf("first mirrored error at position %0d", k));
+      end
     endtask
 
     // lockstep reads back to back at the rate that the DFI allows; errors 1 puts the failed
@@ -829,16 +879,17 @@ package lcp_tb_tests;
       board.phy.delay_high = 63;
       log_check("sustained reads");
 
-      // requests that disagree with their region entry
+      // Requests that disagree with their region entry or the tag sequence return every line as
+      // uncorrectable, while the error log counts each codeword by its own decoding.
       board.host_ready_percent = 80;
-      issue(board.read_request(0, 0, REGION_MIRROR_0));
-      issue(board.read_request(0, 0, board.normal_region()));
-      issue(board.read_request(1, $urandom_range(0, 1), board.normal_region()));
-      issue(board.read_request(1, 1, REGION_MIRROR_0));
-      issue(board.read_request(1, 0, REGION_MIRROR_1));
-      issue(board.read_request(1, 0, REGION_MIRROR_0));
-      issue(board.read_request(1, $urandom_range(0, 1), REGION_FAILED_3));
-      issue(board.read_request(0, 0, REGION_MIRROR_1B));
+      issue_spoiled(board.read_request(0, 0, REGION_MIRROR_0));
+      issue_spoiled(board.read_request(0, 0, board.normal_region()));
+      issue_spoiled(board.read_request(1, $urandom_range(0, 1), board.normal_region()));
+      issue_spoiled(board.read_request(1, 1, REGION_MIRROR_0));
+      issue_spoiled(board.read_request(1, 0, REGION_MIRROR_1));
+      issue_spoiled(board.read_request(1, 0, REGION_MIRROR_0));
+      issue_spoiled(board.read_request(1, $urandom_range(0, 1), REGION_FAILED_3));
+      issue_spoiled(board.read_request(0, 0, REGION_MIRROR_1B));
       wait_idle(1000, "mismatched reads");
       log_check("mismatched reads");
 
@@ -846,15 +897,28 @@ package lcp_tb_tests;
       request = board.read_request(0, 0, board.normal_region());
       request.tag_forced = 1;
       request.tag = planned_tag + 3;
-      issue(request);
+      issue_spoiled(request);
       issue(board.read_request(0, 0, board.normal_region()));
       request = board.read_request(1, 1, REGION_MIRROR_1);
       request.tag_forced = 1;
       request.tag = planned_tag + 64;
-      issue(request);
+      issue_spoiled(request);
       issue(board.read_request(1, 0, REGION_MIRROR_0));
       wait_idle(1000, "out-of-sequence reads");
       log_check("out-of-sequence tags");
+
+      // the first error of a mismatched read alone, by its own decoding
+      request = board.read_request(0, 0, REGION_MIRROR_1);
+      board.add_error(request, 5, $urandom_range(0, 19), board.nonzero());
+      first_error_single(request, "first error of a lockstep read to a mirrored region");
+      request = board.read_request(1, 0, REGION_MIRROR_1);
+      board.add_error(request, 2, $urandom_range(0, 9), board.nonzero());
+      first_error_single(request, "first error of a mirrored read from the other channel");
+      request = board.read_request(0, 0, board.normal_region());
+      request.tag_forced = 1;
+      request.tag = planned_tag + 9;
+      board.spoil(request, 1, 2);
+      first_error_single(request, "first error of a read out of sequence");
 
       // a half-burst with no read outstanding is dropped
       board.phy.spurious_cycle[0] = now + 4;
@@ -1503,11 +1567,14 @@ package lcp_tb_tests;
       board.host_ready_percent = 100;
       reset_sweep(0, 0, 1, 4);
 
-      // the first access after a cfg reset is a write with a partial strobe
+      // the first access after a cfg reset is a write with a partial strobe, then one with a full strobe
       region_write(210, $urandom());
       reset(0, 0, 1, 0.5);
       reg_write(region_address(210), $urandom(), 2'd2, 4'h3);
       region_check(210, "partial write after a cfg reset");
+      reset(0, 0, 1, 0.97);
+      region_write(211, $urandom());
+      region_check(211, "full write after a cfg reset");
     endtask
 
     task power_check(string what);
@@ -1535,6 +1602,15 @@ package lcp_tb_tests;
       traffic_reset(1, 1, 1, 0.97);
       power_check("all resets together clear");
       wait_idle(3000, "traffic after all resets");
+
+      // a partial-strobe write as the first access after a power-on reset, and a full write after the walk
+      reset(1, 0, 0, 0.5);
+      reg_write(region_address(212), $urandom(), 2'd2, 4'hc);
+      wait_walk();
+      region_check(212, "partial write after a power-on reset");
+      region_write(213, $urandom());
+      region_check(213, "full write after a power-on reset");
+      setup_regions();
 
       // power-on reset in each cycle of a region table write
       reset_sweep(1, 0, 0, 1);
