@@ -34,3 +34,12 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0.0985 placement overflow
      - not routed
      - 7,981 cells, 4,939 macros
+   * - 003 trial clock tree and first route (four units)
+     - 9897b2e
+     - GDS
+     - +43.2
+     - 0
+     - +12.6 at FF
+     - 0
+     - 0 router markers
+     - 15,046 design area
