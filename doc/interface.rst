@@ -276,7 +276,9 @@ and can set ``FIRST_ERROR``, as its own decoding says, also when the read
 disagrees with its region entry or its tag is out of sequence. Such a read
 adds one to ``MISMATCH``, as does a write that disagrees with its entry. A
 write to a counter sets it to 0, and an increment in the same cycle is lost.
-Several codewords of one slot with events are captured by the lowest one. For
+Several codewords of one slot with events are captured by the lowest one. A
+clear of ``FIRST_ERROR`` in the cycle of a capture wins, and that codeword is
+not captured. For
 a mirrored line the codeword field of ``FIRST_ERROR`` is 4h + c, for
 codeword c of half-line h.
 

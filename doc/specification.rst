@@ -328,8 +328,9 @@ loaded at edge Ek shows its value in cycle k+1.
      - reorder read or bypass, into the host output stage
 
 The last line shows at the host in cycle 11 with no contention, against the
-limit of 13, and in cycle 13 for a read whose slots wait for a correction
-unit (section Correction units). The aligner issues one slot per cycle: one half-burst pair of a
+limit of 13. Each slot of the read that waits for a correction unit adds one
+cycle (section Correction units), so a failed-device read shows its last line
+in cycle 13. The aligner issues one slot per cycle: one half-burst pair of a
 lockstep read (one line), or one half-burst of a mirrored read (one
 half-line). One 128-byte lockstep read per two cycles is sustained, and
 mirrored reads sustain one 64-byte line per two cycles whatever the channel
@@ -345,7 +346,9 @@ Correction units
 ~~~~~~~~~~~~~~~~
 
 A codeword requests a correction unit when its syndrome is nonzero or its
-region is in failed-device mode. The number of units is ``CORRECTION_UNITS``
+region is in failed-device mode with a failed device of 19 or less. A region
+whose failed device is above 19 is decoded as normal and asks for a unit only
+for a nonzero syndrome. The number of units is ``CORRECTION_UNITS``
 (2 to 4). When more codewords of a slot request a unit than there are units,
 the lowest-numbered ones are served first, the slot stays in the decoder for
 a second cycle, and the rest are served then. In the first of the two cycles
