@@ -6,8 +6,7 @@ it. Each row gives a failing case that they worked through, its severity, the
 fix now in *Gibbsite-LCP specification* or the reason for none, and the test or
 run that covers it. Rows R1 to R15 come from the first review of the plan, and
 rows S1 to S4 from a second one. The last column names the testbench run
-(``+test=NAME``) or the flow run that shows the case; a cell that says
-"planned" has no covering run yet.
+(``+test=NAME``) or the flow run that shows the case.
 
 .. list-table::
    :header-rows: 1
@@ -22,94 +21,94 @@ rows S1 to S4 from a second one. The last column names the testbench run
      - Mirrored reads alternating between the two channels bring two half-bursts per cycle while the aligner issues one, and the return buffers overflow after about 128 cycles. Failed-device reads with two correction units do the same.
      - serious
      - Two return buffer entries per channel used are reserved at acceptance and freed by the aligner, and ``sch_req_ready`` drops when a channel is short (section Return buffer credits).
-     - planned: bench run with sustained mirrored reads on both channels; ordering model
+     - testbench run ``mirror`` (mirrored reads on both channels, failed-device reads with two units); ordering models
    * - R2
      - With lockstep tags forced even, lockstep on 0, mirrored on 2 and lockstep on 4 leave line 3 unwritten, and release stops for good.
      - serious
      - A lockstep read fills lines t and t+1, and tags are used in sequence (section Tags).
-     - planned: bench tag-sequence run with a wrap at 127; ordering model
+     - testbench run ``tags``; ordering models
    * - R3
      - A mirrored write needs one host line and a lockstep write two, but only the region entry read after acceptance told them apart, so a write could wait for ever or drive a stale line.
      - serious
      - ``sch_req_mirror`` is part of the request, and ready for a write counts the lines it needs (section Ready).
-     - planned: bench write run
+     - testbench run ``writes``
    * - R4
      - A read accepted just before a core reset returns its data after the reset and is paired with the first read after it, which then carries wrong data with a clean status.
      - serious
      - The return buffers ignore ``rddata_valid`` during the synchronized core reset, whose minimum length of 72 cycles covers the 64-cycle return window (section Resets).
-     - planned: bench reset run
+     - testbench runs ``reset_core`` and ``reset_power``
    * - R5
      - A ready output cleared by a synchronous reset stays high until the next edge, so one transfer is accepted and lost.
      - serious
      - Every ready and valid output is gated by the raw reset pins of its domain (section Resets).
-     - planned: bench reset run with port assertions
+     - testbench runs ``reset_core``, ``reset_cfg`` and ``reset_power``, with assertions on every ready and valid port
    * - R6
      - The region table output holds an AXI read for one core_clk cycle only, while the AXI slave samples on cfg_clk every second edge.
      - serious
      - AXI read data is captured in a core_clk register in the cycle after the access (section Memories).
-     - planned: bench AXI run under full-rate lookups
+     - testbench run ``axi``
    * - R7
      - Lockstep on tags 0 and 1 followed at once by a mirrored read on tag 2 puts the first half of line 2 in the macros and the second in the bypass register, and 256 bits come out wrong.
      - minor
      - The reorder buffer records the place of each half-line (section Reorder buffer).
-     - planned: bench tag-sequence run with host stalls; ordering model
+     - testbench run ``tags``; ordering models
    * - R8
      - With device 3 failed and an equal error on device 12, S0 is zero, and locating from S divides by zero although the word is correctable.
      - moderate
      - Location uses the erasure-adjusted syndromes T (section Decoding).
-     - planned: decode vectors in the bench and the decoder unit test
+     - testbench run ``code``; the decoder unit test
    * - R9
      - A host ready that is only registered either sends a line twice or halves the rate.
      - moderate
      - A two-entry skid buffer with ``host_rd_ready`` as the output register's load enable (section Host output).
-     - planned: bench workload and random-ready runs
+     - testbench runs ``workload`` and ``host``
    * - R10
      - With the clock pins at the middle of the south edge the far registers are 243 um away, for about 385 ps of insertion against 350.
      - serious
      - Clock pins and mux at the inner corner of the L, LVT or SLVT tree cells, trunk on M6 and M7 (section Floorplan).
-     - planned: trial clock tree on the placed design
+     - run 003 (trial clock tree, 344 ps at SS)
    * - R11
      - DFI registers near the root and host registers at the far end differ by 80 ps, beyond sign-off's bar of 50 ps from the mean arrival.
      - serious
      - Port registers are planned within 25 ps of the mean arrival, with the root at the inner corner.
-     - planned: the project's skew script and sign-off's clocks check
+     - run 003 (36.8 ps after the tree, 20.5 ps routed); the project's clock check
    * - R12
      - With 9,000 scan flip-flops the cells need about 8,000 um2, so the first outline would sit at 59% and scan would add 3 points.
      - serious
      - The outline is sized from the synthesized area with every flip-flop at its scan size (section Floorplan).
-     - planned: first synthesis and CI's utilization check
+     - run 002 (51.5% at sizing); CI's floorplan check
    * - R13
      - Counted in edges, the pipeline reads 10 for a line that shows in cycle 11, so a design at 13 edges would pass at 14 cycles.
      - minor
      - Latency is counted in cycles, from the last beat on the DFI pins to ``host_rd_valid`` (section Read pipeline).
-     - planned: the workload's ``read_latency`` figure
+     - testbench run ``workload`` (``read_latency``)
    * - R14
      - A reading took the PHY's bit order to be the DFI index order.
      - rejected
      - The PHY is built of DQ slices, so its order along the edge is by DQ. The order stands.
-     - planned: CI's pin-order check
+     - CI's floorplan check (pin order)
    * - R15
      - A reading proposed a size limit of 50,000 cells, so that synthesis may give at most 75,000.
      - rejected
      - The limit is a ceiling at twice the estimate, because synthesis settings alone move the count by half. The size is reached through ``CORRECTION_UNITS``.
-     - first synthesis cell counts
+     - run 001 (cell counts)
    * - S1
      - The host holds ``host_rd_ready`` low while 64 lockstep reads fill all 128 lines and free every return buffer entry. Reads that reuse tags 0, 2 and 4 are then accepted and overwrite lines the host has not taken.
      - serious
      - A line is busy until it leaves for the host output stage, and a read is held off while its lines are busy. Tags are used in sequence, so the check is a count of free lines (section Tags).
-     - planned: bench long-stall run; ordering model
+     - testbench run ``tags`` (reorder room with 124 to 128 lines busy); ordering models
    * - S2
      - ``core_rst_n`` falls 30 ps before a core_clk edge while an AXI write waits. If the raw reset drops the lookup, the region table's address and write enable change inside their setup window and the kept table is corrupted.
      - serious
      - Assertion and release of every reset pass a synchronizer, and only the synchronized reset reaches registers, macro controls and internal readies. The raw pins gate only the port readies and valids (section Resets).
-     - planned: bench reset run; crossings check
+     - testbench reset runs; sign-off's crossings check (not yet run on the routed layout)
    * - S3
      - Lockstep writes accepted in cycles t and t+1 both need ``wrdata`` in cycle t+W+1.
      - serious
      - ``sch_req_ready`` is low for a write in the cycle after an accepted write (section Write timing).
-     - planned: bench write run
+     - testbench run ``writes``
    * - S4
      - A mirrored read whose ``sch_req_chan`` is not the region's healthy channel either returns data from the failed channel or waits for a burst that never comes.
      - moderate
      - The burst is taken from ``sch_req_chan``, and the line is returned uncorrectable and counted as a mismatch (section Region lookup and mismatch).
-     - planned: bench mismatch run
+     - testbench run ``mirror``
