@@ -1,0 +1,36 @@
+# settings of the stages after placement, on top of the placement settings
+include $(FLOW_ROOT)/flow/config.mk
+
+# macros and ports are moved onto their tracks ahead of the tree, and the grid is laid again
+export BACKEND_PDN_TCL = $(PDN_TCL)
+
+# clock tree
+# The tree is built from SLVT BUFx12 alone, so that every level has the same cell and the
+# insertion stays inside the budget. The skew bound keeps the builder from spending skew on
+# data paths, which would move the port registers off the mean arrival.
+export BACKEND_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -buf_list $(BACKEND_CLOCK_BUFFER) -root_buf $(BACKEND_CLOCK_BUFFER) \
+  -sink_clustering_buffer $(BACKEND_CLOCK_BUFFER) -max_skew 30 -max_slew 60 -apply_ndr none
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts.tcl
+
+# repair after the tree runs in the hook, once the port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# global route
+# Clock nets above the leaves go on M6 and M7 with a rule of double spacing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt_pre.tcl
+export BACKEND_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export BACKEND_TRUNK_LAYERS = M6-M7
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/drt_post.tcl
+
+# finish
+# Static drop is judged at sign-off with the chip's feed points, so the flow's own analysis is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
