@@ -633,6 +633,78 @@ makes the exhaustive counts of the section Detection coverage.
      - 222,385,500
      - 0
 
+Floorplan
+---------
+
+The outline is an L inside a W by H box with W = 1.6 H. The north-east
+quarter (x > W/2, y > H/2) is the notch, left to the scheduler. The core is
+the L inset by a margin m of 2.7 um, so its area is
+
+   A = (W - 2m)(H - 2m) - (W/2)(H/2)
+
+The box is sized from the synthesized netlist with every flip-flop at the
+area of its scan twin, because scan is inserted after the floorplan, so that
+cells and macros fill 52% of A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cell area, every flip-flop at scan size
+     - 8,905 um2
+   * - macros (19)
+     - 4,939 um2
+   * - core needed at 52%
+     - 26,623 um2
+   * - W by H
+     - 248.832 by 155.520 um
+   * - area of the L
+     - 29,023 um2
+   * - core of the L
+     - 26,869 um2, 51.5% at sizing
+
+The figures are those of run 002. The five return buffer macros of each
+channel stand above its DFI pins on the south edge, channel 0 in the west leg
+and channel 1 under the notch. The decoder lies between them near x = W/2.
+The eight reorder macros stand in one row across the north of the west leg,
+below the host pins on the north edge. The region table, the error log and
+the AXI slave sit inside the inner corner, with the clock pins at the corner
+itself, the ``sch_`` pins on the notch's horizontal edge and the ``axi_``
+pins on its vertical edge. Resets and scan pins are on the west edge. The DFI
+pins follow the PHY's order by DQ: the read and write bits of the eight beats
+of DQ 0, then DQ 1, and so on to DQ 39. Every macro stands R0 or MY with its
+pin edge facing the logic that uses it, and the channels between facing pin
+edges carry wires only. *Implementation flow* gives every place and margin.
+
+The inner corner is about 176 um from every outer corner, so the clock root
+sits there. One tree below the test mux serves core_clk in both rates and
+cfg_clk behind its clock gate, with the SRAM clock pins on the register tree.
+It is built of SLVT buffers, and its trunk is routed on M6 and M7 with double
+spacing. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6
+straps, and M7 straps that are the block's supply pins for the chip's M8 grid.
+For the static drop, the chip's M8 straps are taken as horizontal straps of
+each net at a pitch of 43.2 um, which feed the block wherever they cross one
+of its M7 straps of the same net.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 9d0c9c3, with ``CORRECTION_UNITS`` = 2, 53,866
+cells after synthesis (run 002) and the outline above. From then on an RTL
+change needs a reason from a report, a review or a failing test. The changes
+since the freeze are listed here with their reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - none
+     -
+     -
+
 Targets
 -------
 
