@@ -1,10 +1,18 @@
 set block [ord::get_db_block]
 
-# core_clk leaf nets, by the location of their drivers
+# core_clk leaf nets, by the location of their drivers; the timer counts the registers of
+# cfg_clk, a clock generated from core_clk, among core_clk's, so their leaves are left out
+set cfg_nets {}
+foreach pin [all_registers -clock cfg_clk -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL"} {
+    dict set cfg_nets [$net getName] 1
+  }
+}
 set leaves {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]] || [dict exists $cfg_nets [$net getName]]} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -43,14 +51,19 @@ dict for {inst_name pin_names} $macro_pins {
     error "cts: no core_clk leaf net for $inst_name"
   }
 
-  # the net above the leaf buffer, or the leaf itself where its driver has no clock input
+  # the net above the leaf buffer, or the leaf itself where its driver is not a buffer: a leaf
+  # can hang straight on the test mux or a clock gate, whose other inputs are no clock
   set feed [$block findNet $best]
   foreach iterm [$feed getITerms] {
     if {[$iterm isOutputSignal]} {
+      set inputs {}
       foreach input [[$iterm getInst] getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          set feed [$input getNet]
+          lappend inputs [$input getNet]
         }
+      }
+      if {[llength $inputs] == 1} {
+        set feed [lindex $inputs 0]
       }
     }
   }

@@ -178,8 +178,9 @@ proc blocked {supply shapes name layer vertical position along half_width reach}
   return 0
 }
 
-# nearest free track of a pattern {origin count step}
-proc free_track {pattern value supply shapes name layer vertical along half_width reach} {
+# nearest free track of a pattern {origin count step} beyond floor, the place of the port
+# before it on the same edge, so that the ports keep their order along the edge
+proc free_track {pattern value floor supply shapes name layer vertical along half_width reach} {
   lassign $pattern origin count step
   set index [expr {round(double($value - $origin) / $step)}]
   for {set offset 0} {$offset < 64} {incr offset} {
@@ -188,12 +189,15 @@ proc free_track {pattern value supply shapes name layer vertical along half_widt
         continue
       }
       set position [expr {$origin + $candidate * $step}]
+      if {$position <= $floor} {
+        continue
+      }
       if {![blocked $supply $shapes $name $layer $vertical $position $along $half_width $reach]} {
         return $position
       }
     }
   }
-  error "tracks: no free track near $value on [$layer getName]"
+  error "tracks: no free track near $value beyond $floor on [$layer getName] for $name"
 }
 
 # whether a point lies inside the die's outline or on its edge
@@ -238,7 +242,42 @@ proc box_inside {outline die x y half_x half_y {clear 0}} {
 # one pitch more, which leaves the ends of their wires room as well.
 set reach [expr {5 * $micron}]
 set moved_ports 0
+
+# ports by edge, in their order along it: an edge is the ports whose pins cross it at one place
+set edges {}
 foreach bterm [$block getBTerms] {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[[$box getTechLayer] getDirection] eq "VERTICAL"} {
+    dict lappend edges [list vertical [expr {round(double($y) / $micron)}]] [list $x $bterm]
+  } else {
+    dict lappend edges [list horizontal [expr {round(double($x) / $micron)}]] [list $y $bterm]
+  }
+}
+set ordered {}
+dict for {edge ports} $edges {
+  foreach port [lsort -integer -index 0 $ports] {
+    lappend ordered [list [lindex $port 1] $edge]
+  }
+}
+
+# the ports of an edge are placed in turn, so only those already placed stand in the way of the next
+set floor -1
+set last_edge ""
+foreach item $ordered {
+  lassign $item bterm edge
+  if {$edge ne $last_edge} {
+    set floor -1
+    set last_edge $edge
+    foreach port [dict get $edges $edge] {
+      set name [[lindex $port 1] getName]
+      dict for {layer_name layer_shapes} $shapes {
+        dict unset layer_shapes $name
+        dict set shapes $layer_name $layer_shapes
+      }
+    }
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
@@ -246,13 +285,15 @@ foreach bterm [$block getBTerms] {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       if {[$layer getDirection] eq "VERTICAL"} {
-        set new_x [free_track [$grid getGridPatternX 0] $x $supply $shapes [$bterm getName] $layer 1 $y \
+        set new_x [free_track [$grid getGridPatternX 0] $x $floor $supply $shapes [$bterm getName] $layer 1 $y \
           [expr {[$box getDX] / 2}] $reach]
         set new_y $y
+        set floor $new_x
       } else {
         set new_x $x
-        set new_y [free_track [$grid getGridPatternY 0] $y $supply $shapes [$bterm getName] $layer 0 $x \
+        set new_y [free_track [$grid getGridPatternY 0] $y $floor $supply $shapes [$bterm getName] $layer 0 $x \
           [expr {[$box getDY] / 2}] $reach]
+        set floor $new_y
       }
       set half_x [expr {[$box getDX] / 2}]
       set half_y [expr {[$box getDY] / 2}]
@@ -274,11 +315,11 @@ foreach bterm [$block getBTerms] {
           }
         }
       }
+      dict set shapes [$layer getName] [$bterm getName] [list [expr {$new_x - $half_x}] \
+        [expr {$new_y - $half_y}] [expr {$new_x + $half_x}] [expr {$new_y + $half_y}]]
       if {$new_x == $x && $new_y == $y} {
         continue
       }
-      dict set shapes [$layer getName] [$bterm getName] [list [expr {$new_x - $half_x}] \
-        [expr {$new_y - $half_y}] [expr {$new_x + $half_x}] [expr {$new_y + $half_y}]]
       place_pin -pin_name [$bterm getName] -layer [$layer getName] \
         -location [list [expr {double($new_x) / $micron}] [expr {double($new_y) / $micron}]] \
         -pin_size [list [expr {double([$box getDX]) / $micron}] [expr {double([$box getDY]) / $micron}]]
