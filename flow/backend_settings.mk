@@ -9,6 +9,7 @@ export BACKEND_PDN_TCL = $(PDN_TCL)
 # insertion stays inside the budget. The skew bound keeps the builder from spending skew on
 # data paths, which would move the port registers off the mean arrival.
 export BACKEND_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
+export BACKEND_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export CTS_ARGS = -buf_list $(BACKEND_CLOCK_BUFFER) -root_buf $(BACKEND_CLOCK_BUFFER) \
   -sink_clustering_buffer $(BACKEND_CLOCK_BUFFER) -max_skew 30 -max_slew 60 -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_pre.tcl

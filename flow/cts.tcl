@@ -79,6 +79,35 @@ dict for {inst_name pin_names} $macro_pins {
     [expr {$best_distance / double($micron)}]]
 }
 
+# Every input that switches meets a buffer first. Placement's port buffering can leave an input
+# with one load bare (core_rst_n, whose only load is the port gating), so such inputs get a
+# buffer at the pin here, kept from later repair by dont_touch.
+set port_buffer_cell $::env(BACKEND_PORT_BUFFER)
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk_a clk_b scan_clk}} {
+    continue
+  }
+  set loads {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set name "[string map {[ _ ] {}} [$bterm getName]]_input"
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads \
+    -location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]] \
+    -buffer_name $name -net_name ${name}_net]
+  set_dont_touch $buffer
+  puts "cts: input [$bterm getName] buffered"
+}
+
 # Port budgets count from the mean arrival of the built tree, so the constraints are read
 # again before any repair. The flow has dropped SDC_FILE by this step.
 set ::clock_tree_built 1

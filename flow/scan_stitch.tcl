@@ -71,9 +71,10 @@ proc hook_output {bterm net} {
     set old $port_net
     $bterm disconnect
     set block [$bterm getBlock]
-    set name "[$bterm getName]_buffer"
+    # plain names: a bracket inside a name comes back from the parasitics file as another net
+    set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FLOW_PORT_BUFFER)] $name]
-    set output [new_net $block "[$bterm getName]_buffered"]
+    set output [new_net $block "${name}ed"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     $bterm connect $output
