@@ -3,13 +3,14 @@ SHELL := bash
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 CI_BUILD = build/ci
 
 .PHONY: all ci function units checks final-checks model vectors signoff
 
-all: backend
+all: backend handoff
 
 # testbench, coverage, mutants and the design description, judged by sign-off
 function:
