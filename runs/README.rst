@@ -43,3 +43,12 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0
      - 0 router markers
      - 15,046 design area
+   * - 004 routed layout, whole sign-off
+     - 859613c
+     - GDS, sign-off
+     - +58 (sign-off)
+     - 0
+     - +11 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 10,019 cells, 55.9% of the L's core
