@@ -6,7 +6,8 @@ It takes read bursts from two DFI 1:4 PHYs, aligns the two halves of a lockstep
 burst, decodes and corrects them, and returns 64-byte lines to the host in tag
 order. Writes from the host are encoded and driven to both PHYs. The block is
 one flat level with the top module ``lcp``, implemented in ASAP7 for 1.0 GHz at
-the slow corner (SS, 0.63 V, 100 C).
+the slow corner (SS, 0.63 V, 100 C). No partition is hardened, so sign-off
+times the whole block at once and there is no hierarchy to time flat.
 
 Each channel is 40 bits wide (32 data and 8 check bits, ten x4 devices). A
 lockstep access is a burst of 16 beats of 80 bits on the two channels together,
