@@ -52,3 +52,12 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0
      - 0 (sign-off drc and routing)
      - 10,019 cells, 55.9% of the L's core
+   * - 005 denser M5 straps over the macros (power and ir only)
+     - 39acb93 and the change in its record
+     - GDS
+     - +49.8 (flow)
+     - 0
+     - +13.7 at FF (flow)
+     - 0
+     - not checked
+     - VDD drop 6.1%, VSS 3.7%
