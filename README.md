@@ -48,9 +48,11 @@ mutants; the clock unit test; the flow from RTL to GDS with timing met in all
 three modes at every corner; equivalence, gate simulation, crossings, DRC and
 LVS at sign-off; the hand-off views.
 
-Open: the static IR drop (7.4% against 3%, at the SRAM macros), listed in
-`signoff/pending`. The design is one flat level, so there is no hierarchy to
-time flat.
+Open: the static IR drop (7.4% against 3%, at the SRAM macros). Denser M5
+straps over the macros brought it to 6.1% in run 005, which is not yet in the
+flow. The random-start run of the testbench fails for one seed on an assertion
+that fires before the first reset. Both are listed in `signoff/pending`. The
+design is one flat level, so there is no hierarchy to time flat.
 
 ## Use
 
