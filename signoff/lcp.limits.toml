@@ -117,3 +117,9 @@ max = 2.0
 [[goal]]
 figure = "bench_read_latency"
 max = 13
+
+# outline at RTL freeze: the L's bounding box, W = 248.832 um by H = 155.520 um,
+# sized for 52% starting utilization of the L's core
+[[goal]]
+figure = "die_area_um2"
+max = 38700
