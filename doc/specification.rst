@@ -422,9 +422,13 @@ side of a change of head. Lines leave in tag order, starting from line 0 after
 a core reset. A half-line goes into the bypass register when its line is the
 head after the edge that writes it, and into the macros otherwise. Comparing
 against the head before that edge would lose the second line of a lone
-lockstep read. The macros are read at every edge at the address of the line
-that is the head after that edge. The head line leaves at E10 when both of
-its half-line records are set and the host output stage can take it.
+lockstep read. A half of the macros is read only at the edge that releases a
+line and makes a line whose half is held in that half of the macros the head,
+at that line's address, and its outputs hold the word until the next such
+read. A head line that is not held in the macros when it becomes the head
+arrives later and goes into the bypass register, so the macros never need a
+read in any other cycle. The head line leaves at E10 when both of its
+half-line records are set and the host output stage can take it.
 
 Host output
 ~~~~~~~~~~~
@@ -600,6 +604,15 @@ presented at the clock edge, and a read of the word written at the same edge
 returns the old word. The project's own models of the three macros follow
 this, and the RTL never reads a word in the cycle it is written.
 
+Each port of a macro has its own clock gate (``lcp_icg``) inside the wrapper,
+enabled by that port's read or write enable, so a port's clock pin switches
+only in the cycles in which the port is used. The enables are the same
+signals that the macro's own enable pins receive. The kit's views charge
+energy on every edge of either clock pin whether or not the port is enabled,
+and with free-running clocks the eight reorder macros alone took 44 mW of the
+workload's power (run 004). The test enable of these gates is tied low, since
+the macros are not on the scan chains.
+
 The region table port serves lookups and AXI accesses. Lookups have priority.
 An AXI access takes the next cycle without a lookup, and the request port is
 held off for one cycle after an AXI access has waited 16 cycles. AXI read data
@@ -680,7 +693,7 @@ edges carry wires only. *Implementation flow* gives every place and margin.
 
 The inner corner is about 176 um from every outer corner, so the clock root
 sits there. One tree below the test mux serves core_clk in both rates and
-cfg_clk behind its clock gate, with the SRAM clock pins on the register tree.
+cfg_clk behind its clock gate, with the SRAM clock gates on the register tree.
 It is built of SLVT buffers, and its trunk is routed on M6 and M7 with double
 spacing. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6
 straps, and M7 straps that are the block's supply pins for the chip's M8 grid.
@@ -702,9 +715,9 @@ since the freeze are listed here with their reason.
    * - commit
      - change
      - reason
-   * - none
-     -
-     -
+   * - this change
+     - a clock gate on each macro port in the SRAM wrappers, and reorder macro reads only when a stored line becomes the head
+     - the static drop of run 004 (7.4% on VDD against 3%), in which the macros' clock pins took 100 mW of the 200 mW load, most of it on ports that were idle
 
 Targets
 -------

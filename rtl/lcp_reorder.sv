@@ -40,6 +40,8 @@ module lcp_reorder (
   logic         to_bypass;
   logic [255:0] data_high;
   logic         release_line;
+  logic         read_low;
+  logic         read_high;
   logic [511:0] released_data;
 
   logic         load_output;
@@ -147,11 +149,17 @@ module lcp_reorder (
     end
   end
 
-  // reorder macros, read at every edge for the head after it
+  // The macros are read only at the edge that makes a stored line the head, and their
+  // outputs hold it until the next release. A head that is not stored by then arrives
+  // through the bypass register.
+  assign read_low = !rst && release_line && stored_low[head_plus_one];
+  assign read_high = !rst && release_line && stored_high[head_plus_one];
+
+  // reorder macros
   for (genvar bank = 0; bank < 4; bank++) begin : g_low
     lcp_sram_2p_128x64 u_sram (
       .clk           (clk),
-      .read_enable   (!rst),
+      .read_enable   (read_low),
       .read_address  (next_head),
       .read_data     (readout_low[64*bank +: 64]),
       .write_enable  (write_low && !to_bypass),
@@ -163,7 +171,7 @@ module lcp_reorder (
   for (genvar bank = 0; bank < 4; bank++) begin : g_high
     lcp_sram_2p_128x64 u_sram (
       .clk           (clk),
-      .read_enable   (!rst),
+      .read_enable   (read_high),
       .read_address  (next_head),
       .read_data     (readout_high[64*bank +: 64]),
       .write_enable  (write_high && !to_bypass),

@@ -7,8 +7,17 @@ module lcp_sram_1p_256x32 (
   output logic [31:0] read_data
 );
 
+  logic macro_clk;
+
+  lcp_icg u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),

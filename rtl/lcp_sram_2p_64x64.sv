@@ -8,9 +8,28 @@ module lcp_sram_2p_64x64 (
   input  logic [63:0] write_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // each port's clock runs only in the cycles that use it, because the macro's views
+  // charge every edge of either clock whether or not the port is enabled
+  lcp_icg u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  lcp_icg u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .wen_in    (write_enable),
     .raddr_in  (read_address),

@@ -332,9 +332,19 @@ ruleset request: request_t; chan: channel_t; ready: boolean; start0: boolean; st
       skid := released;
     end;
 
-    -- the macros are read at every edge for the line that is head after it, and
-    -- that read returns the word from before this edge's write
-    readout := macros[next_head % LINES];
+    -- a half of the macros is read only at the edge that makes a line held there the
+    -- head, and its output holds that word until the next such read; the read returns
+    -- the word from before this edge's write, and an output that holds no line's word
+    -- is left undefined, so a release that would take it fails
+    if release then
+      for j: half_t do
+        if place[next_head % LINES][j] = in_macros then
+          readout[j] := macros[next_head % LINES][j];
+        else
+          undefine readout[j];
+        end;
+      end;
+    end;
 
     if release then
       for j: half_t do
