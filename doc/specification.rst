@@ -715,7 +715,7 @@ since the freeze are listed here with their reason.
    * - commit
      - change
      - reason
-   * - this change
+   * - c8c5ec0
      - a clock gate on each macro port in the SRAM wrappers, and reorder macro reads only when a stored line becomes the head
      - the static drop of run 004 (7.4% on VDD against 3%), in which the macros' clock pins took 100 mW of the 200 mW load, most of it on ports that were idle
 
