@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by readers who had no part in
 it. Each row gives a failing case that they worked through, its severity, the
 fix now in *Gibbsite-LCP specification* or the reason for none, and the test or
 run that covers it. Rows R1 to R15 come from the first review of the plan, and
-rows S1 to S4 from a second one. The last column names the testbench run
+rows S1 to S4 from a second one. Rows G1 to G4 come from a review of the macro
+clock gates that were added after the RTL freeze. The last column names the testbench run
 (``+test=NAME``) or the flow run that shows the case.
 
 .. list-table::
@@ -112,3 +113,23 @@ rows S1 to S4 from a second one. The last column names the testbench run
      - moderate
      - The burst is taken from ``sch_req_chan``, and the line is returned uncorrectable and counted as a mismatch (section Region lookup and mismatch).
      - testbench run ``mirror``
+   * - G1
+     - Text read as "every release pulses the half's read clock" clocks all eight read ports at about 1 GHz on in-order traffic, where every line passes the bypass register, and gives back most of the saving.
+     - minor
+     - The read enable of each half is written as an equation, ``release and stored_low[h+1]`` (section Reorder buffer).
+     - gated-macro check of the testbench; power figure of the next sign-off run
+   * - G2
+     - "The port's read or write enable" names no pin of the single-port region table macro. A gate enabled by ``we_in`` would give lookups no clock edge, and every lookup would return a stale entry.
+     - minor
+     - The gate is enabled by the wrapper's ``enable``, and ``ce_in`` is tied high (section Memories).
+     - every testbench run that reads a region entry; gated-macro check
+   * - G3
+     - With the gate and the macro's own enable pin fed by one signal, a mutant that holds either at 1 changes nothing at the ports and can never be killed.
+     - minor
+     - The macros' enable pins are tied high, so the gates are the ports' only enables and a mutant of a gate enable changes the data (section Memories).
+     - mutants check of the next sign-off run
+   * - G4
+     - The text fixed the core_clk edge that captures AXI read data but not the cfg_clk edge that takes it. Read as "the first cfg_clk edge after the access", an access on an odd core_clk edge followed by a lookup returns the previous read's word.
+     - moderate
+     - The slave sees the access done only from the edge after the capture, and the register holds the word until the request drops (section Memories). The RTL already worked so, and only the text changed.
+     - testbench run ``axi``

@@ -422,12 +422,13 @@ side of a change of head. Lines leave in tag order, starting from line 0 after
 a core reset. A half-line goes into the bypass register when its line is the
 head after the edge that writes it, and into the macros otherwise. Comparing
 against the head before that edge would lose the second line of a lone
-lockstep read. A half of the macros is read only at the edge that releases a
-line and makes a line whose half is held in that half of the macros the head,
-at that line's address, and its outputs hold the word until the next such
-read. A head line that is not held in the macros when it becomes the head
-arrives later and goes into the bypass register, so the macros never need a
-read in any other cycle. The head line leaves at E10 when both of its
+lockstep read. The low half of the macros is read at an edge exactly when
+that edge releases the head line h and the low half-line of line h+1 is
+recorded as held in the macros (``release and stored_low[h+1]``), at the
+address of line h+1, and likewise for the high half. The outputs hold that
+word until the next such read. A head line that is not held in the macros
+when it becomes the head arrives later and goes into the bypass register, so
+the macros never need a read in any other cycle. The head line leaves at E10 when both of its
 half-line records are set and the host output stage can take it.
 
 Host output
@@ -606,8 +607,11 @@ this, and the RTL never reads a word in the cycle it is written.
 
 Each port of a macro has its own clock gate (``lcp_icg``) inside the wrapper,
 enabled by that port's read or write enable, so a port's clock pin switches
-only in the cycles in which the port is used. The enables are the same
-signals that the macro's own enable pins receive. The kit's views charge
+only in the cycles in which the port is used. The gate of the region table
+macro is enabled by the wrapper's ``enable``, which covers reads and writes.
+The macros' own enable pins (``ren_in``, ``wen_in`` and ``ce_in``) are tied
+high, so the gates are the ports' only enables, and ``we_in`` selects a write
+in an enabled cycle of the region table. The kit's views charge
 energy on every edge of either clock pin whether or not the port is enabled,
 and with free-running clocks the eight reorder macros alone took 44 mW of the
 workload's power (run 004). The test enable of these gates is tied low, since
@@ -617,7 +621,11 @@ The region table port serves lookups and AXI accesses. Lookups have priority.
 An AXI access takes the next cycle without a lookup, and the request port is
 held off for one cycle after an AXI access has waited 16 cycles. AXI read data
 is captured in a core_clk register in the cycle after its access, because the
-next lookup overwrites the macro output before cfg_clk samples it.
+next lookup overwrites the macro output before cfg_clk samples it. The AXI
+slave sees the access as done only from the edge after that capture, and the
+register holds the word until the slave drops its request, so the cfg_clk
+edge that takes the word never precedes the capture, whichever core_clk edge
+the access took.
 
 Reference model
 ---------------

@@ -9,6 +9,7 @@ module lcp_sram_1p_256x32 (
 
   logic macro_clk;
 
+  // the gate is the port's only enable, and the macro's own enable pin is tied high
   lcp_icg u_gate (
     .clk         (clk),
     .enable      (enable),
@@ -18,7 +19,7 @@ module lcp_sram_1p_256x32 (
 
   fakeram7_256x32 u_macro (
     .clk     (macro_clk),
-    .ce_in   (enable),
+    .ce_in   (1'b1),
     .we_in   (write_enable),
     .addr_in (address),
     .wd_in   (write_data),

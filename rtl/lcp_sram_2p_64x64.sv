@@ -11,8 +11,9 @@ module lcp_sram_2p_64x64 (
   logic read_clk;
   logic write_clk;
 
-  // each port's clock runs only in the cycles that use it, because the macro's views
-  // charge every edge of either clock whether or not the port is enabled
+  // Each port's clock runs only in the cycles that use it, because the macro's views charge
+  // every edge of either clock whether or not the port is enabled. The gates are the ports'
+  // only enables, and the macro's own enable pins are tied high.
   lcp_icg u_read_gate (
     .clk         (clk),
     .enable      (read_enable),
@@ -30,8 +31,8 @@ module lcp_sram_2p_64x64 (
   fakeregfile_64x64 u_macro (
     .rclk      (read_clk),
     .wclk      (write_clk),
-    .ren_in    (read_enable),
-    .wen_in    (write_enable),
+    .ren_in    (1'b1),
+    .wen_in    (1'b1),
     .raddr_in  (read_address),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
