@@ -1,0 +1,190 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+cd "$(dirname "$0")/../.."
+layout=build/backend/orfs/results/asap7/lcp/base
+netlist=${1:-$layout/6_final.v}
+spef=${2:-$layout/6_final.spef}
+out=${SWITCH_OUT:-build/checks/switch}
+offsets=${SWITCH_OFFSETS:-0 200 450 700 950 1100}
+limits=${SWITCH_LIMITS:-}
+pin=${SWITCH_CPUS:+taskset -c $SWITCH_CPUS}
+sdc=constraints/ddr8000.sdc
+started=$(date +%s)
+
+fail() {
+  echo "$1"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+# inputs
+simulate=tools/simulate
+annotation=tools/annotation.py
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+[[ -x $simulate ]] || fail "no simulator command $simulate"
+[[ -f $annotation ]] || fail "no annotation summary $annotation"
+command -v sta > /dev/null || fail "no sta for the delays"
+[[ -f $netlist ]] || fail "no netlist $netlist"
+[[ -f $spef ]] || fail "no parasitics $spef"
+[[ -f $sdc ]] || fail "no constraints $sdc"
+mkdir -p "$out"
+rm -f "$out"/*.log "$out"/*.txt "$out"/*.err "$out"/*.sdf
+
+# probe points of the routed netlist, with the clock pin of the host_rd_valid register as the leaf
+cat > "$out/probes.sv" <<'EOF'
+`define SWITCH_MUX dut.\u_clocks.u_mux_or.u_cell .Y
+`define SWITCH_ROOT dut.\u_clocks.u_test_mux.u_cell .Y
+`define SWITCH_LEAF dut.\u_reorder.host_rd_valid$_DFFE_PP_ .CLK
+`define SWITCH_GATED_A dut.\u_clocks.u_gate_a.u_cell .GCLK
+`define SWITCH_GATED_B dut.\u_clocks.u_gate_b.u_cell .GCLK
+`define SWITCH_CFG_ROOT dut.\u_clocks.u_cfg_gate.u_cell .GCLK
+`define SWITCH_CFG_LEAF dut.\u_axi.axi_rvalid$_DFFE_PP_ .CLK
+EOF
+for instance in 'u_clocks.u_mux_or.u_cell' 'u_clocks.u_test_mux.u_cell' 'u_reorder.host_rd_valid$_DFFE_PP_' \
+    'u_clocks.u_gate_a.u_cell' 'u_clocks.u_gate_b.u_cell' 'u_clocks.u_cfg_gate.u_cell' 'u_axi.axi_rvalid$_DFFE_PP_'; do
+  grep -qF "\\$instance " "$netlist" || fail "no instance $instance in $netlist"
+done
+
+# cell models: the kit's RVT views with their timing blocks, renamed for the L and SL cells,
+# at a 1 ps precision so that the annotated delays are not rounded to 10 ps
+mkdir -p "$out/cells"
+rm -f "$out"/cells/*.v
+for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
+  source_file=$kit/verilog/stdcell/asap7sc7p5t_$group.v
+  [[ -f $source_file ]] || fail "no kit cell models $source_file"
+  for vt in R L SL; do
+    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" -e 's#`timescale 1ns/10ps#`timescale 1ns/1ps#' \
+      "$source_file" > "$out/cells/${group}_$vt.v"
+  done
+done
+macro_models=(rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeram7_256x32.sv)
+macros=$(grep -cE '^ *(fakeregfile_64x64|fakeregfile_128x64|fakeram7_256x32) ' "$netlist")
+
+# every instance but the tie cells, which have no arcs, has an SDF entry, and so has the top
+timed_cells=$(awk '/^ [A-Za-z0-9_]+ / && $1 !~ /^(wire|input|output|inout|assign|TIE.*)$/ { count++ }
+  END { print count + 1 }' "$netlist")
+
+# liberty views of one corner
+corner_libs() {
+  local corner=$1
+  local vt group
+  for vt in L R SL; do
+    for group in AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib; do
+      echo "$kit/lib/NLDM/asap7sc7p5t_${group/\%/${vt}VT_${corner}_nldm}"
+    done
+  done
+  for group in fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32; do
+    echo "$kit/lib/NLDM/$group.lib"
+  done
+}
+
+passed=0
+failed=0
+results=$out/results.txt
+: > "$results"
+
+miss() {
+  echo "$1"
+  failed=$((failed + 1))
+}
+
+value() {
+  awk -v key="$1" '$1 == key { print $2; exit }' "$summary"
+}
+
+for corner in SS FF; do
+  name=${corner,,}
+  sdf=$out/$name.sdf
+  libs=$(corner_libs "$corner" | tr '\n' ' ')
+  for lib in $libs; do
+    [[ -f $lib ]] || fail "no Liberty view $lib"
+  done
+
+  # delays from the parasitics, or from an earlier run's SDF
+  if [[ -n ${SWITCH_SDF:-} ]]; then
+    cp "$SWITCH_SDF/$name.sdf" "$sdf" || { miss "$name: no SDF in $SWITCH_SDF"; continue; }
+  else
+    SWITCH_LIBS=$libs SWITCH_NETLIST=$netlist SWITCH_SPEF=$spef SWITCH_SDC=$sdc SWITCH_SDF=$sdf \
+      timeout 900 $pin sta -no_init -no_splash -exit -threads 1 tests/switch/sdf.tcl > "$out/sdf_$name.log" 2>&1
+    status=$?
+    if [[ $status -ne 0 || ! -s $sdf ]]; then
+      tail -n 20 "$out/sdf_$name.log"
+      miss "$name: no SDF written"
+      continue
+    fi
+  fi
+  echo "$name: SDF of $(grep -c '(CELLTYPE ' "$sdf") cells"
+
+  # the slow corner takes the larger delay of each arc, the fast corner the smaller
+  delays=max
+  [[ $corner == FF ]] && delays=min
+
+  for offset in $offsets; do
+    run=${name}_$offset
+    log=$out/$run.log
+    report=$out/${run}_checks.txt
+    timeout 600 $pin $simulate --top lcp_switch_tb --seed "$((offset + 1))" --threads 1 $limits \
+      --sdf "lcp_switch_tb.dut=$sdf" --sdf-delays $delays \
+      --sdf-macros fakeregfile_64x64,fakeregfile_128x64,fakeram7_256x32 --timing-report "$report" \
+      "$out"/cells/*.v "${macro_models[@]}" "$netlist" "$out/probes.sv" \
+      tests/switch/lcp_switch_probe.sv tests/switch/lcp_switch_tb.sv \
+      +offset_ps="$offset" +seed="$((offset + 1))" > "$log" 2>&1
+    status=$?
+    grep -E '^(FAIL|switch) ' "$log" | sed "s/^/$run: /"
+
+    # the annotation must cover every timed cell and every macro of the netlist
+    summary=$out/${run}_annotation.txt
+    if ! python3 "$annotation" "$log" "$report" > "$summary" 2> "$summary.err"; then
+      cat "$summary.err"
+      miss "$run: the annotation could not be read"
+      continue
+    fi
+    annotated=1
+    if [[ $(value cells_matched) != "$timed_cells" || $(value cells_total) != "$timed_cells" ]]; then annotated=0; fi
+    if [[ $(value cells_not_found) != 0 || $(value cells_wrong_type) != 0 || $(value parse_errors) != 0 ]]; then annotated=0; fi
+    if [[ $(value paths_applied) != "$(value paths_total)" || $(value paths_total) == 0 ]]; then annotated=0; fi
+    if [[ $(value wires_applied) != "$(value wires_total)" || $(value wires_total) == 0 || $(value wires_unresolved) != 0 ]]; then annotated=0; fi
+    if [[ $(value checks_applied) != "$(value checks_total)" ]]; then annotated=0; fi
+    if [[ $(value macros_matched) != "$macros" || $(value macros_total) != "$macros" ]]; then annotated=0; fi
+    echo "$run: annotated $(value cells_matched) of $timed_cells cells, $(value paths_applied) paths," \
+      "$(value wires_applied) wires, $(value checks_applied) checks, $(value macros_matched) of $macros macros"
+    if [[ $annotated -ne 1 ]]; then
+      miss "$run: the SDF was not applied to every cell"
+      continue
+    fi
+
+    # only the synchronizers' first stages may see a timing violation, because their inputs
+    # come from the other clock or from a reset pin.
+    others=$(awk '$1 == "violation" && $2 !~ /u_clocks\.u_sync_[a-z_]+\.first_stage/' "$summary")
+    echo "$run: $(value violations) timing violations"
+    if [[ -n $others ]]; then
+      echo "$others" | head -n 10
+      miss "$run: timing violations outside the synchronizers"
+    fi
+
+    if [[ $status -ne 0 ]] || ! grep -q '^SWITCH PASS$' "$log"; then
+      tail -n 5 "$log"
+      miss "$run: the simulation failed (exit $status)"
+      continue
+    fi
+    count=$(grep -cE '^RESULT (steady|a_to_b|b_to_a) [a-z_]+ ' "$log")
+    if [[ $count -ne 16 ]]; then
+      miss "$run: $count of 16 results"
+      continue
+    fi
+    sed -n "s/^RESULT /$name $offset /p" "$log" >> "$results"
+    passed=$((passed + 1))
+  done
+done
+
+# worst case over the offsets, for each corner and direction
+awk '
+  $4 ~ /^min_phase_/ { key = $1 "_" $3 "_" $4; if (!(key in worst) || $5 < worst[key]) worst[key] = $5 }
+  $4 ~ /_cycles$/ { key = $1 "_" $3 "_" $4; if (!(key in worst) || $5 > worst[key]) worst[key] = $5 }
+  END { for (key in worst) printf "FIGURE switch_%s %s\n", key, worst[key] }
+' "$results" | sort
+
+echo "wall time $(($(date +%s) - started)) s"
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 && $passed -gt 0 ]]
