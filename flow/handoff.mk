@@ -3,26 +3,32 @@ ifndef BACKEND_RESULTS
 include flow/backend.mk
 endif
 
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_REPORTS = $(HANDOFF)/reports
+HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_THREADS ?= 4
 HANDOFF_CPUS ?=
 HANDOFF_PIN = $(if $(HANDOFF_CPUS),taskset -c $(HANDOFF_CPUS))
 HANDOFF_RUN = $(HANDOFF_PIN) $(LAYPNR) -threads $(HANDOFF_THREADS) -no_init -exit
+TCLSH ?= tclsh
 
 # The layout is named from the project's root, while the back end names its own targets by
 # absolute paths. Make then takes these files by their dates alone and never remakes a
-# finished layout from its sources. Only a missing file calls the back end, once.
-HANDOFF_LAYOUT ?= $(patsubst $(CURDIR)/%,%,$(BACKEND_RESULTS))
+# finished layout from its sources. Only a missing file of the back end's own results calls
+# the back end, once. A layout given elsewhere is taken as it is.
+HANDOFF_BACKEND_LAYOUT = $(patsubst $(CURDIR)/%,%,$(BACKEND_RESULTS))
+HANDOFF_LAYOUT ?= $(HANDOFF_BACKEND_LAYOUT)
 HANDOFF_DEF = $(HANDOFF_LAYOUT)/6_final.def
 HANDOFF_GDS = $(HANDOFF_LAYOUT)/6_final.gds
 HANDOFF_NETLIST = $(HANDOFF_LAYOUT)/6_final.v
 HANDOFF_SPEF = $(HANDOFF_LAYOUT)/6_final.spef
 HANDOFF_LAYOUT_FILES = $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
 
+ifeq ($(HANDOFF_LAYOUT),$(HANDOFF_BACKEND_LAYOUT))
 $(HANDOFF_LAYOUT_FILES) &:
 	$(MAKE) --no-print-directory -f flow/backend.mk backend
+endif
 
 # the layout is read from its DEF, as sign-off reads it
 HANDOFF_LEFS = $(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
@@ -33,44 +39,49 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_LIBS_slow = $(FLOW_SLOW_CELL_LIBS) $(FLOW_MACRO_LIBS)
 HANDOFF_LIBS_typical = $(subst _SS_nldm,_TT_nldm,$(FLOW_SLOW_CELL_LIBS)) $(FLOW_MACRO_LIBS)
 HANDOFF_LIBS_fast = $(subst _SS_nldm,_FF_nldm,$(FLOW_SLOW_CELL_LIBS)) $(FLOW_MACRO_LIBS)
-HANDOFF_CORNER_LIBS = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))")
 
-# modes, the main one first
-# The timing models are of the main mode, which runs the core from clk_a.
+# The slow and fast models take the macros' typical view, so their macro arcs are estimates.
+HANDOFF_ESTIMATE_slow = yes
+HANDOFF_ESTIMATE_fast = yes
+HANDOFF_LIB_NOTE = $(strip $(if $(HANDOFF_ESTIMATE_$(2)),\
+  Estimate: the $(2) corner of the cells with the typical view of the SRAM macros and its derate in the constraints.))
+
+# modes, and the mode and corner of each timing model
+# Shift is timed by the chip for the scan chains that pass through the block, at the slow corner.
 HANDOFF_MODES = ddr8000 ddr6400 scan_shift
-HANDOFF_MAIN_MODE = ddr8000
-HANDOFF_MAIN_CLOCK = clk_a
-HANDOFF_CONSTRAINTS = $(wildcard constraints/*.sdc)
-HANDOFF_SDC_HELPER = $(FLOW_SDC_HELPERS)/sdc.tcl
+HANDOFF_MODELS = ddr8000:slow ddr8000:typical ddr8000:fast ddr6400:slow ddr6400:typical ddr6400:fast scan_shift:slow
+HANDOFF_CONSTRAINTS = constraints
+HANDOFF_GROUPS = dfi0_ dfi1_ sch_ host_ axi_ scan_
+HANDOFF_TOLERANCE_PS = 10
 
 # The block's signals and supply straps end on M7, and the chip's grid crosses it from M8.
 HANDOFF_TOP_LAYER = M7
 
-# Some ports have no arc in the main mode's models. scan_mode and scan_en are held by case
-# analysis, so scan_clk reaches no register, and axi_rresp is tied to 0.
-HANDOFF_UNTIMED = scan_mode scan_en scan_clk axi_rresp[*]
-
+HANDOFF_MODEL_NAMES = $(subst :,_,$(HANDOFF_MODELS))
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/lcp_$(mode).sdc)
-HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lcp_$(corner).lib)
+HANDOFF_LIBERTY = $(foreach model,$(HANDOFF_MODEL_NAMES),$(HANDOFF)/lcp_$(model).lib)
 HANDOFF_READS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF_REPORTS)/sdc_$(mode)_$(corner).txt))
+  $(HANDOFF_REPORTS)/read_$(mode)_$(corner).txt))
+HANDOFF_CONTEXTS = $(foreach model,$(HANDOFF_MODEL_NAMES),$(HANDOFF_REPORTS)/model_$(model).txt)
 HANDOFF_VIEWS = $(HANDOFF)/lcp.gds $(HANDOFF)/lcp.lef $(HANDOFF)/lcp.v $(HANDOFF)/lcp.spef \
   $(HANDOFF_LIBERTY) $(HANDOFF_SDCS)
 
 .PHONY: handoff handoff-check
 
-HANDOFF_CHECK = $(PYTHON) tests/checks/handoff.py --views $(HANDOFF) --def $(HANDOFF_DEF) \
-  --constraints constraints --top $(FLOW_TOP) --top-layer $(HANDOFF_TOP_LAYER) --modes $(HANDOFF_MODES) \
-  --main-clock $(HANDOFF_MAIN_CLOCK) --corners $(HANDOFF_CORNERS) --untimed '$(HANDOFF_UNTIMED)'
+HANDOFF_CHECK = $(PYTHON) tests/checks/handoff.py --views $(HANDOFF) --def $(HANDOFF_DEF) --top $(FLOW_TOP) \
+  --top-layer $(HANDOFF_TOP_LAYER) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+  --models $(HANDOFF_MODELS) --groups $(HANDOFF_GROUPS) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+  --estimates $(foreach corner,$(HANDOFF_CORNERS),$(if $(HANDOFF_ESTIMATE_$(corner)),$(corner)))
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_READS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_READS) $(HANDOFF_CONTEXTS)
 	$(HANDOFF_CHECK)
 
 # the check alone, on views that are already written
 handoff-check:
 	$(HANDOFF_CHECK)
 
-# layout, netlist and parasitics as the back end wrote them
+# layout, netlist and parasitics as the back end wrote them; the kit has one set of extraction
+# rules, so one parasitics file serves every corner
 $(HANDOFF)/lcp.gds: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF)
 	cp $< $@
@@ -84,40 +95,66 @@ $(HANDOFF)/lcp.spef: $(HANDOFF_SPEF)
 	cp $< $@
 
 # abstract
-$(HANDOFF)/lcp.lef: $(HANDOFF_DEF) flow/handoff_lef.tcl
-	mkdir -p $(HANDOFF_LOGS)
+$(HANDOFF)/lcp.lef: $(HANDOFF_DEF) flow/handoff_lef.tcl flow/handoff_lef.py
+	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	@echo "abstract $@"
-	@HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_LEF_OUT=$@ HANDOFF_TOP_LAYER=$(HANDOFF_TOP_LAYER) \
+	@HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_TOP_LAYER=$(HANDOFF_TOP_LAYER) \
+	  HANDOFF_LEF_RAW=$(HANDOFF_WORK)/abstract.lef HANDOFF_LEF_FACTS=$(HANDOFF_WORK)/abstract.txt \
 	  $(HANDOFF_RUN) flow/handoff_lef.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/lef.log; exit 1; }
+	$(PYTHON) flow/handoff_lef.py --raw $(HANDOFF_WORK)/abstract.lef --facts $(HANDOFF_WORK)/abstract.txt \
+	  --top $(FLOW_TOP) --out $@.tmp
+	mv $@.tmp $@
 
-# one constraint file a mode, measured on the layout at every corner
-$(HANDOFF)/lcp_%.sdc: constraints/%.sdc $(HANDOFF_CONSTRAINTS) $(HANDOFF_DEF) $(HANDOFF_SPEF) flow/handoff_sdc.tcl
-	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_REPORTS)
+# each mode's committed constraints run at each corner, with their commands and clock arrivals kept
+define handoff_record
+$(HANDOFF_WORK)/record_$(1)_$(2).txt: $(wildcard $(HANDOFF_CONSTRAINTS)/*.sdc) $(HANDOFF_DEF) $(HANDOFF_SPEF) \
+    flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)
+	@echo "constraints of $(1) run at $(2)"
+	@HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
+	  HANDOFF_MODE_SDC=$(HANDOFF_CONSTRAINTS)/$(1).sdc HANDOFF_RECORD=$$@ \
+	  $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/record_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/record_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_record,$(mode),$(corner)))))
+
+# one constraint file a mode, with one reference register a clock for every corner
+$(HANDOFF)/lcp_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/record_%_$(corner).txt) \
+    flow/handoff_sdc_write.tcl
 	@echo "constraints $@"
-	@HANDOFF_MODE_SDC=$< HANDOFF_SDC_OUT=$@ HANDOFF_CLOCKS_OUT=$(HANDOFF_REPORTS)/clocks_$*.txt \
-	  HANDOFF_SDC_HELPER=$(HANDOFF_SDC_HELPER) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_CORNER_LIBS) \
-	  HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	  $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
+	@HANDOFF_MODE=$* HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SDC_OUT=$@ \
+	  HANDOFF_RECORDS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/record_$*_$(corner).txt)" \
+	  $(TCLSH) flow/handoff_sdc_write.tcl
 
-# one timing model a corner, each in a session with that corner alone
-$(HANDOFF)/lcp_%.lib: $(HANDOFF)/lcp_$(HANDOFF_MAIN_MODE).sdc $(HANDOFF_DEF) $(HANDOFF_SPEF) flow/handoff_model.tcl
-	@test -n "$(HANDOFF_LIBS_$*)" || { echo "$*: no corner of that name"; exit 1; }
-	mkdir -p $(HANDOFF_LOGS)
-	@echo "timing model $@"
-	@HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=$< HANDOFF_LIB_OUT=$@ HANDOFF_TOP=$(FLOW_TOP) \
-	  HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	  $(HANDOFF_RUN) flow/handoff_model.tcl > $(HANDOFF_LOGS)/model_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/model_$*.log; exit 1; }
-
-# each written constraint file read alone at each corner, for the check
+# Each written file is read alone at each corner, with the block's own timing at its port groups.
+# Where a model of that mode and corner is asked for, the same session writes it.
 define handoff_read
-$(HANDOFF_REPORTS)/sdc_$(1)_$(2).txt: $(HANDOFF)/lcp_$(1).sdc $(HANDOFF_DEF) $(HANDOFF_SPEF) flow/handoff_read.tcl
-	@echo "constraints $$< read at $(2)"
-	@HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_SDC=$$< HANDOFF_REPORT=$$@ \
-	  HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+$(HANDOFF_REPORTS)/read_$(1)_$(2).txt $(HANDOFF_WORK)/pins_$(1)_$(2).sdc \
+    $(if $(filter $(1):$(2),$(HANDOFF_MODELS)),$(HANDOFF)/lcp_$(1)_$(2).lib) &: \
+    $(HANDOFF)/lcp_$(1).sdc $(HANDOFF_DEF) $(HANDOFF_SPEF) flow/handoff_read.tcl flow/handoff_ports.tcl
+	mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS) $(HANDOFF_WORK)
+	@echo "constraints $(HANDOFF)/lcp_$(1).sdc read at $(2)$(if $(filter $(1):$(2),$(HANDOFF_MODELS)), with its model)"
+	@HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF)/lcp_$(1).sdc HANDOFF_TOP=$(FLOW_TOP) \
+	  HANDOFF_REPORT=$(HANDOFF_REPORTS)/read_$(1)_$(2).txt HANDOFF_PINS_SDC=$(HANDOFF_WORK)/pins_$(1)_$(2).sdc \
+	  HANDOFF_GROUPS="$(HANDOFF_GROUPS)" \
+	  HANDOFF_LIB_OUT=$(if $(filter $(1):$(2),$(HANDOFF_MODELS)),$(HANDOFF)/lcp_$(1)_$(2).lib) \
+	  HANDOFF_LIB_NOTE="$(call HANDOFF_LIB_NOTE,$(1),$(2))" \
 	  $(HANDOFF_RUN) flow/handoff_read.tcl > $(HANDOFF_LOGS)/read_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/read_$(1)_$(2).log; exit 1; }
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_read,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_read,$(mode),$(corner)))))
+
+# each model timed as one instance, with the block's constraints stated at its pins
+$(HANDOFF_REPORTS)/model_%.txt: $(HANDOFF)/lcp_%.lib $(HANDOFF_WORK)/pins_%.sdc $(HANDOFF_NETLIST) \
+    flow/handoff_context.tcl flow/handoff_ports.tcl
+	@echo "timing model $< in context"
+	@HANDOFF_TOP=$(FLOW_TOP) HANDOFF_MODEL=$< HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	  HANDOFF_CONTEXT_NETLIST=$(HANDOFF_WORK)/context_$*.v HANDOFF_PINS_SDC=$(HANDOFF_WORK)/pins_$*.sdc \
+	  HANDOFF_REPORT=$@ HANDOFF_GROUPS="$(HANDOFF_GROUPS)" \
+	  $(HANDOFF_RUN) flow/handoff_context.tcl > $(HANDOFF_LOGS)/model_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/model_$*.log; exit 1; }

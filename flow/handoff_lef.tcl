@@ -1,67 +1,28 @@
-# abstract of the routed block
+# pins and outline of the routed block, for the abstract
 foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
 }
 read_def $::env(HANDOFF_DEF)
-set out $::env(HANDOFF_LEF_OUT)
-set top_layer $::env(HANDOFF_TOP_LAYER)
+write_abstract_lef $::env(HANDOFF_LEF_RAW)
 
-# The plain abstract gives the outline: whatever lies outside the L is obstructed on every
-# layer. The closed abstract obstructs the whole bounding box on each layer that the block
-# uses, and counts the outline as use, so it closes the layers above the block too.
-write_abstract_lef $out.outline
-write_abstract_lef -bloat_occupied_layers $out.closed
-
-# OBS section of an abstract: the lines before it, {layer shapes} in order, the lines after it
-proc obstructions {file} {
-  set channel [open $file]
-  set lines [split [string trimright [read $channel] "\n"] "\n"]
-  close $channel
-  set start [lsearch -exact $lines "  OBS"]
-  if {$start < 0} {
-    error "$file has no obstructions"
-  }
-  set layers {}
-  set layer ""
-  for {set index [expr {$start + 1}]} {$index < [llength $lines]} {incr index} {
-    set line [lindex $lines $index]
-    if {$line eq "  END"} {
-      break
-    }
-    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-      dict set layers $layer {}
-      continue
-    }
-    dict lappend layers $layer $line
-  }
-  return [list [lrange $lines 0 $start] $layers [lrange $lines $index end]]
-}
-
-lassign [obstructions $out.closed] head closed tail
-lassign [obstructions $out.outline] - outline -
-
-# Above the top layer the block has no metal of its own, so only the outline is kept there
-# and the chip's grid can cross the supply straps.
+# the outline and the spacing of each routing layer up to the top one
 set tech [[ord::get_db] getTech]
-set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set units [$tech getDbUnitsPerMicron]
+set top_level [[$tech findLayer $::env(HANDOFF_TOP_LAYER)] getRoutingLevel]
 if {$top_level <= 0} {
-  error "$top_layer is no routing layer"
+  error "$::env(HANDOFF_TOP_LAYER) is no routing layer"
 }
-set lines $head
-dict for {layer shapes} $closed {
-  set level [[$tech findLayer $layer] getRoutingLevel]
-  if {$level > $top_level} {
-    if {![dict exists $outline $layer]} {
-      continue
-    }
-    set shapes [dict get $outline $layer]
+set channel [open $::env(HANDOFF_LEF_FACTS).tmp w]
+set die [[ord::get_db_block] getDieAreaPolygon]
+puts $channel [concat outline [lmap point [$die getPoints] {
+  lassign $point x y
+  list [expr {$x / double($units)}] [expr {$y / double($units)}]
+}]]
+foreach layer [$tech getLayers] {
+  set level [$layer getRoutingLevel]
+  if {$level >= 1 && $level <= $top_level} {
+    puts $channel [list layer [$layer getName] [expr {[$layer getSpacing] / double($units)}]]
   }
-  lappend lines "    LAYER $layer ;" {*}$shapes
 }
-lappend lines {*}$tail
-
-set channel [open $out.tmp w]
-puts $channel [join $lines "\n"]
 close $channel
-file rename -force $out.tmp $out
-file delete $out.outline $out.closed
+file rename -force $::env(HANDOFF_LEF_FACTS).tmp $::env(HANDOFF_LEF_FACTS)

@@ -1,133 +1,142 @@
-# one mode's constraints as a single file, with the port budgets tied to the routed tree
-set mode_sdc $::env(HANDOFF_MODE_SDC)
-set helper $::env(HANDOFF_SDC_HELPER)
-set out $::env(HANDOFF_SDC_OUT)
-
-# Each file that the mode sources from its own folder is put in place of the source line.
-# The ports' driving cells are left out, because the chip's own drivers stand there.
-proc inline {file} {
-  set folder [file dirname $file]
-  set channel [open $file]
-  set lines [split [string trimright [read $channel] "\n"] "\n"]
-  close $channel
-  set kept {}
-  set continued 0
-  foreach line $lines {
-    if {$continued} {
-      set continued [string match {*\\} $line]
-      continue
-    }
-    if {[regexp {^\s*set_driving_cell\M} $line]} {
-      set continued [string match {*\\} $line]
-      continue
-    }
-    if {[regexp {^\s*set constraints \[file dirname \[info script\]\]\s*$} $line]} {
-      continue
-    }
-    if {[regexp {^\s*source\s+\$constraints/(\S+)\s*$} $line -> name]} {
-      lappend kept {*}[inline [file join $folder $name]] ""
-      continue
-    }
-    if {[string match {*$constraints*} $line]} {
-      error "$file: the folder variable is used outside a source line: $line"
-    }
-    lappend kept $line
-  }
-  return $kept
-}
-
-set lines [inline $mode_sdc]
-while {[lindex $lines end] eq ""} {
-  set lines [lrange $lines 0 end-1]
-}
-set helper_lines {}
-foreach index [lsearch -all -regexp $lines {^\s*(source|read_sdc)\s}] {
-  if {[string trim [lindex $lines $index]] ne "source $helper"} {
-    error "$mode_sdc: a line reads another file: [lindex $lines $index]"
-  }
-  lappend helper_lines $index
-}
-if {[llength $helper_lines] != 1} {
-  error "$mode_sdc: expected one source line for $helper, found [llength $helper_lines]"
-}
-
-# corners
-set corners $::env(HANDOFF_CORNERS)
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env(HANDOFF_LIBS_$corner) {
-    read_liberty -corner $corner $lib
-  }
+# one mode's committed constraints run on the routed block at one corner, with each command
+# kept as plain text and the clock arrival of every register measured
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
 }
 foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
 }
 read_def $::env(HANDOFF_DEF)
-foreach corner $corners {
-  read_spef -corner $corner $::env(HANDOFF_SPEF)
+read_spef $::env(HANDOFF_SPEF)
+
+namespace eval ::handoff {
+  variable commands {}
+  variable constraints [file normalize $::env(HANDOFF_CONSTRAINTS)]
+  variable self [file normalize [info script]]
 }
 
-# The joined file is read once as it is, helper included, so that the reference register
-# is found with the same drivers and loads as the written file will have.
-set measured $out.measured
-set channel [open $measured w]
-puts $channel [join $lines "\n"]
-close $channel
+# objects as the query that finds them again by name
+proc ::handoff::query {objects} {
+  set type [sta::object_type [lindex $objects 0]]
+  set names {}
+  foreach object $objects {
+    if {[sta::object_type $object] ne $type} {
+      error "objects of more than one kind in one argument: [get_full_name [lindex $objects 0]] and [get_full_name $object]"
+    }
+    switch -- $type {
+      Port - Pin - Instance - Net {
+        lappend names [get_full_name $object]
+      }
+      Clock {
+        lappend names [get_name $object]
+      }
+      LibertyCell {
+        lappend names */[get_name $object]
+      }
+      default {
+        error "no query for an object of kind $type"
+      }
+    }
+  }
+  set command [dict get {Port get_ports Pin get_pins Instance get_cells Net get_nets Clock get_clocks
+    LibertyCell get_lib_cells} $type]
+  return [list query $command [lsort -unique -dictionary $names]]
+}
+
+proc ::handoff::argument {value} {
+  if {![catch {lindex $value 0} first] && $first ne "" && [sta::is_object $first]} {
+    return [query $value]
+  }
+  return [list text $value]
+}
+
+# Lines of the constraint files that led to a call, outermost first, as a list of one. A call from
+# a procedure of another file, such as the clock arrival helper, is not recorded and gives none.
+proc ::handoff::sites {} {
+  variable constraints
+  variable self
+  set sites {}
+  for {set level 1} {$level < [info frame]} {incr level} {
+    set frame [info frame $level]
+    if {![dict exists $frame file]} {
+      continue
+    }
+    set file [file normalize [dict get $frame file]]
+    if {$file eq $self} {
+      continue
+    }
+    if {[file dirname $file] ne $constraints} {
+      return {}
+    }
+    if {[regexp {^\s*(source|read_sdc)\s} [dict get $frame cmd]]} {
+      continue
+    }
+    lappend sites [list $file [dict get $frame line]]
+  }
+  return [list $sites]
+}
+
+proc ::handoff::record {command real args} {
+  variable commands
+  set found [sites]
+  if {[llength $found]} {
+    set words [lmap value $args { argument $value }]
+    lappend commands [list $command $words [lindex $found 0]]
+  }
+  uplevel 1 [list $real {*}$args]
+}
+
+# The ports' drivers are the chip's own, so set_driving_cell is dropped and not run.
+proc ::handoff::dropped {command real args} {
+  puts "dropped $command $args"
+}
+
+set recorded {create_clock create_generated_clock set_case_analysis set_clock_uncertainty set_timing_derate
+  set_input_delay set_output_delay set_load set_max_delay set_min_delay set_false_path set_multicycle_path
+  set_clock_groups set_disable_timing set_propagated_clock set_input_transition set_max_transition
+  set_max_fanout set_max_capacitance set_clock_latency set_clock_transition set_sense set_clock_sense
+  set_data_check set_clock_gating_check set_logic_zero set_logic_one set_logic_dc group_path set_units}
+foreach command [concat $recorded set_driving_cell set_drive] {
+  set origin [namespace origin $command]
+  set real ::handoff::real_$command
+  rename $origin $real
+  if {$origin ne "::$command" && [info commands ::$command] ne ""} {
+    rename ::$command {}
+  }
+  set handler [expr {$command in $recorded ? "::handoff::record" : "::handoff::dropped"}]
+  interp alias {} ::$command {} $handler $command $real
+  if {$origin ne "::$command"} {
+    interp alias {} $origin {} $handler $command $real
+  }
+}
+
 set ::clock_tree_built 1
-read_sdc $measured
-set_propagated_clock [all_clocks]
+read_sdc $::env(HANDOFF_MODE_SDC)
+::handoff::real_set_propagated_clock [all_clocks]
+
+# commands as run, with the lines of the files that gave them
+set channel [open $::env(HANDOFF_RECORD).tmp w]
+foreach entry $::handoff::commands {
+  puts $channel [list command {*}$entry]
+}
+
+puts $channel [list ports {*}[lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]]]
 
 # clocks as the mode's own constraints make them
-set report [open $::env(HANDOFF_CLOCKS_OUT).tmp w]
 foreach clock [all_clocks] {
   set sources [lmap pin [$clock sources] {get_full_name $pin}]
   set kind [expr {[$clock is_generated] ? "generated" : "clock"}]
-  puts $report [format "%s %s period_ps %.1f sources %s" $kind [get_name $clock] \
-    [sta::time_sta_ui [$clock period]] [join $sources " "]]
+  puts $channel [list $kind [get_name $clock] [format %.1f [sta::time_sta_ui [$clock period]]] $sources]
 }
-close $report
-file rename -force $::env(HANDOFF_CLOCKS_OUT).tmp $::env(HANDOFF_CLOCKS_OUT)
 
-# register nearest the mean arrival of each clock, at every corner at once
-set references {}
-foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
-  set words [at_mean_arrival $clock]
-  set at [lsearch -exact $words -reference_pin]
-  if {$at < 0} {
-    continue
+# Each register's rising-edge arrival, by the same measure as the port budgets of the committed
+# constraints, for the choice of one reference register for every corner.
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    dict for {pin time} $pins {
+      puts $channel [list arrival $clock [get_full_name $pin] $time]
+    }
   }
-  set name [get_full_name [lindex $words $at+1]]
-  if {[llength [get_pins -quiet [list $name]]] != 1} {
-    error "$clock: the reference pin $name is not found again by its name"
-  }
-  dict set references $clock $name
-  puts "reference $clock $name"
 }
-if {![dict size $references]} {
-  error "no clock reaches a register of the tree"
-}
-
-# the helper's line gives way to the measured references
-set procedure [list \
-  "# Port budgets count from the register nearest the mean clock arrival of the routed block," \
-  "# measured at the [join [lrange $corners 0 end-1] {, }] and [lindex $corners end] corners on its final parasitics." \
-  "proc at_mean_arrival \{clock\} \{" \
-  "    set references \{" \
-]
-dict for {clock name} $references {
-  lappend procedure "        $clock [list $name]"
-}
-lappend procedure \
-  "    \}" \
-  "    if \{!\[dict exists \$references \$clock\]\} \{" \
-  "        return \[list -clock \$clock\]" \
-  "    \}" \
-  "    return \[list -clock \$clock -reference_pin \[get_pins \[list \[dict get \$references \$clock\]\]\]\]" \
-  "\}"
-set lines [lreplace $lines [lindex $helper_lines 0] [lindex $helper_lines 0] {*}$procedure]
-
-set channel [open $out.tmp w]
-puts $channel [join $lines "\n"]
 close $channel
-file rename -force $out.tmp $out
-file delete $measured
+file rename -force $::env(HANDOFF_RECORD).tmp $::env(HANDOFF_RECORD)

@@ -243,56 +243,124 @@ def first_value(arc, table):
     raise ValueError(f"no {table} table")
 
 
-# constraints
+# reports of the flow, one Tcl list a line
 
-def mode_comments(folder, mode):
-    comments = []
+def tcl_words(line):
+    words = []
+    index = 0
+    while index < len(line):
+        if line[index].isspace():
+            index += 1
+            continue
+        if line[index] == "{":
+            depth = 0
+            for end in range(index, len(line)):
+                depth += {"{": 1, "}": -1}.get(line[end], 0)
+                if depth == 0:
+                    break
+            else:
+                raise ValueError(f"unbalanced braces in: {line[:80]}")
+            words.append(line[index + 1:end])
+            index = end + 1
+        else:
+            end = index
+            while end < len(line) and not line[end].isspace():
+                end += 1
+            words.append(line[index:end])
+            index = end
+    return words
 
-    def follow(path):
-        for line in read(path).splitlines():
-            source = re.match(r"\s*source\s+\$constraints/(\S+)\s*$", line)
-            if source:
-                follow(folder / source.group(1))
-            elif line.strip().startswith("#"):
-                comments.append(line.strip())
 
-    follow(folder / f"{mode}.sdc")
-    return comments
-
-
-def matches(name, pattern):
-    """SDC-style pattern: only * and ? are wildcards, so bus brackets stand for themselves."""
-    expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
-    return re.fullmatch(expression, name) is not None
+def report(path):
+    entries = {}
+    lines = []
+    for line in read(path).splitlines():
+        if not line.strip():
+            continue
+        words = tcl_words(line)
+        lines.append(words)
+        entries.setdefault(words[0], []).append(words[1:])
+    return entries, lines
 
 
-def clock_lines(path):
-    lines = [line.split() for line in read(path).splitlines() if line.split()[:1] in (["clock"], ["generated"])]
-    return {(words[0], words[1], words[3], tuple(words[5:])) for words in lines}
+def clocks_of(lines):
+    return sorted(tuple(words) for words in lines if words[0] in ("clock", "generated"))
+
+
+def slack(value):
+    return None if value == "none" else float(value)
+
+
+# abstract geometry
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def polygon_edges(polygon):
+    return [(polygon[i], polygon[(i + 1) % len(polygon)]) for i in range(len(polygon))]
+
+
+def way_out(rect, polygon):
+    """Gap and corridor from a pin to the nearest edge of the outline that its extent faces."""
+    x0, y0, x1, y1 = rect
+    best = None
+    for (ax, ay), (bx, by) in polygon_edges(polygon):
+        if ay == by and min(ax, bx) <= x0 and x1 <= max(ax, bx):
+            if ay >= y1:
+                found = (ay - y1, (x0, y1, x1, ay))
+            elif ay <= y0:
+                found = (y0 - ay, (x0, ay, x1, y0))
+            else:
+                continue
+        elif ax == bx and min(ay, by) <= y0 and y1 <= max(ay, by):
+            if ax >= x1:
+                found = (ax - x1, (x1, y0, ax, y1))
+            elif ax <= x0:
+                found = (x0 - ax, (ax, y0, x0, y1))
+            else:
+                continue
+        else:
+            continue
+        if best is None or found[0] < best[0]:
+            best = found
+    return best
+
+
+# A pin may stand this far inside the outline, with an open corridor to its edge.
+MAX_GAP_UM = 1.0
+# share of the L, less the pins, that the obstructions of a routing layer may leave open around them
+MAX_OPEN_SHARE = 0.01
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, type=Path)
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
-    parser.add_argument("--constraints", required=True, type=Path)
     parser.add_argument("--top", required=True)
     parser.add_argument("--top-layer", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--main-clock", required=True, help="clock port that times the main mode")
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--untimed", default="", help="port patterns that may have no arc in the models")
+    parser.add_argument("--models", nargs="+", required=True, help="MODE:CORNER of each timing model")
+    parser.add_argument("--estimates", nargs="*", default=[], help="corners whose models rest on typical macro views")
+    parser.add_argument("--groups", nargs="+", required=True, help="port name prefixes compared with the models")
+    parser.add_argument("--tolerance-ps", type=float, required=True)
     args = parser.parse_args()
     views = args.views
+    reports = views / "reports"
+    work = views / "work"
     checks = Checks()
     top = args.top
+    models = [tuple(model.split(":")) for model in args.models]
     layer_number = lambda name: int(name[1:]) if re.fullmatch(r"M\d+", name) else None
     top_level = layer_number(args.top_layer)
 
     def exist():
         names = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}.spef"]
-        names += [f"{top}_{corner}.lib" for corner in args.corners]
+        names += [f"{top}_{mode}_{corner}.lib" for mode, corner in models]
         names += [f"{top}_{mode}.sdc" for mode in args.modes]
+        names += [f"reports/read_{mode}_{corner}.txt" for mode in args.modes for corner in args.corners]
+        names += [f"reports/model_{mode}_{corner}.txt" for mode, corner in models]
         return [f"{name} is missing or empty" for name in names
                 if not (views / name).is_file() or (views / name).stat().st_size == 0]
 
@@ -324,6 +392,7 @@ def main():
         found = {name.replace("\\[", "[").replace("\\]", "]") for name in found}
         problems += [f"port {name} not in the parasitics" for name in sorted(set(ports) - found)]
         problems += [f"parasitics port {name} not in the netlist" for name in sorted(found - set(ports))]
+        print("     note: the kit has one set of extraction rules, so this one file serves every corner")
         return problems
 
     checks.run("parasitics ports against the netlist", spef)
@@ -353,14 +422,17 @@ def main():
     def abstract():
         die, def_pins = def_layout(args.def_file)
         size, pins, obstructions = lef_macro(views / f"{top}.lef", top)
-        state["lef_pins"] = pins
         problems = []
         xs = [x for x, _ in die]
         ys = [y for _, y in die]
-        width, height = max(xs) - min(xs), max(ys) - min(ys)
+        box = (min(xs), min(ys), max(xs), max(ys))
+        width, height = box[2] - box[0], box[3] - box[1]
+        area = inside_area(box, die)
         print(f"     abstract: {size[0]} x {size[1]} um, {len(pins)} pins, die outline of {len(die)} corners")
         if abs(size[0] - width) > 1e-3 or abs(size[1] - height) > 1e-3:
             problems.append(f"SIZE {size[0]} BY {size[1]} is not the die's {width} by {height}")
+
+        # pins against the netlist and the layout
         signal = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
         direction = {"input": "INPUT", "output": "OUTPUT", "inout": "INOUT"}
         problems += [f"port {name} has no pin" for name in sorted(set(ports) - set(signal))]
@@ -380,129 +452,188 @@ def main():
                 layers = {shape[0] for shape in pins[name]["shapes"]}
                 if layers != {args.top_layer}:
                     problems.append(f"supply pin {name} on {sorted(layers)}, not {args.top_layer} alone")
-        box = (min(xs), min(ys), max(xs), max(ys))
-        facing = []
-        for name, pin in signal.items():
-            for _, x0, y0, x1, y1 in pin["shapes"]:
-                grown = (max(x0 - 1, box[0]), max(y0 - 1, box[1]), min(x1 + 1, box[2]), min(y1 + 1, box[3]))
-                outside = (grown[2] - grown[0]) * (grown[3] - grown[1]) - inside_area(grown, die)
-                if outside > 1e-6:
-                    facing.append(name)
-                    break
-        if facing:
-            print(f"     note: {len(facing)} pins face the part of the bounding box outside the die, "
-                  f"which the outline obstructs on every layer")
-        for level in range(1, top_level + 1):
-            rects = obstructions.get(f"M{level}", [])
-            if not any(all(abs(a - b) < 1e-3 for a, b in zip(rect, box)) for rect in rects):
-                problems.append(f"M{level} is not obstructed over the whole block")
+
+        # every signal pin reached from outside the L on its own layer
+        blocked = []
+        standing_off = []
+        for name, pin in sorted(signal.items()):
+            for layer, *rect in pin["shapes"]:
+                found = way_out(rect, die)
+                if found is None or found[0] > MAX_GAP_UM:
+                    blocked.append(f"pin {name} on {layer} at {rect} is not at an edge of the L")
+                    continue
+                gap, lane = found
+                if gap > 1e-6:
+                    standing_off.append(gap)
+                rects = obstructions.get(layer, [])
+                if any(overlap(rect, other) > 1e-9 for other in rects):
+                    blocked.append(f"pin {name} on {layer} at {rect} lies under an obstruction")
+                elif gap > 1e-6 and any(overlap(lane, other) > 1e-9 for other in rects):
+                    blocked.append(f"pin {name} on {layer} at {rect} is cut off from the edge, {gap:.3f} um away")
+        if standing_off:
+            print(f"     note: {len(standing_off)} pin shapes stand up to {max(standing_off):.3f} um inside the L's edge "
+                  f"and are reached through an open corridor")
+        if blocked:
+            problems.append(f"{len(blocked)} pin shapes cannot be reached from outside the L, such as")
+            problems += blocked[:3]
+        # the L by its overlap shapes, and obstructions over the L alone
+        overlap_rects = obstructions.get("OVERLAP", [])
+        covered = sum(inside_area(rect, die) for rect in overlap_rects)
+        spilled = sum((rect[2] - rect[0]) * (rect[3] - rect[1]) for rect in overlap_rects) - covered
+        if not overlap_rects or abs(covered - area) > 1e-3 or spilled > 1e-3:
+            problems.append(f"the OVERLAP shapes cover {covered:.3f} um2 of the L's {area:.3f} and {spilled:.3f} outside it")
         for layer, rects in obstructions.items():
+            outside = sum((rect[2] - rect[0]) * (rect[3] - rect[1]) - inside_area(rect, die) for rect in rects)
+            if outside > 1e-6:
+                problems.append(f"{layer} is obstructed over {outside:.3f} um2 outside the L, in the notch or beyond")
             number = layer_number(layer)
             if (number is not None and number > top_level) or layer == "Pad":
-                for rect in rects:
-                    if inside_area(rect, die) > 1e-6:
-                        problems.append(f"{layer} is obstructed inside the die at {rect}")
+                if rects:
+                    problems.append(f"{layer}, above the top layer, is obstructed")
+        for level in range(1, top_level + 1):
+            layer = f"M{level}"
+            rects = obstructions.get(layer, [])
+            covered = sum(inside_area(rect, die) for rect in rects)
+            pinned = sum(inside_area(shape[1:], die) for pin in pins.values() for shape in pin["shapes"]
+                         if shape[0] == layer)
+            if covered + pinned < (1 - MAX_OPEN_SHARE) * area:
+                problems.append(f"{layer} obstructions cover {covered:.1f} um2 and its pins {pinned:.1f} um2 "
+                                f"of the L's {area:.1f} um2")
+
         return problems
 
     checks.run("abstract against the layout and the netlist", abstract)
 
-    untimed = args.untimed.split()
-    clocks = set()
-
-    def read_report(mode, corner):
-        path = views / "reports" / f"sdc_{mode}_{corner}.txt"
-        text = read(path)
-        figures = dict(re.findall(r"^(\w+_worst_slack_ps)\s+(\S+)$", text, re.M))
-        if set(figures) != {"setup_worst_slack_ps", "hold_worst_slack_ps"}:
-            raise ValueError(f"{path} has no slack figures")
-        return clock_lines(path), figures
-
+    exceptions = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_case_analysis",
+                  "set_disable_timing", "set_clock_groups", "create_generated_clock", "set_timing_derate")
     for mode in args.modes:
         def constraints(mode=mode):
             text = read(views / f"{top}_{mode}.sdc")
             problems = []
+            paragraph_commented = False
+            previous_blank = True
             for number, line in enumerate(text.splitlines(), 1):
                 code = line.split("#", 1)[0]
-                if re.search(r"(^|\[)\s*(source|read_sdc|open|exec)\s", code) or "set_driving_cell" in code:
-                    problems.append(f"line {number} reads a file or sets a driver: {line.strip()}")
-            kept = [line.strip() for line in text.splitlines() if line.strip().startswith("#")]
-            position = 0
-            for comment in mode_comments(args.constraints, mode):
-                try:
-                    position = kept.index(comment, position) + 1
-                except ValueError:
-                    problems.append(f"comment left out or out of order: {comment}")
-            own = clock_lines(views / "reports" / f"clocks_{mode}.txt")
-            generated = sorted(f"{name} on {' '.join(sources)}" for kind, name, _, sources in own if kind == "generated")
+                if re.search(r"(^|\[)\s*(source|read_sdc|open|exec|proc)\s", code) or "set_driving_cell" in code:
+                    problems.append(f"line {number} reads a file, makes a procedure or sets a driver: {line.strip()}")
+                stripped = line.strip()
+                if not stripped:
+                    previous_blank = True
+                    paragraph_commented = False
+                    continue
+                if previous_blank:
+                    paragraph_commented = stripped.startswith("#")
+                previous_blank = False
+                command = stripped.split()[0]
+                if command in exceptions and not paragraph_commented:
+                    problems.append(f"line {number} has no reason above it: {stripped[:90]}")
+            committed = clocks_of(report(work / f"record_{mode}_{args.corners[0]}.txt")[1])
+            generated = [f"{words[1]} on {words[3]}" for words in committed if words[0] == "generated"]
             if not generated:
-                problems.append("no generated clock in the mode's own constraints")
+                problems.append("no generated clock in the mode's committed constraints")
             for corner in args.corners:
-                written, figures = read_report(mode, corner)
-                if written != own:
-                    problems.append(f"{corner}: clocks {sorted(written ^ own)} differ from the mode's own constraints")
+                entries, lines = report(reports / f"read_{mode}_{corner}.txt")
+                if entries.get("read_error", [[""]])[0] != [""] and entries["read_error"][0][0]:
+                    problems.append(f"{corner}: read fails: {entries['read_error'][0][0]}")
+                for key in ("unmatched", "unconstrained", "one_side_bounded"):
+                    if key not in entries:
+                        raise ValueError(f"read_{mode}_{corner}.txt has no line {key}")
+                unmatched = entries["unmatched"][0]
+                if int(unmatched[0]):
+                    problems.append(f"{corner}: {unmatched[0]} patterns match nothing: {' '.join(unmatched[1:6])}")
+                unconstrained = entries["unconstrained"][0]
+                if int(unconstrained[0]):
+                    problems.append(f"{corner}: {unconstrained[0]} unconstrained endpoints: {' '.join(unconstrained[1:6])}")
+                bounded = entries["one_side_bounded"][0]
+                if int(bounded[0]) and corner == args.corners[0]:
+                    print(f"     {mode}: {bounded[0]} endpoints timed on one side only, by a bound: {' '.join(bounded[1:])}")
+                written = clocks_of(lines)
+                if written != committed:
+                    problems.append(f"{corner}: clocks {sorted(set(written) ^ set(committed))} differ from the "
+                                    f"committed constraints")
+                figures = {key: entries[key][0][0] for key in ("setup_worst_slack_ps", "hold_worst_slack_ps")
+                           if key in entries}
+                if len(figures) != 2:
+                    raise ValueError(f"read_{mode}_{corner}.txt has no slack figures")
                 print(f"     {mode} {corner}: setup {figures['setup_worst_slack_ps']} ps, "
                       f"hold {figures['hold_worst_slack_ps']} ps")
             print(f"     {mode}: generated {'; '.join(generated)}")
-            for kind, name, _, sources in own:
-                if kind == "clock":
-                    clocks.update(source for source in sources if source in ports)
             return problems
 
         checks.run(f"constraints of {mode}", constraints)
 
-    delays = {}
-    for corner in args.corners:
-        def model(corner=corner):
-            library = liberty(views / f"{top}_{corner}.lib")
+    clock_ports = sorted({source for words in clocks_of(report(work / f"record_{args.modes[0]}_{args.corners[0]}.txt")[1])
+                          if words[0] == "clock" for source in tcl_words(words[3])})
+    insertion = {}
+    for mode, corner in models:
+        def model(mode=mode, corner=corner):
+            name = f"{top}_{mode}_{corner}"
+            path = views / f"{name}.lib"
+            library = liberty(path)
             problems = []
-            if library["args"] != f"{top}_{corner}":
-                problems.append(f"library is {library['args']}, not {top}_{corner}")
+            if library["args"] != name:
+                problems.append(f"library is {library['args']}, not {name}")
+            opening = read(path)[:2000]
+            marked = "Estimate" in opening.split("library", 1)[0]
+            if (corner in args.estimates) != marked:
+                problems.append(f"the header {'marks' if marked else 'does not mark'} the model as an estimate")
+            if marked:
+                print(f"     note: {name}.lib is an estimate, since it takes the typical view of the SRAM macros")
             cells = [group for group in library["groups"] if group["name"] == "cell"]
             if [cell["args"] for cell in cells] != [top]:
                 return problems + [f"cells {[cell['args'] for cell in cells]}, not [{top}]"]
             pins = liberty_pins(cells[0])
-            problems += [f"port {name} has no pin" for name in sorted(set(ports) - set(pins))]
-            problems += [f"pin {name} is no port" for name in sorted(set(pins) - set(ports))]
-            problems += [f"pin {name} is {pin['attributes'].get('direction')}, the port {ports[name]}"
-                         for name, pin in sorted(pins.items())
-                         if name in ports and pin["attributes"].get("direction") != ports[name]]
-            if not clocks:
+            problems += [f"port {port} has no pin" for port in sorted(set(ports) - set(pins))]
+            problems += [f"pin {pin} is no port" for pin in sorted(set(pins) - set(ports))]
+            problems += [f"pin {pin} is {group['attributes'].get('direction')}, the port {ports[pin]}"
+                         for pin, group in sorted(pins.items())
+                         if pin in ports and group["attributes"].get("direction") != ports[pin]]
+            if not clock_ports:
                 problems.append("no clock port is known from the constraints")
-            for name in sorted(clocks):
-                if pins.get(name, {}).get("attributes", {}).get("clock") != "true":
-                    problems.append(f"clock port {name} is no clock pin")
-            timed = {name for name, pin in pins.items() if arcs(pin)}
-            timed |= {related for pin in pins.values() for related, _, _ in arcs(pin)}
-            for name in sorted(set(ports) - timed):
-                if not any(matches(name, pattern) for pattern in untimed):
-                    problems.append(f"port {name} has no arc")
-            for clock in [args.main_clock]:
-                kinds = {kind for pin in pins.values() for related, kind, _ in arcs(pin) if related == clock}
-                kinds |= {kind for _, kind, _ in arcs(pins.get(clock, {"groups": []}))}
-                for needed in ("setup_rising", "hold_rising", "rising_edge", "max_clock_tree_path"):
-                    if needed not in kinds:
-                        problems.append(f"no {needed} arc of {clock}")
-                tree = [arc for related, kind, arc in arcs(pins.get(clock, {"groups": []})) if kind == "max_clock_tree_path"]
-                outputs = [(name, arc) for name, pin in sorted(pins.items())
-                           for related, kind, arc in arcs(pin) if related == clock and kind == "rising_edge"]
-                if tree and outputs:
-                    name, arc = outputs[0]
-                    delays[corner] = (first_value(tree[0], "cell_rise"), name, first_value(arc, "cell_rise"))
-                    print(f"     {corner}: {clock} insertion {delays[corner][0]} ps, clock to {name} "
-                          f"{delays[corner][2]} ps (least slew and load), "
-                          f"{library['attributes'].get('nom_voltage')} V {library['attributes'].get('nom_temperature')} C")
+            for port in clock_ports:
+                if pins.get(port, {}).get("attributes", {}).get("clock") != "true":
+                    problems.append(f"clock port {port} is no clock pin")
+                tree = [arc for _, kind, arc in arcs(pins.get(port, {"groups": []})) if kind == "max_clock_tree_path"]
+                if tree:
+                    insertion.setdefault(mode, {}).setdefault(port, {})[corner] = first_value(tree[0], "cell_rise")
+
+            block = {words[0]: words[1:] for words in report(reports / f"read_{mode}_{corner}.txt")[0].get("group", [])}
+            timed = {words[0]: words[1:] for words in report(reports / f"model_{mode}_{corner}.txt")[0].get("group", [])}
+            for group in args.groups:
+                if group not in block or group not in timed:
+                    problems.append(f"{group}: no figures from the {'block' if group not in block else 'model'}")
+                    continue
+                line = []
+                for side, own, seen in zip(("setup", "hold"), block[group], timed[group]):
+                    own, seen = slack(own), slack(seen)
+                    if own is None and seen is None:
+                        line.append(f"{side} none")
+                        continue
+                    if own is None or seen is None:
+                        problems.append(f"{group} {side}: the block has {own} ps, the model {seen} ps")
+                        continue
+                    line.append(f"{side} {own:.1f}/{seen:.1f}")
+                    if abs(own - seen) > args.tolerance_ps:
+                        problems.append(f"{group} {side}: the model gives {seen:.1f} ps against the block's "
+                                        f"{own:.1f} ps, {abs(own - seen):.1f} ps apart")
+                print(f"     {group:6} {', '.join(line)} ps (block/model)")
             return problems
 
-        checks.run(f"timing model at {corner}", model)
+        checks.run(f"timing model of {mode} at {corner}, within {args.tolerance_ps:g} ps of the block", model)
 
     def order():
-        if len(args.corners) < 2 or any(corner not in delays for corner in args.corners):
-            return ["the corners' arcs are not all known"]
         problems = []
-        for index in (0, 2):
-            values = [delays[corner][index] for corner in args.corners]
-            if any(earlier <= later for earlier, later in zip(values, values[1:])):
-                problems.append(f"delays {values} do not fall from {args.corners[0]} to {args.corners[-1]}")
+        for mode, by_port in sorted(insertion.items()):
+            for port, values in sorted(by_port.items()):
+                ordered = [values[corner] for corner in args.corners if corner in values]
+                if len(ordered) < 2:
+                    continue
+                if any(earlier <= later for earlier, later in zip(ordered, ordered[1:])):
+                    problems.append(f"{mode}: insertion delays of {port} {ordered} do not fall from slow to fast")
+                else:
+                    print(f"     {mode}: {port} insertion {' > '.join(f'{value:.1f}' for value in ordered)} ps")
+        if not insertion:
+            problems.append("no insertion delays were read from the models")
         return problems
 
     checks.run(f"models ordered from {args.corners[0]} to {args.corners[-1]}", order)
