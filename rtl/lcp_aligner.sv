@@ -120,6 +120,20 @@ module lcp_aligner (
     end
   end
 
-  lockstep_heads_agree: assert property (@(posedge clk) disable iff (rst) issue_lockstep |-> (half0 == half1) && (head_tag0 == head_tag1));
+  // synthesis translate_off
+  // the check waits until this unit's reset has acted, which from a random start can take
+  // both synchronizer stages
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  // The reset terms stand in the antecedent, which takes their values from before the edge. A
+  // disable iff would see them after it, and so judge the edge at which a random start's
+  // reset first acts.
+  lockstep_heads_agree: assert property (@(posedge clk) reset_seen && !rst && issue_lockstep |-> (half0 == half1) && (head_tag0 == head_tag1));
+  // synthesis translate_on
 
 endmodule

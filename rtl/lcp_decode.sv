@@ -165,10 +165,18 @@ module lcp_decode
         second_e4 <= 1'b0;
     end
 
+    // synthesis translate_off
+    // the check waits until this unit's reset has acted, which from a random start can take
+    // both synchronizer stages
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (!rst && freeze)
+      if (rst)
+        reset_seen <= 1'b1;
+      if (reset_seen && !rst && freeze)
         assert (!slot_valid);
     end
+    // synthesis translate_on
 
     // lowest-numbered requests first, the rest in the second round
     logic [1:0] request_rank [4];

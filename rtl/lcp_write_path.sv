@@ -42,10 +42,18 @@ module lcp_write_path
 
   assign host_wr_ready = ~lines_queued[2];
 
+  // synthesis translate_off
+  // the checks wait until this unit's reset has acted, which from a random start can take
+  // both synchronizer stages
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && write_accept)
+    if (rst)
+      reset_seen <= 1'b1;
+    if (reset_seen && !rst && write_accept)
       assert (lines_queued >= (write_mirror ? 3'd1 : 3'd2));
   end
+  // synthesis translate_on
 
   // accepted write, then its two half-bursts
   logic       pending_valid;
@@ -64,10 +72,12 @@ module lcp_write_path
       pending_valid <= 1'b0;
   end
 
+  // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (!rst && write_accept)
+    if (reset_seen && !rst && write_accept)
       assert (!pending_valid);
   end
+  // synthesis translate_on
 
   always_ff @(posedge clk) begin
     if (pending_valid) begin
