@@ -64,7 +64,8 @@
       "+test=reset_core +seed=1",
       "+test=reset_cfg +seed=1",
       "+test=reset_power +seed=1",
-      "+test=rate +seed=1"
+      "+test=rate +seed=1",
+      "+test=directed +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

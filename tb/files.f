@@ -32,3 +32,4 @@ tb/lcp_tb_axi.sv
 tb/lcp_tb_board.sv
 tb/lcp_tb_tests.sv
 tb/lcp_tb.sv
+tb/lcp_tb_macros.sv

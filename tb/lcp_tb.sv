@@ -420,6 +420,8 @@ module lcp_tb;
     $display("FIGURE cycles %0d", now);
     $display("bench: %0d reads, %0d writes, %0d lines, %0d write bursts, %0d cycles", board.reads_accepted,
              board.writes_accepted, board.lines_taken, board.write_bursts, now);
+    if (lcp_log::macro_reads > 0)
+      $display("bench: %0d macro reads matched their shadow words", lcp_log::macro_reads);
     if (lcp_log::failures == 0)
       $display("BENCH PASS");
     else

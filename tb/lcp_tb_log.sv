@@ -5,6 +5,7 @@ package lcp_tb_log;
 
     static int failures = 0;
     static int failure_limit = 20;
+    static int macro_reads = 0;
 
     static function void fail(string check, string detail);
       failures++;

@@ -92,9 +92,14 @@ package lcp_tb_tests;
       board.requests.push_back(request);
     endtask
 
+    // every word of a line drawn apart, so that the two halves of a mirrored write differ
     task offer_lines(int count);
-      for (int k = 0; k < count; k++)
-        board.offer_lines.push_back({16{$urandom()}});
+      line_t line;
+      for (int k = 0; k < count; k++) begin
+        for (int w = 0; w < 16; w++)
+          line[32 * w +: 32] = $urandom();
+        board.offer_lines.push_back(line);
+      end
     endtask
 
     task issue_write(bit mirror, logic [7:0] region);
@@ -1637,6 +1642,134 @@ package lcp_tb_tests;
       issue_mixed(60, 5);
     endtask
 
+    // A FIRST_ERROR clear in the cycle of a capture wins, and that codeword is not captured. One
+    // more cycle of return delay a case moves the capture one cycle across the clear, so exactly
+    // one case meets it.
+    localparam int CLEAR_FIRST_DELAY = 8;
+    localparam int CLEAR_DELAYS = 24;
+    localparam int CLEAR_OFFSET = 22;
+
+    task clear_against_capture();
+      request_t request;
+      logic [31:0] kept;
+      logic [31:0] captured;
+      logic [31:0] data;
+      int outcomes [CLEAR_DELAYS];
+      int start;
+      int read_id;
+      int clear_won;
+      string listing;
+      board.host_ready_percent = 100;
+      axi.stall_percent = 0;
+      axi.skew_percent = 0;
+      clear_won = 0;
+      listing = "";
+      for (int k = 0; k < CLEAR_DELAYS; k++) begin
+        wait_idle(400, "traffic before a clear against a capture");
+        first_error_clear();
+        if (!board.first_kept_known)
+          give_up("bench case", "FIRST_ERROR not known before a clear against a capture");
+        kept = board.first_kept;
+        request = board.read_request(0, 0, board.normal_region());
+        board.add_error(request, $urandom_range(0, 3), $urandom_range(0, 19), board.nonzero());
+        request.delay[0] = CLEAR_FIRST_DELAY + k;
+        request.delay[1] = CLEAR_FIRST_DELAY + k;
+        request.isolated = 1;
+
+        // the AXI master works on every other core cycle, so each case starts on the same parity
+        while (now % 2 != 0)
+          @(cycle);
+        start = now;
+        read_id = board.next_read_id;
+        issue(request);
+        wait_reads(board.reads_accepted + 1, 16, "read against a clear");
+        captured = 0;
+        foreach (board.expected[i])
+          if (board.expected[i].read_id == read_id && board.expected[i].events > 0)
+            captured = board.expected[i].first_error;
+        if (captured[31:1] == kept[31:1])
+          give_up("bench case", "the read against a clear would capture the fields already held");
+        while (now < start + CLEAR_OFFSET)
+          @(cycle);
+        reg_write(FIRST_ERROR_ADDRESS, $urandom());
+        wait_idle(400, "read against a clear");
+        reg_read(FIRST_ERROR_ADDRESS, data);
+
+        // 0 captured and then cleared, 1 the clear won, 2 cleared and then captured
+        if (data === {captured[31:1], 1'b0})
+          outcomes[k] = 0;
+        else if (data === kept)
+          outcomes[k] = 1;
+        else if (data === captured)
+          outcomes[k] = 2;
+        else begin
+          outcomes[k] = -1;
+          fail("first error clear", $sformatf("return delay %0d: FIRST_ERROR 0x%08h, expected 0x%08h, 0x%08h or 0x%08h",
+                                              CLEAR_FIRST_DELAY + k, data, {captured[31:1], 1'b0}, kept, captured));
+        end
+        if (outcomes[k] == 1)
+          clear_won++;
+        if (k > 0 && outcomes[k] >= 0 && outcomes[k] < outcomes[k - 1])
+          fail("first error clear", $sformatf("return delay %0d: a later capture came before the clear",
+                                              CLEAR_FIRST_DELAY + k));
+        listing = {listing, $sformatf("%0d", outcomes[k])};
+      end
+      $display("bench: FIRST_ERROR clear against a capture, delays %0d to %0d: %s", CLEAR_FIRST_DELAY,
+               CLEAR_FIRST_DELAY + CLEAR_DELAYS - 1, listing);
+      if (outcomes[0] != 0 || outcomes[CLEAR_DELAYS - 1] != 2)
+        fail("bench case", "the return delays do not bracket the clear");
+      if (clear_won != 1)
+        fail("first error clear", $sformatf("the clear won over a capture in %0d cases, expected exactly 1",
+                                            clear_won));
+
+      // a capture after the clear is taken again
+      first_error_clear();
+      request = board.read_request(0, 0, board.normal_region());
+      board.add_error(request, 2, $urandom_range(0, 19), board.nonzero());
+      first_error_single(request, "first error after a clear against a capture");
+    endtask
+
+    // core resets in the cycles after a write's acceptance; the cut write is lost and the next
+    // ones are driven whole
+    task reset_in_write();
+      int accepted;
+      for (int offset = 0; offset <= 5; offset++)
+        for (int mirror = 1; mirror >= 0; mirror--) begin
+          wait_idle(400, "traffic before a reset in a write");
+          offer_lines(board.lines_of(mirror));
+          wait_queued(board.lines_of(mirror), 32);
+          accepted = board.writes_accepted;
+          issue(board.write_request(mirror, mirror ? board.mirrored_region(offset % 2) : board.normal_region()));
+          wait_writes(accepted + 1, 32, "write before a core reset");
+          cycles(offset);
+          reset(0, 1, 0, 0.5);
+          issue_write(1, board.mirrored_region(0));
+          issue_write(0, board.normal_region());
+          issue(board.read_request(1, 1, board.mirrored_region(1)));
+          wait_idle(400, "writes after a reset in a write");
+        end
+
+      // Inside the block a write offered while the pin falls may still be accepted in the two
+      // cycles before the synchronized reset, and that must not reach the DFI either.
+      for (int offset = 0; offset <= 4; offset++) begin
+        wait_idle(400, "traffic before a reset in a waiting write");
+        issue(board.write_request(1, board.mirrored_region(offset % 2)));
+        cycles(4);
+        offer_lines(1);
+        cycles(offset);
+        reset(0, 1, 0, 0.5);
+        refill_write_lines();
+        issue_write(0, board.normal_region());
+        wait_idle(400, "writes after a reset in a waiting write");
+      end
+    endtask
+
+    task test_directed();
+      start_run();
+      clear_against_capture();
+      reset_in_write();
+    endtask
+
     task run(string test_name);
       case (test_name)
         "workload":    test_workload();
@@ -1650,6 +1783,7 @@ package lcp_tb_tests;
         "reset_cfg":   test_reset_cfg();
         "reset_power": test_reset_power();
         "rate":        test_rate();
+        "directed":    test_directed();
         default:       give_up("run", {"unknown test ", test_name});
       endcase
       wait_idle(2000, "end of run");
