@@ -3,6 +3,9 @@ LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 
+# the layout tool, under the name that the flow's make files use
+PLACE_ROUTE = $(LAYPNR)
+
 # the simulator is run through tools/simulate, which maps the project's options onto its own
 SIMULATE = tools/simulate
 
