@@ -8,7 +8,7 @@ include flow/handoff.mk
 SIGNOFF ?= signoff
 CI_BUILD = build/ci
 
-.PHONY: all ci function units checks final-checks model vectors signoff
+.PHONY: all ci function units checks final-checks model vectors signoff power-sources
 
 all: backend handoff
 
@@ -51,6 +51,23 @@ final-checks: backend
 	tests/scan/run.sh $(FINAL_NETLIST)
 	tests/clocks/run.sh
 
-# every result from a clean checkout to GDS, then the sign-off command on it
-signoff: final-checks
-	$(SIGNOFF) run signoff/lcp.toml -j 6 --out build/signoff/lcp
+# Checks that judge the routed design beside sign-off, each ending nonzero on a miss. All of
+# them run, and sign-off runs after them whatever they found, so that one miss hides no other.
+FINAL_SPEF = $(BACKEND_RESULTS)/6_final.spef
+RANDOM_START_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
+
+# every result from a clean checkout to GDS and the hand-off views, then the sign-off command on them
+signoff: backend handoff
+	@failed=""; \
+	$(MAKE) --no-print-directory -k final-checks || failed="$$failed final-checks"; \
+	$(PYTHON) flow/power_sources.py --check signoff/lcp.toml $(FINAL_DEF) || failed="$$failed power-sources"; \
+	RANDOM_START_JOBS=$(RANDOM_START_JOBS) BENCH_THREADS=1 tb/run_random_starts.sh || failed="$$failed random-starts"; \
+	tests/switch/run.sh $(FINAL_NETLIST) $(FINAL_SPEF) || failed="$$failed rate-switch"; \
+	$(SIGNOFF) run signoff/lcp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/lcp || failed="$$failed sign-off"; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+
+# the feed points of the sign-off configuration, written again from the final DEF
+power-sources: $(FINAL_DEF)
+	$(PYTHON) flow/power_sources.py --update signoff/lcp.toml $(FINAL_DEF)

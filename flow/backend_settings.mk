@@ -9,6 +9,7 @@ export BACKEND_PDN_TCL = $(PDN_TCL)
 # insertion stays inside the budget. The skew bound keeps the builder from spending skew on
 # data paths, which would move the port registers off the mean arrival.
 export BACKEND_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
+export BACKEND_MACRO_GATE = ICGx4_ASAP7_75t_SL
 export BACKEND_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export CTS_ARGS = -buf_list $(BACKEND_CLOCK_BUFFER) -root_buf $(BACKEND_CLOCK_BUFFER) \
   -sink_clustering_buffer $(BACKEND_CLOCK_BUFFER) -max_skew 30 -max_slew 60 -apply_ndr none
@@ -35,3 +36,12 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/drt_post.tcl
 # Static drop is judged at sign-off with the chip's feed points, so the flow's own analysis is left out.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+
+# ECO on the routed wires
+# Scenes are MODE:CORNER, the mode naming its constraint file. The ideal scenes also serve the
+# repair after the tree. They time the inputs without the PHY's driver, whose strength is not
+# the block's to choose, at both rates.
+export BACKEND_ECO_SCENES = lcp:slow lcp:fast ddr6400:fast scan_shift:fast
+export BACKEND_IDEAL_SCENES = lcp:fast ddr6400:fast
+export BACKEND_ECO_SETUP_MARGIN = 0
+export BACKEND_ECO_HOLD_MARGIN = 5

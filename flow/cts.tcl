@@ -1,83 +1,5 @@
 set block [ord::get_db_block]
-
-# core_clk leaf nets, by the location of their drivers; the timer counts the registers of
-# cfg_clk, a clock generated from core_clk, among core_clk's, so their leaves are left out
-set cfg_nets {}
-foreach pin [all_registers -clock cfg_clk -clock_pins] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net ne "NULL"} {
-    dict set cfg_nets [$net getName] 1
-  }
-}
-set leaves {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net eq "NULL" || [dict exists $leaves [$net getName]] || [dict exists $cfg_nets [$net getName]]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      dict set leaves [$net getName] [list $x $y]
-    }
-  }
-}
-
-# Each macro gets a buffer of its own beside its clock pins, driven from the net that feeds the
-# nearest core_clk leaf buffer, so that it switches with the registers of that leaf. Pins hung
-# on the leaf nets themselves came 35 ps after the registers' mean and took 1,000 more hold buffers.
-set macro_pins {}
-foreach entry $::backend_macro_clock_pins {
-  lassign $entry inst_name pin_name
-  dict lappend macro_pins $inst_name $pin_name
-}
-set buffer_cell $::env(BACKEND_CLOCK_BUFFER)
 set micron [$block getDbUnitsPerMicron]
-dict for {inst_name pin_names} $macro_pins {
-  set inst [$block findInst $inst_name]
-  set first [$inst findITerm [lindex $pin_names 0]]
-  lassign [$first getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  dict for {name place} $leaves {
-    lassign $place leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no core_clk leaf net for $inst_name"
-  }
-
-  # the net above the leaf buffer, or the leaf itself where its driver is not a buffer: a leaf
-  # can hang straight on the test mux or a clock gate, whose other inputs are no clock
-  set feed [$block findNet $best]
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inputs {}
-      foreach input [[$iterm getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend inputs [$input getNet]
-        }
-      }
-      if {[llength $inputs] == 1} {
-        set feed [lindex $inputs 0]
-      }
-    }
-  }
-  set loads {}
-  foreach pin_name $pin_names {
-    [$inst findITerm $pin_name] connect $feed
-    lappend loads [sta::find_pin "$inst_name/$pin_name"]
-  }
-  insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
-    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-    -buffer_name macro_clock -net_name macro_clock
-  puts [format "cts: %s clocked from %s, %.1f um from the leaf" $inst_name [$feed getName] \
-    [expr {$best_distance / double($micron)}]]
-}
 
 # Every input that switches meets a buffer first. Placement's port buffering can leave an input
 # with one load bare (core_rst_n, whose only load is the port gating), so such inputs get a
@@ -109,7 +31,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read
-# again before any repair. The flow has dropped SDC_FILE by this step.
+# again before any repair. The flow has dropped SDC_FILE by this step. The first set_mode
+# renames the default mode and clears its constraints.
+set flow_mode [file rootname [file tail $::env(LCP_FLOW_SDC)]]
+set_mode $flow_mode
 set ::clock_tree_built 1
 source $::env(LCP_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -122,6 +47,21 @@ report_worst_slack -min
 
 # setup and hold repair on the built tree
 repair_timing_helper
+
+# Hold is repaired again with an ideal driver at the inputs, in modes whose constraints are
+# copies without set_driving_cell. The PHY's driver is not the block's to choose.
+foreach entry $::env(BACKEND_IDEAL_SCENES) {
+  lassign [split $entry :] mode corner
+  set_mode ${mode}_ideal
+  define_scene ${corner}_${mode}_ideal -mode ${mode}_ideal \
+    -liberty $::env([string toupper $corner]_LIB_FILES)
+  source $::env(BACKEND_IDEAL_CONSTRAINTS)/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+repair_timing_helper -hold
+set_mode $flow_mode
+
 detailed_placement
 check_placement -verbose
 

@@ -40,32 +40,36 @@ FLOW_STAGES = $(FLOW_SYNTH)/stages
 FLOW_SYNTH_REPORTS = $(FLOW_SYNTH)/reports
 FLOW_SYNTH_LOG = $(FLOW_SYNTH)/synth.log
 
-.PHONY: synth floorplan place equiv early flow cell-counts flow-inputs
+.PHONY: synth floorplan place equiv early flow cell-counts
 
-# the names, parameters and constraints in use; each file is rewritten only when it changes, so
-# that another file list or constraint file, however old, rebuilds what depends on it
-FLOW_INPUTS = $(FLOW_BUILD)/inputs
-$(FLOW_INPUTS)/rtl.txt $(FLOW_INPUTS)/sdc.txt: flow-inputs
-	@true
+# Each stage depends on a key that holds the hash of its sources, its settings and the key of
+# the stage before. A key is rewritten only when the hash changes, so that a build folder kept
+# over a fresh checkout, where every source has a new date, keeps the stages whose inputs are
+# the same. Keys are brought up to date when the makefiles are read, make -n included.
+FLOW_KEYS = $(FLOW_BUILD)/keys
+STAMP = flow/stamp.sh
+# $(1) key file, $(2) settings, $(3) files
+stage_key = $(or $(shell $(STAMP) $(1) '$(2)' $(3)),$(error $(1): a file is missing among $(3)))
 
-flow-inputs:
-	@mkdir -p $(FLOW_INPUTS)
-	@echo $(FLOW_RTL) $(FLOW_PARAMETERS) > $(FLOW_INPUTS)/rtl.new
-	@{ echo $(FLOW_SDC); cat $(FLOW_SDC); } > $(FLOW_INPUTS)/sdc.new
-	@for name in rtl sdc; do \
-	  cmp -s $(FLOW_INPUTS)/$$name.new $(FLOW_INPUTS)/$$name.txt || mv $(FLOW_INPUTS)/$$name.new $(FLOW_INPUTS)/$$name.txt; \
-	  rm -f $(FLOW_INPUTS)/$$name.new; \
-	done
+# the flow's constraint file with the files that it sources from its folder, and every mode's
+FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix $(dir $(FLOW_SDC)),$(shell sed -n 's|^source \$$constraints/||p' $(FLOW_SDC))) \
+  $(FLOW_SDC_HELPERS)/sdc.tcl
+FLOW_CONSTRAINTS = $(sort $(wildcard $(dir $(FLOW_SDC))*.sdc)) $(FLOW_SDC_HELPERS)/sdc.tcl
+FLOW_KEY_SYNTH := $(call stage_key,$(FLOW_KEYS)/synth.key,$(FLOW_TOP) $(FLOW_RTL) $(FLOW_PARAMETERS) $(FLOW_SDC) \
+  $(FLOW_DONT_USE) $(FLOW_SLOW_CELL_LIBS) $(FLOW_MACRO_LIBS),\
+  $(FLOW_RTL) $(FLOW_SDC_FILES) tools/synth.tcl tools/tools.mk flow/flow.mk)
 
 synth: $(FLOW_NETLIST)
 
-$(FLOW_NETLIST): $(FLOW_RTL) $(FLOW_INPUTS)/rtl.txt $(FLOW_INPUTS)/sdc.txt tools/synth.tcl tools/tools.mk flow/flow.mk
+$(FLOW_NETLIST): $(FLOW_KEY_SYNTH)
 	$(synthesize)
 
 # floorplan steps sized from the netlist
 FLOW_FLOORPLAN = $(FLOW_BUILD)/floorplan
 
-$(FLOW_FLOORPLAN)/floorplan.tcl: $(FLOW_NETLIST) flow/floorplan.py
+FLOW_KEY_FLOORPLAN := $(call stage_key,$(FLOW_KEYS)/floorplan.key,,flow/floorplan.py $(FLOW_KEY_SYNTH))
+
+$(FLOW_FLOORPLAN)/floorplan.tcl: $(FLOW_NETLIST) $(FLOW_KEY_FLOORPLAN)
 	$(PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) --liberty $(FLOW_SLOW_CELL_LIBS) \
 	  --lef $(FLOW_MACRO_LEFS) --out $(FLOW_FLOORPLAN)
 
@@ -76,12 +80,13 @@ FLOW_ORFS_RESULTS = $(FLOW_ORFS_WORK)/results/asap7/lcp/base
 FLOW_ORFS_LOGS = $(FLOW_ORFS_WORK)/logs/asap7/lcp/base
 FLOW_ORFS_REPORTS = $(FLOW_ORFS_WORK)/reports/asap7/lcp/base
 FLOW_HOOKS = flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
-FLOW_SETTINGS = flow/config.mk flow/flow.mk $(FLOW_HOOKS) $(FLOW_FLOORPLAN)/floorplan.tcl tools/tools.mk
+FLOW_KEY_LAYOUT := $(call stage_key,$(FLOW_KEYS)/layout.key,$(FLOW_SDC) $(FLOW_DONT_USE),\
+  flow/config.mk flow/flow.mk $(FLOW_HOOKS) tools/tools.mk $(FLOW_SDC_FILES) $(FLOW_KEY_FLOORPLAN))
 FLOW_ORFS_MAKE = $(FLOW_PIN) $(ORFS) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS_WORK) \
   FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_ABS) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
   FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-$(FLOW_ORFS_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_INPUTS)/sdc.txt $(FLOW_SETTINGS)
+$(FLOW_ORFS_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_FLOORPLAN)/floorplan.tcl $(FLOW_KEY_LAYOUT)
 	rm -rf $(FLOW_ORFS_WORK)
 	mkdir -p $(FLOW_ORFS_RESULTS)
 	echo 'source $(abspath $(FLOW_SDC))' > $(FLOW_ORFS_RESULTS)/1_2_yosys.sdc
@@ -110,13 +115,19 @@ place: $(FLOW_BUILD)/floorplan.def $(FLOW_DEF) $(FLOW_REPORTS)/paths.txt $(FLOW_
 $(FLOW_ORFS_RESULTS)/3_place.odb: $(FLOW_ORFS_RESULTS)/2_floorplan.odb
 	$(FLOW_ORFS_MAKE) place
 
-$(FLOW_DEF): $(FLOW_ORFS_RESULTS)/3_place.odb flow/export.tcl
+FLOW_KEY_EXPORT := $(call stage_key,$(FLOW_KEYS)/export.key,,flow/export.tcl $(FLOW_KEY_LAYOUT))
+FLOW_KEY_PATHS := $(call stage_key,$(FLOW_KEYS)/paths.key,$(FLOW_MODES) $(foreach mode,$(FLOW_MODES),$(FLOW_MODE_SDC_$(mode))),\
+  flow/timing.tcl flow/paths.py $(FLOW_CONSTRAINTS) $(FLOW_KEY_EXPORT))
+FLOW_KEY_CHECKS := $(call stage_key,$(FLOW_KEYS)/checks.key,,flow/check_flow.py $(FLOW_KEY_EXPORT))
+FLOW_KEY_PICTURE := $(call stage_key,$(FLOW_KEYS)/picture.key,,flow/picture.tcl $(FLOW_KEY_EXPORT))
+
+$(FLOW_DEF): $(FLOW_ORFS_RESULTS)/3_place.odb $(FLOW_KEY_EXPORT)
 	mkdir -p $(FLOW_REPORTS)
 	FLOW_DB=$< FLOW_DEF_OUT=$(abspath $@) FLOW_NETLIST_OUT=$(abspath $(FLOW_PLACED_NETLIST)) \
 	  FLOW_FUNCTIONAL_OUT=$(abspath $(FLOW_EQUIV_NETLIST)) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
 	  $(FLOW_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/export.tcl RUN_LOG_NAME_STEM=export > /dev/null
 
-$(FLOW_REPORTS)/paths.txt: $(FLOW_DEF) flow/timing.tcl flow/paths.py
+$(FLOW_REPORTS)/paths.txt: $(FLOW_DEF) $(FLOW_KEY_PATHS)
 	$(foreach mode,$(FLOW_MODES),\
 	  FLOW_DB=$(FLOW_ORFS_RESULTS)/3_place.odb FLOW_MODE=$(mode) \
 	  FLOW_MODE_SDC=$(abspath $(FLOW_MODE_SDC_$(mode))) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
@@ -124,13 +135,13 @@ $(FLOW_REPORTS)/paths.txt: $(FLOW_DEF) flow/timing.tcl flow/paths.py
 	$(PYTHON) flow/paths.py $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/timing_$(mode).txt) > $@
 	cat $@
 
-$(FLOW_REPORTS)/checks.txt: $(FLOW_DEF) flow/check_flow.py
+$(FLOW_REPORTS)/checks.txt: $(FLOW_DEF) $(FLOW_KEY_CHECKS)
 	$(PYTHON) flow/check_flow.py --reports $(FLOW_REPORTS) --logs $(FLOW_ORFS_LOGS) > $@.tmp \
 	  || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
 
-$(FLOW_REPORTS)/placed.png: $(FLOW_DEF) flow/picture.tcl
+$(FLOW_REPORTS)/placed.png: $(FLOW_DEF) $(FLOW_KEY_PICTURE)
 	FLOW_DEF_IN=$(abspath $<) FLOW_PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_ORFS_MAKE) OPENROAD_EXE=$(shell command -v openroad) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture > /dev/null
@@ -144,7 +155,10 @@ FLOW_EQUIV_WALL ?= 1200
 
 equiv: $(FLOW_EQUIV_DIR)/result.txt
 
-$(FLOW_EQUIV_DIR)/result.txt: $(FLOW_DEF) $(FLOW_RTL) $(FLOW_INPUTS)/rtl.txt tools/scan_liberty.py tools/tools.mk
+FLOW_KEY_EQUIV := $(call stage_key,$(FLOW_KEYS)/equiv.key,$(FLOW_EQUIV_REMOVED) $(FLOW_EQUIV_CLOCKS) $(FLOW_EQUIV_CONSTANTS),\
+  tools/scan_liberty.py tools/tools.mk $(FLOW_KEY_EXPORT))
+
+$(FLOW_EQUIV_DIR)/result.txt: $(FLOW_DEF) $(FLOW_KEY_EQUIV)
 	$(prove)
 
 # sign-off's early checks on the placed layout

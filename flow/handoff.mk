@@ -10,7 +10,7 @@ HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_THREADS ?= 4
 HANDOFF_CPUS ?=
 HANDOFF_PIN = $(if $(HANDOFF_CPUS),taskset -c $(HANDOFF_CPUS))
-HANDOFF_RUN = $(HANDOFF_PIN) $(LAYPNR) -threads $(HANDOFF_THREADS) -no_init -exit
+HANDOFF_RUN = $(HANDOFF_PIN) $(PLACE_ROUTE) -threads $(HANDOFF_THREADS) -no_init -exit
 TCLSH ?= tclsh
 
 # The layout is named from the project's root, while the back end names its own targets by
