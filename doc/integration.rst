@@ -3,94 +3,135 @@ Gibbsite-LCP integration notes
 
 Gibbsite-LCP is delivered as one hardened block, ``lcp``, for the chip's
 memory controller. Six copies serve the six channel pairs. This note says what
-chip integration receives, how the block is connected, and what it assumes
-of its neighbours.
+chip integration receives, how the block is placed and connected, and what it
+assumes of its neighbours and of the chip's supply grid.
+
+Placement
+---------
+
+The outline is an L inside a bounding box of 248.832 by 155.520 um. The
+north-east quarter of the box (x above 124.416 um, y above 77.760 um) is the
+notch, left open for the scheduler. Its ports face the scheduler on the
+notch's horizontal edge, and the AXI ports sit on the notch's vertical edge.
+The clock pins are at the inner corner of the L, where the block's clock root
+stands, so the PLL wires enter there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order along the edge
+     - layers
+   * - south, west leg
+     - ``dfi0_``: for DQ q = 0 to 39, the read and write bits 40b + q of the eight beats, then ``rddata_valid`` and ``wrdata_en``
+     - M5, M7
+   * - south, under the notch
+     - ``dfi1_``, in the same order
+     - M5, M7
+   * - north, west leg
+     - ``host_``: read and write data bit by bit, then tag, status and handshakes
+     - M5, M7
+   * - notch floor, from the inner corner
+     - ``clk_a``, ``clk_b``, ``scan_clk``, then the ``sch_`` ports
+     - M5, M7
+   * - notch wall
+     - the ``axi_`` ports and ``axi_phase``
+     - M4, M6
+   * - west
+     - resets, ``scan_mode``, ``scan_en``, and each ``scan_in`` beside its ``scan_out``
+     - M4, M6
+
+The DFI pins follow the PHY's order by DQ, because the PHY is built of DQ
+slices, so each PHY abuts the block's south edge with straight wires. Each pin
+is 0.2 um long. The 132 pins on the notch's edges stand 0.220 to 0.236 um
+inside the edge in the layout, and a chip router reaches them through the
+open corridors that the abstract keeps. Signals use M1 to M7.
 
 Views
 -----
 
-``make handoff`` builds every view from the committed sources into
-``build/handoff/`` and checks that they agree with each other. Nothing in
-that folder is committed.
+``make handoff`` writes every view from the routed layout into
+``build/handoff/`` and then checks them against the layout. Nothing in that
+folder is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - files
+     - contents
    * - layout
      - ``lcp.gds``
+     - the routed, filled layout. The three SRAM masters have no layout, because the kit ships abstracts only, so the chip must merge their layouts or treat them as black boxes.
    * - abstract
      - ``lcp.lef``
-   * - timing, one file for each corner
-     - ``lcp_slow.lib``, ``lcp_typical.lib``, ``lcp_fast.lib``
+     - SIZE is the bounding box, two OVERLAP rectangles give the L, and obstructions on M1 to M7 cover the L alone, so the notch is open on every layer. Each signal pin keeps a corridor open from the pin to its edge. The VDD and VSS straps on M7 are the supply pins.
+   * - timing models
+     - ``lcp_ddr8000_{slow,typical,fast}.lib``, ``lcp_ddr6400_{slow,typical,fast}.lib``, ``lcp_scan_shift_slow.lib``
+     - one for each functional mode at each corner, and shift at the slow corner, each written in a session with that corner alone and without the ports' driving cells
+   * - constraints
+     - ``lcp_ddr8000.sdc``, ``lcp_ddr6400.sdc``, ``lcp_scan_shift.sdc``
+     - one file for each mode that reads no other file, with the clock mux output and the cfg_clk clock gate as generated clocks, the mode's case analysis, the port budgets and every exception with its reason
    * - netlist
      - ``lcp.v``
+     - the routed netlist
    * - parasitics
      - ``lcp.spef``
-   * - constraints, one file for each mode
-     - ``lcp_ddr8000.sdc``, ``lcp_ddr6400.sdc``, ``lcp_scan_shift.sdc``
+     - one extraction, which serves every corner, because the kit has one set of extraction rules
 
-Each timing view is written in a session of its own with one corner loaded,
-from the ddr8000 constraints without the driving cells of the ports, so that
-the chip's own drivers are counted once. The views hold the 5% derates of the
-constraints, so the chip must not derate the block's arcs again. There is no
-timing view for ddr6400. The mode constraints read nothing else, keep the mux
-and divider as generated clocks, and give each port budget from a reference
-register measured on the routed tree.
+The check fails when a pin of the abstract cannot be reached from outside the
+L, when a constraint file matches nothing or leaves an endpoint unconstrained
+at any corner, or when the worst slack of a port group in a model lies more
+than 10 ps from the routed block's at the same mode and corner.
 
-The GDS holds no layout for the three SRAM macros, which the kit ships as
-abstracts only. The chip must merge their layouts, or treat them as black
-boxes as the block's own checks do.
+The following are left out of the views or must be added by the chip:
 
-The abstract obstructs M1 to M7 over the whole bounding box, the notch
-included, because that is how the layout tool writes an L outline. The 132
-pins on the notch's edges (the ``sch_`` and ``axi_`` ports and the three clock
-pins) can then not be reached from the notch in the abstract alone, and the
-scheduler cannot be placed in it. Until the abstract leaves the notch open,
-the chip must take the notch's obstruction off by hand.
+- The SRAM paths rest on the kit's typical-only macro views with a 10% derate,
+  so the slow and fast models are estimates, and say so in their headers.
+- ``cfg_clk`` is not in the models. At the block's root clock pin (``clk_a``
+  in ddr8000, ``clk_b`` in ddr6400) the chip creates it as a generated clock
+  with edges 1 2 5, and declares the paths between the ``axi_`` ports and the
+  root clock false, because the block never times them together.
+- The models' delay arcs leave out the constraints' 5% derates, while their
+  check arcs include them. The chip applies ``set_timing_derate -cell_delay``
+  of 0.95 and 1.05 to the instance.
+- The models leave out exceptions with ``-to`` or ``-through``. The
+  port-to-port ones (the reset bounds to the gated readies and valids, and the
+  setup false path in shift from ``sch_req_write``, ``sch_req_mirror`` and
+  ``sch_req_chan`` to ``sch_req_ready``) come from the mode's constraint file.
+- Hold in shift at the fast corner has no model. The chip uses the netlist
+  and SPEF for it.
+- The kit's technology LEF defines no OVERLAP layer, so a reader with only
+  that LEF drops the L with a warning (ODB-0176) and the notch rests on the
+  metal obstructions alone. The chip's technology LEF must define the layer,
+  or the notch needs a placement region of its own.
 
-With ideal drivers at the ports, hold at the DFI read inputs misses by 11 ps
-(``dfi0_rddata`` into the return buffer's input registers). With the
-specification's driver, BUFx2, it is met. The chip's PHY driver and wire must
-give at least that delay.
+Clocks and the rate switch
+--------------------------
 
-Placement
----------
+``clk_a`` (1.0 GHz) and ``clk_b`` (800 MHz) come straight from the two PLLs
+and must reach the block's pins with no further gating. Both run at all times
+in functional modes. The block makes ``core_clk`` in its own glitch-free mux
+and ``cfg_clk`` (core_clk divided by two) by a clock gate below it. One tree
+below the test mux serves both, and the chip must not balance them against
+other clocks. Insertion from the PLL pins, mux included, is at most 350 ps for
+core_clk and 420 ps for cfg_clk in both rates.
 
-The outline is an L. The north-east quarter of its bounding box is left to
-the scheduler, whose ports face it on the horizontal edge of the notch. The
-AXI ports sit on the vertical edge of the notch. DFI channel 0 pins run along
-the south edge of the west leg and channel 1 pins along the south edge under
-the notch, both in the PHY's order by DQ, so each PHY abuts the block with
-straight wires. Host ports run along the north edge of the west leg. The clock
-pins ``clk_a``, ``clk_b`` and ``scan_clk`` are at the inner corner of the L.
+The rate is switched during retraining with traffic drained. The scheduler
+sets ``sch_rate_sel`` (0 for clk_a, 1 for clk_b) and offers no request until
+``sch_rate_ack`` equals it. The old clock stops at its low phase before the
+new one starts, no core_clk phase is shorter than 450 ps, and the switch ends
+within 8 cycles of the new clock. The region table and the error log are
+kept. All six copies can switch independently.
 
-Signals use M1 to M7. The block's supply pins are M7 straps, and the chip's
-M8 grid must cross them. The static drop inside the block is counted against
-its own share of the drop limit, which the chip adds to its own grid's drop.
-
-Clocks
-------
-
-``clk_a`` and ``clk_b`` come straight from the two PLLs, and must reach the
-block's pins with no further gating. Both PLLs run at all times in functional
-modes. The block makes ``core_clk`` in its own glitch-free mux and
-``cfg_clk`` by a clock gate below it, so the chip must not balance them
-against other clocks. All six copies can switch rate independently.
-
-The rate switch is requested by ``sch_rate_sel`` with traffic drained and is
-complete when ``sch_rate_ack`` equals it. The scheduler offers no request in
-between.
-
-Interfaces
-----------
+Interfaces and port budgets
+---------------------------
 
 Each interface is synchronous to core_clk, except AXI4-Lite on cfg_clk. The
 AXI master runs on core_clk and follows ``axi_phase``, which is high in the
 core_clk cycle that ends with a cfg_clk rising edge. The block takes the
-outside share of each period that the specification's limits give, and the
-chip must meet the rest.
+outside share of each period that the specification gives, and the chip must
+meet the rest.
 
 .. list-table::
    :header-rows: 1
@@ -113,19 +154,64 @@ chip must meet the rest.
 
 Port delays count from the mean clock arrival at the block's registers, so a
 chip tree that balances to the block's clock pins sees the budgets as given.
+Hold at every input is met with an ideal driver at the fast corner as well as
+with the specification's driver (BUFx2), because the block repairs hold in
+both cases, so no delay is asked of the PHY's driver or wires.
 
 Resets
 ------
 
 The three resets are asynchronous at the pins and may be asserted at any
-time. Each must be held for its minimum length in *Gibbsite-LCP
-specification*, section Resets. ``core_rst_n`` must also be held for the
-whole return window of reads already issued to the PHYs, which the minimum
-length covers.
+time. Each must be held for at least its minimum length, which covers every
+clock, pipeline and handshake that it clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - alone, it clears
+     - it keeps
+     - minimum length
+   * - ``clk_rst_n``
+     - everything; the region table is then cleared by a 256-cycle walk, during which no port is ready
+     -
+     - 16 cycles of clk_a, with clk_a running
+   * - ``core_rst_n``
+     - request queues, credits, buffer pointers, write queue, pipeline, reorder state, host output; a write whose burst it cuts is lost
+     - region table, error log, clock mux state
+     - 72 cycles of core_clk, which covers the return window of reads already issued to the PHYs
+   * - ``cfg_rst_n``
+     - AXI slave state; an AXI transaction that it cuts is lost
+     - region table, error log
+     - 4 cycles of cfg_clk
+
+No port accepts a transfer while the logic behind it is in reset, including
+the rest of the cycle in which the reset pin falls.
+
+Supply and static drop
+----------------------
+
+The block's supply pins are its M7 straps: 0.544 um wide, vertical, a VDD and
+a VSS strap every 5.4 um across the whole L. The chip's M8 grid must cross
+them. The block's static drop figure assumes an M8 grid of horizontal straps
+of 2.0 um, alternating VDD and VSS every 10.8 um, so that the straps of each
+net stand at a pitch of 21.6 um (VDD at y = 10.8 + 21.6k um and VSS at
+y = 21.6 + 21.6k um in the block's coordinates). Each strap feeds every block
+strap of its net that it crosses. The kit's M8 rules allow straps up to
+2.0 um wide, and this grid takes 18.5% of the M8 tracks over the block. With
+straps of each net at 43.2 um the drop rose above the limit (run 007). A denser
+chip grid only lowers the drop. The drop inside the block is counted against the block's own share of the
+limit, and the chip adds its own grid's drop to it.
+
+The workload power and the block's drop, from the last whole sign-off run,
+are in the README's table. Both rest on the kit's typical-only SRAM power
+views with the specification's added macro power (3, 4 and 2 mW per 64x64,
+128x64 and 256x32 macro), so they are estimates.
 
 Test
 ----
 
 ``scan_mode`` must be tied low in functional use. In scan shift, every
-register of the block is clocked from ``scan_clk`` through the 16 chains
-between ``scan_in`` and ``scan_out``.
+register of the block is clocked from ``scan_clk`` (100 MHz) through the 16
+chains between ``scan_in`` and ``scan_out``, and each chain inverts at every
+stage. The SRAM macros are not on the chains.

@@ -706,8 +706,8 @@ It is built of SLVT buffers, and its trunk is routed on M6 and M7 with double
 spacing. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6
 straps, and M7 straps that are the block's supply pins for the chip's M8 grid.
 For the static drop, the chip's M8 straps are taken as horizontal straps of
-each net at a pitch of 43.2 um, which feed the block wherever they cross one
-of its M7 straps of the same net.
+2.0 um, alternating VDD and VSS every 10.8 um, which feed the block wherever
+they cross one of its M7 straps of the same net.
 
 RTL freeze
 ----------

@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
 """Print the [power] feed points of signoff/lcp.toml from the final DEF.
 
-The chip's M8 grid is taken as horizontal straps of each net at a pitch of
-43.2 um, VDD at y = 10.8 + 43.2 k and VSS at y = 32.4 + 43.2 k. Each one lands
-on every block M7 strap of its net that it crosses.
+The chip's M8 grid is taken as horizontal straps of 2.0 um, alternating VDD
+and VSS every 10.8 um, so each net has a strap every 21.6 um (VDD at
+y = 10.8 + 21.6 k, VSS at y = 21.6 + 21.6 k). Each one lands on every block M7
+strap of its net that it crosses.
 """
 import argparse
 import re
 import sys
 
-PITCH = 43.2
-OFFSET = {"VDD": 10.8, "VSS": 32.4}
+PITCH = 21.6
+OFFSET = {"VDD": 10.8, "VSS": 21.6}
 
 
 def m7_stripes(path):
