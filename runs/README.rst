@@ -61,3 +61,21 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0
      - not checked
      - VDD drop 6.1%, VSS 3.7%
+   * - 006 macro clock gates, old grid (power and ir only)
+     - 07a87eb and the flow of its record
+     - GDS
+     - +29.6 (flow)
+     - 0
+     - +8.9 at FF (flow)
+     - 0
+     - not checked
+     - VDD drop 4.96%, VSS 3.47%, 125.1 mW
+   * - 007 denser grid, four layouts (power and ir only)
+     - bd561db and the variants of its record
+     - GDS
+     - +33.8 (flow, clean layout)
+     - 0
+     - +29.6 at SS (flow)
+     - 0
+     - 0 to 319 router markers
+     - VDD drop 2.12% at the 21.6 um feed (clean layout)
