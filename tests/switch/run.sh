@@ -10,6 +10,9 @@ offsets=${SWITCH_OFFSETS:-0 200 450 700 950 1100}
 limits=${SWITCH_LIMITS:-}
 pin=${SWITCH_CPUS:+taskset -c $SWITCH_CPUS}
 sdc=constraints/ddr8000.sdc
+
+# the testbench starts clk_a at 1 ns (START_A) and clk_b later
+clock_start_fs=${SWITCH_CLOCK_START_FS:-1000000}
 started=$(date +%s)
 
 fail() {
@@ -154,9 +157,12 @@ for corner in SS FF; do
       continue
     fi
 
-    # only the synchronizers' first stages may see a timing violation, because their inputs
-    # come from the other clock or from a reset pin.
-    others=$(awk '$1 == "violation" && $2 !~ /u_clocks\.u_sync_[a-z_]+\.first_stage/' "$summary")
+    # Only the synchronizers' first stages may see a timing violation, because their inputs
+    # come from the other clock or from a reset pin. Checks whose events both lie before the
+    # first PLL clock edge are left out: there the netlist settles from its initial values
+    # under the power-on reset, and no clock has switched yet.
+    others=$(awk -F '\t' -v start="$clock_start_fs" 'NR > 1 && $2 !~ /u_clocks\.u_sync_[a-z_]+\.first_stage/ \
+      && ($5 >= start || $6 >= start) { print "violation", $2, $4, "at", $1, "fs" }' "$report")
     echo "$run: $(value violations) timing violations"
     if [[ -n $others ]]; then
       echo "$others" | head -n 10
