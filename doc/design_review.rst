@@ -102,7 +102,7 @@ clock gates that were added after the RTL freeze. The last column names the test
      - ``core_rst_n`` falls 30 ps before a core_clk edge while an AXI write waits. If the raw reset drops the lookup, the region table's address and write enable change inside their setup window and the kept table is corrupted.
      - serious
      - Assertion and release of every reset pass a synchronizer, and only the synchronized reset reaches registers, macro controls and internal readies. The raw pins gate only the port readies and valids (section Resets).
-     - testbench reset runs; sign-off's crossings check (not yet run on the routed layout)
+     - testbench reset runs; sign-off's crossings check (passed on the routed layout, run 008)
    * - S3
      - Lockstep writes accepted in cycles t and t+1 both need ``wrdata`` in cycle t+W+1.
      - serious

@@ -79,3 +79,21 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0
      - 0 to 319 router markers
      - VDD drop 2.12% at the 21.6 um feed (clean layout)
+   * - 008 clean-checkout make signoff, SIGNOFF PASS
+     - a7cd534
+     - GDS, sign-off, hand-off
+     - +42.0 (sign-off)
+     - 0
+     - +14.0 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 10,006 cells, 55.9% of the L's core, drop 2.12%
+   * - 009 clean-checkout make signoff, release 1.0
+     - 56b016f
+     - GDS, sign-off, hand-off, every own check
+     - +42.0 (sign-off)
+     - 0
+     - +14.0 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing)
+     - as run 008
