@@ -21,8 +21,8 @@ Verdict
    * - ``make signoff`` on a clean checkout of 56b016f (run 009), with the corrected rate-switch check
      - SIGNOFF PASS, 28 checks in all three modes, and every own check passed (random starts 32 of 32, rate switch 12 of 12)
 
-Every figure that the clean-checkout run printed was compared with the
-README's table, and the README follows the run.
+The README's table was written from the output of runs 008 and 009, whose
+figures agree, and follows them.
 
 Figures
 -------
