@@ -4,18 +4,24 @@ SHELL := bash
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 SIGNOFF ?= signoff
 CI_BUILD = build/ci
 
-.PHONY: all ci function units checks final-checks model vectors signoff power-sources
+.PHONY: all ci function function-eco1 units checks final-checks model vectors signoff power-sources
 
-all: backend handoff
+all: backend handoff eco1-backend eco1-handoff
 
 # testbench, coverage, mutants and the design description, judged by sign-off
 function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/lcp.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_BUILD)/function
+
+# the same on release 1.1's patched copy; the copy fails to build when a patch does not apply
+function-eco1: eco1-source
+	$(SIGNOFF) run signoff/lcp_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_BUILD)/function_eco1
+	BENCH_WORK=$(abspath $(ECO1_CHECKS))/error_log bash $(ECO1_SOURCE)/tb/run_error_log.sh
 
 # unit tests of the clock unit, the decoder and the reference model
 units:
@@ -31,7 +37,7 @@ checks: place
 	tests/scan/run.sh $(FLOW_PLACED_NETLIST)
 
 # the landing checks, in the order of their cost
-ci: function units place equiv early checks
+ci: function function-eco1 units place equiv early checks
 
 # the ordering models, outside CI
 model:
@@ -59,15 +65,22 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
 # every result from a clean checkout to GDS and the hand-off views, then the sign-off command on them
-signoff: backend handoff
+signoff: backend handoff eco1-backend eco1-handoff
 	@failed=""; \
 	$(MAKE) --no-print-directory -k final-checks || failed="$$failed final-checks"; \
 	$(PYTHON) flow/power_sources.py --check signoff/lcp.toml $(FINAL_DEF) || failed="$$failed power-sources"; \
 	RANDOM_START_JOBS=$(RANDOM_START_JOBS) BENCH_THREADS=1 tb/run_random_starts.sh || failed="$$failed random-starts"; \
 	tests/switch/run.sh $(FINAL_NETLIST) $(FINAL_SPEF) || failed="$$failed rate-switch"; \
 	$(SIGNOFF) run signoff/lcp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/lcp || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory eco1-final-checks || failed="$$failed eco1-final-checks"; \
+	BENCH_WORK=$(abspath $(ECO1_CHECKS))/error_log bash $(ECO1_SOURCE)/tb/run_error_log.sh || failed="$$failed eco1-error-log"; \
+	$(MAKE) --no-print-directory eco1-random-starts || failed="$$failed eco1-random-starts"; \
+	$(MAKE) --no-print-directory eco1-switch || failed="$$failed eco1-rate-switch"; \
+	$(SIGNOFF) run signoff/lcp_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/lcp_eco1 \
+	  || failed="$$failed sign-off-eco1"; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
-# the feed points of the sign-off configuration, written again from the final DEF
-power-sources: $(FINAL_DEF)
+# the feed points of both sign-off configurations, written again from the final DEFs
+power-sources: $(FINAL_DEF) eco1-backend
 	$(PYTHON) flow/power_sources.py --update signoff/lcp.toml $(FINAL_DEF)
+	$(PYTHON) flow/power_sources.py --update signoff/lcp_eco1.toml $(ECO1_DEF)

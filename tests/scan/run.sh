@@ -3,7 +3,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/../.."
 netlist=${1:-build/flow/placed.v}
-out=build/checks/scan
+out=${SCAN_OUT:-build/checks/scan}
 mkdir -p "$out"
 
 # the simulator, through the tool settings

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 netlist=${1:-build/flow/synth/lcp.v}
 design=${2:-design.json}
-out=build/checks/xprop
+out=${XPROP_OUT:-build/checks/xprop}
 mkdir -p "$out"
 
 # the simulator, through the tool settings
