@@ -6,7 +6,9 @@ it. Each row gives a failing case that they worked through, its severity, the
 fix now in *Gibbsite-LCP specification* or the reason for none, and the test or
 run that covers it. Rows R1 to R15 come from the first review of the plan, and
 rows S1 to S4 from a second one. Rows G1 to G4 come from a review of the macro
-clock gates that were added after the RTL freeze. The last column names the testbench run
+clock gates that were added after the RTL freeze, and rows E1 to E12 from a review of
+the error log change of release 1.1, whose reader had only the requirements and the
+changed part of the interface and specification. The last column names the testbench run
 (``+test=NAME``) or the flow run that shows the case.
 
 .. list-table::
@@ -133,3 +135,63 @@ clock gates that were added after the RTL freeze. The last column names the test
      - moderate
      - The slave sees the access done only from the edge after the capture, and the register holds the word until the request drops (section Memories). The RTL already worked so, and only the text changed.
      - testbench run ``axi``
+   * - E1
+     - Software reads ``CORRECTED`` and then writes it. Events counted between the read's sampling edge and the write's edge (five edges at the earliest AXI timing) are in neither value, so the text's claim that no event is lost between a read and the write that clears it was false.
+     - serious
+     - The claim was removed. The text now says that the write loses no event of its own edge, that the events between the read and the write are in neither value, and that software which must account for every event takes differences of successive reads (section Error log timing). The behaviour stays as the change asked for.
+     - testbench run ``directed``, counter cases (the value after the write is the increment of its edge and every later one)
+   * - E2
+     - ``FIRST_ERROR`` already holds a capture (bit 0 set) when a write takes effect at the edge of a new capture. Read as "a capture happens only while bit 0 is 0", the new capture is lost and the change does nothing.
+     - serious
+     - The text says that at the edge of a write a slot with an event is captured whatever bit 0 held, and the register row says "since the last clear, the clearing edge included".
+     - testbench run ``directed``, FIRST_ERROR cases (capture A held when the write meets capture B)
+   * - E3
+     - The edge at which an AXI read samples a register was not given, so the value of a counter read while it counts could be any of three.
+     - moderate
+     - A read returns the register as it stands before the core_clk edge that raises ``axi_rvalid`` (section Error log timing). The RTL already worked so, and only the text changed.
+     - testbench run ``directed``, read placed at a counting edge
+   * - E4
+     - For a mirrored read the host line shows with its second half, while the cycle rule counted from each half-burst, so a write at the second half's edge had two outcomes, and eight half-codewords at one edge broke the stated bound of four.
+     - moderate
+     - A slot is defined as one half-burst. Each half-line of a mirrored read is a slot of four half-codewords, counted at its own edge (section Error log timing).
+     - testbench run ``directed``, mirrored half-line cases
+   * - E5
+     - A read that waits for a correction unit is counted one edge late, and the next read, which does not wait, would be counted at the same edge, so one edge could count two slots.
+     - moderate
+     - A wait holds the pipeline for one cycle and delays every later slot with it, so no two slots are counted at one edge (section Error log timing). The RTL already worked so.
+     - testbench run ``directed``, CORRECTED step of four in a slot that waits, followed by a slot of one
+   * - E6
+     - ``cfg_rst_n`` asserts while a counter write is in flight. The response is gated at the port, and the text did not say whether the kept counter is restarted, or restarted in part.
+     - moderate
+     - A write cut by ``cfg_rst_n`` takes effect at one edge, whole, or not at all (section Error log timing). The restart comes from one synchronized register ANDed with ``axi_phase``, so every bit changes at one edge.
+     - testbench run ``reset_cfg``, cfg_rst_n in each cycle of a counter write
+   * - E7
+     - The edge at which a read with a tag out of sequence is counted in ``MISMATCH`` was not given, nor the count of a read with both faults, so the increment at a write's edge was open.
+     - moderate
+     - Both faults are counted at the fourth edge after acceptance, one a request, so ``MISMATCH`` rises by at most one at an edge. The first testbench found the count at the fourth edge where the text had said the second, and the text was corrected to the design, which is the same in both releases.
+     - testbench run ``directed``, MISMATCH cases and out-of-sequence read
+   * - E8
+     - ``clk_rst_n`` held for its 16 clk_a minimum in mid-traffic leaves reads whose returns arrive after the reset, and these could enter the cleared return buffers and pair with the first read after the walk.
+     - moderate
+     - Not a fault of the design. A return buffer takes a half-burst only while one is still expected, a count that every reset clears, so such returns are dropped. The specification now says so (section Resets).
+     - testbench run ``reset_power``, whose PHY model delivers 80 half-bursts of cut reads after a 16-cycle ``clk_rst_n`` in seed 1 (counted by a probe outside the bench); after ``core_rst_n``, whose minimum outlasts the 64-cycle return window, none arrive
+   * - E9
+     - In a failed-device region with a further error, two positions are corrected, and the text gave neither the position logged nor whether an erasure alone counts as corrected.
+     - minor
+     - Not a fault. The specification's section Status fixes the position (the further error, else the failed device), and a codeword is counted by its own decoding.
+     - testbench run ``code``
+   * - E10
+     - "Up to the four codewords of a slot for CORRECTED" implied that the other counters rise by at most one, while a slot of four uncorrectable codewords adds four.
+     - minor
+     - The bounds are stated for each counter: 4 for ``CORRECTED`` and ``UNCORRECTABLE``, 1 for ``MISMATCH``.
+     - testbench run ``directed``, UNCORRECTABLE step of four
+   * - E11
+     - "Cycle 11 counted from the DFI cycle" did not say whether that cycle is 0 or 1, which moves the counting edge by one.
+     - minor
+     - The DFI cycle of the half-burst's last beat is cycle 0, as for the read latency.
+     - testbench run ``directed`` (every case checks the planned edges)
+   * - E12
+     - Counts of reads cut by ``core_rst_n`` may or may not be made, but the text was silent on captures in ``FIRST_ERROR``.
+     - minor
+     - Counts and captures of such reads may or may not be made (section Error log timing).
+     - testbench run ``reset_core``, whose log checks accept either

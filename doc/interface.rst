@@ -252,35 +252,74 @@ Registers
      - bit 0 region table walk running, bit 1 clk_b in force
    * - 0x010
      - ``CORRECTED``
-     - RO, write clears
+     - RO, write restarts
      - codewords corrected, saturating at 0xFFFFFFFF
    * - 0x014
      - ``UNCORRECTABLE``
-     - RO, write clears
+     - RO, write restarts
      - codewords returned uncorrectable, saturating
    * - 0x018
      - ``MISMATCH``
-     - RO, write clears
+     - RO, write restarts
      - requests that disagreed with their region entry or tag sequence, saturating
    * - 0x020
      - ``FIRST_ERROR``
      - RO, write clears bit 0
-     - first corrected or uncorrectable codeword since the last clear: bit 0 valid, bit 1 uncorrectable, bits 10:4 line tag, bits 19:12 region, bits 22:20 codeword within the line (0 to 3, or 0 to 7 for mirrored half-lines), bits 28:24 corrected position (device, or local position for mirrored; 0 for an uncorrectable codeword)
+     - first corrected or uncorrectable codeword since the last clear, the clearing edge included: bit 0 valid, bit 1 uncorrectable, bits 10:4 line tag, bits 19:12 region, bits 22:20 codeword within the line (0 to 3, or 0 to 7 for mirrored half-lines), bits 28:24 corrected position (device, or local position for mirrored; 0 for an uncorrectable codeword)
    * - 0x400 + 4r
      - ``REGION[r]``
      - RW
      - region entry r (r = 0 to 255), all 32 bits stored
 
-Every codeword of a read is counted in ``CORRECTED`` or ``UNCORRECTABLE``,
-and can set ``FIRST_ERROR``, as its own decoding says, also when the read
+Every codeword of a read that its decoding corrects is counted in
+``CORRECTED``, and every codeword returned uncorrectable in
+``UNCORRECTABLE``, and either can set ``FIRST_ERROR``, also when the read
 disagrees with its region entry or its tag is out of sequence. Such a read
-adds one to ``MISMATCH``, as does a write that disagrees with its entry. A
-write to a counter sets it to 0, and an increment in the same cycle is lost.
-Several codewords of one slot with events are captured by the lowest one. A
-clear of ``FIRST_ERROR`` in the cycle of a capture wins, and that codeword is
-not captured. For
+adds one to ``MISMATCH``, as does a write that disagrees with its entry.
+Several codewords of one slot with events are captured by the lowest one. For
 a mirrored line the codeword field of ``FIRST_ERROR`` is 4h + c, for
 codeword c of half-line h.
+
+Error log timing
+~~~~~~~~~~~~~~~~
+
+The error log counts by slots. A slot is one half-burst: the four codewords
+of a lockstep line, or the four half-codewords of one half-line of a mirrored
+read. Counting cycles from the DFI cycle that carries the half-burst's last
+beat on the later channel (cycle 0), the codewords of a slot are counted, and
+the lowest one with an event is captured, at the core_clk edge that starts
+cycle 11. A read that waits for a correction unit holds the pipeline for one
+cycle, which delays its slot and every later one by one edge, so no two slots
+are counted at one edge. With the reorder buffer empty and ``host_rd_ready``
+high, the counting edge of a lockstep line is the edge that raises
+``host_rd_valid`` for it. Waits in the reorder buffer or at the host output do
+not delay the count. A request that disagrees with its region entry or is out
+of tag sequence adds one to ``MISMATCH`` at the fourth core_clk edge after the
+edge that accepts it, and a request with both faults adds one, so
+``MISMATCH`` rises by at most one at an edge.
+
+A read of a register returns its value as it stands before the core_clk edge
+that raises ``axi_rvalid``. A write to ``CORRECTED``, ``UNCORRECTABLE``,
+``MISMATCH`` or ``FIRST_ERROR`` takes effect at the core_clk edge that raises
+``axi_bvalid`` for it. A write to a counter sets it to the increment of that
+edge: 0 when nothing is counted there, up to 4 for ``CORRECTED`` and
+``UNCORRECTABLE``, and up to 1 for ``MISMATCH``, also when the counter was
+saturated. At the edge of a write to ``FIRST_ERROR`` a slot with an event is
+captured whatever bit 0 held, with bit 0 set and every field taken from its
+lowest codeword with an event. With no event at that edge, bit 0 is cleared and
+the other fields keep their values. A write cut by ``cfg_rst_n`` either takes
+effect at one edge, whole, or not at all.
+
+A write loses no event of its own edge. Events counted after the edge at which
+a read samples a counter and before the edge of the write are in neither value,
+because the write does not subtract what was read. Software that must account
+for every event takes the difference of successive reads and writes a counter
+only to restart it. Counts and captures of reads cut by ``core_rst_n`` may or
+may not be made.
+
+The rules of a write hold from release 1.1. In release 1.0 a write to a
+counter set it to 0, and a write to ``FIRST_ERROR`` won over a capture at the
+same edge, so the events of that edge were lost.
 
 Region entry fields: bits 1:0 mode (0 normal, 1 failed device, 2 mirrored, 3
 reserved and decoded as normal), bits 12:8 failed device, bit 16 healthy

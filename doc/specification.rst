@@ -569,8 +569,9 @@ the kept state.
 The minimum length of ``core_rst_n`` covers the 64 cycles from a read's
 acceptance to its last ``rddata_valid``, the synchronizer's two cycles, and a
 margin. While the synchronized core reset is asserted the return buffers
-ignore ``rddata_valid``, so no return of a read accepted before the reset
-reaches the pipeline after it. A write whose burst is cut by the reset is
+ignore ``rddata_valid``, and after it each buffer takes a half-burst only
+while one is still expected from a read accepted since, so no return of a read
+accepted before the reset reaches the pipeline after it. A write whose burst is cut by the reset is
 lost. An AXI transaction cut by ``cfg_rst_n`` is lost; a region table write
 that it carried either takes effect whole or not at all. Error log counts of
 reads cut by ``core_rst_n`` may or may not be counted.
@@ -715,7 +716,8 @@ RTL freeze
 The RTL was frozen at commit 9d0c9c3, with ``CORRECTION_UNITS`` = 2, 53,866
 cells after synthesis (run 002) and the outline above. From then on an RTL
 change needs a reason from a report, a review or a failing test. The changes
-since the freeze are listed here with their reason.
+since the freeze are listed here with their reason. Release 1.0's RTL stays as it was frozen,
+and release 1.1 is made from a patch that the build applies to a copy.
 
 .. list-table::
    :header-rows: 1
@@ -726,6 +728,9 @@ since the freeze are listed here with their reason.
    * - c8c5ec0
      - a clock gate on each macro port in the SRAM wrappers, and reorder macro reads only when a stored line becomes the head
      - the static drop of run 004 (7.4% on VDD against 3%), in which the macros' clock pins took 100 mW of the 200 mW load, most of it on ports that were idle
+   * - f98660a
+     - release 1.1, as an ECO on release 1.0's database (patch in ``eco/``): a write to a counter restarts it with the increment of its edge, and a capture at the edge of a ``FIRST_ERROR`` write stands
+     - software that read the error log and then cleared it lost the events of the clearing edge for good
 
 Targets
 -------
