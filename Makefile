@@ -73,6 +73,7 @@ signoff: backend handoff eco1-backend eco1-handoff
 	tests/switch/run.sh $(FINAL_NETLIST) $(FINAL_SPEF) || failed="$$failed rate-switch"; \
 	$(SIGNOFF) run signoff/lcp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/lcp || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory eco1-final-checks || failed="$$failed eco1-final-checks"; \
+	$(MAKE) --no-print-directory eco1-equiv || failed="$$failed eco1-equiv"; \
 	BENCH_WORK=$(abspath $(ECO1_CHECKS))/error_log bash $(ECO1_SOURCE)/tb/run_error_log.sh || failed="$$failed eco1-error-log"; \
 	$(MAKE) --no-print-directory eco1-random-starts || failed="$$failed eco1-random-starts"; \
 	$(MAKE) --no-print-directory eco1-switch || failed="$$failed eco1-rate-switch"; \

@@ -126,7 +126,7 @@ eco1-frozen: $(ECO1_RESULTS)/6_1_fill.odb
 
 # The ECO's netlist proved against the patched RTL by the flow's equivalence recipe, with the
 # stages of the patched synthesis as hints. Sign-off's own comparison with the resynthesized
-# netlist leaves a few encoder registers undecided (runs/010), and this proof stands in for it.
+# netlist leaves a few encoder registers undecided (run 010), and this proof stands in for it.
 ECO1_EQUIV = $(ECO1)/equiv
 ECO1_FUNCTIONAL = $(ECO1)/functional.v
 

@@ -1,4 +1,4 @@
-# the ECO's netlist for the equivalence check, without the scan outputs and the physical cells
+# the ECO's netlist for the equivalence check, without the scan outputs, taps and decaps
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -6,4 +6,4 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells {TAPCELL* FILLER*} $::env(ECO_FUNCTIONAL_OUT)
+write_verilog -remove_cells {TAPCELL* DECAP*} $::env(ECO_FUNCTIONAL_OUT)
