@@ -140,3 +140,11 @@ eco1-equiv: eco1-backend
 	  $(PLACE_ROUTE) -no_init -exit flow/eco_functional_netlist.tcl > $(ECO1)/functional.log 2>&1 \
 	  || { tail -20 $(ECO1)/functional.log; exit 1; }
 	$(prove)
+
+# layers whose shapes differ between the GDS of release 1.0 and of release 1.1
+.PHONY: eco1-layers
+eco1-layers: $(BACKEND_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.gds
+	mkdir -p $(ECO1_REPORTS)
+	$(PYTHON) flow/gds_changes.py --before $(BACKEND_RESULTS)/6_final.gds --after $(ECO1_RESULTS)/6_final.gds \
+	  --top $(FLOW_TOP) > $(ECO1_REPORTS)/layers.txt
+	tail -1 $(ECO1_REPORTS)/layers.txt
