@@ -148,3 +148,13 @@ eco1-layers: $(BACKEND_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.gds
 	$(PYTHON) flow/gds_changes.py --before $(BACKEND_RESULTS)/6_final.gds --after $(ECO1_RESULTS)/6_final.gds \
 	  --top $(FLOW_TOP) > $(ECO1_REPORTS)/layers.txt
 	tail -1 $(ECO1_REPORTS)/layers.txt
+
+# pictures of release 1.1 and of the area that holds the ECO's cells
+.PHONY: eco1-pictures
+eco1-pictures: $(ECO1_RESULTS)/6_final.def
+	mkdir -p $(ECO1_REPORTS)
+	ECO_DEF_IN=$< ECO_PICTURES=$(abspath $(ECO1_REPORTS)) QT_QPA_PLATFORM=offscreen \
+	  $(ECO1_MAKE) OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco_picture.tcl RUN_LOG_NAME_STEM=eco1_pictures > $(ECO1_BACKEND)/pictures.log 2>&1 \
+	  || { tail -20 $(ECO1_BACKEND)/pictures.log; exit 1; }
+	grep 'eco: new cells' $(ECO1_BACKEND)/pictures.log
