@@ -6,6 +6,22 @@ memory controller. Six copies serve the six channel pairs. This note says what
 chip integration receives, how the block is placed and connected, and what it
 assumes of its neighbours and of the chip's supply grid.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the error log's rules for a write that meets a count
+or a capture (*Gibbsite-LCP interface*, section Error log timing). For the
+chip it is the same block. Its outline, pins, pin order, abstract, clock tree,
+placement of every released cell, modes and exceptions are those of release
+1.0. ``make eco1-handoff`` writes its views into ``build/eco1/handoff/``, and
+the chip's timing is run again with them. Against release 1.0's views in run
+011, the worst slack of a port group moved by at most 10.8 ps in setup (the
+``axi_`` group at ddr6400 and the slow corner, 307.7 to 296.9 ps) and 1.2 ps
+in hold, and every one stays positive. The constraint files differ only in
+the reference register of the cfg_clk port delays (``u_axi.axi_rdata[6]``
+in place of ``[9]``), which is chosen again from the routed clock arrivals.
+Software that clears the error log must follow the release 1.1 rule.
+
 Placement
 ---------
 

@@ -1,5 +1,89 @@
-Gibbsite-LCP release 1.0
-========================
+Gibbsite-LCP releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 is the shipping block. It is release 1.0 with one functional
+change to the error log: a write to a counter restarts it with the increment
+of its own edge, and a capture at the edge of a ``FIRST_ERROR`` write stands
+(*Gibbsite-LCP interface*, section Error log timing). It was made as an ECO on
+release 1.0's final database, so release 1.0's RTL, testbench and scripts are
+unchanged and still build release 1.0. The patch in ``eco/`` goes on a copy of
+the sources, the copy is synthesized by the release's script, and
+``flow/eco_functional.tcl`` takes the fan-in cones of the 121 changed
+registers from that netlist into the database (*Implementation flow*, section
+Release 1.1 ECO). The change is not metal-only, because release 1.0 has no
+spare cells: 8 of the 13 layers below M1 changed with the cells (run 010).
+
+The release is commit 0d28c78, built by a clean-checkout ``make signoff``
+(run 011), with its records committed after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict in run 011
+   * - ``signoff/lcp.toml``, release 1.0
+     - SIGNOFF PASS, 28 checks in all three modes
+   * - ``signoff/lcp_eco1.toml``, release 1.1
+     - SIGNOFF OPEN, 28 checks passed in all three modes, equiv open on its tool row
+
+Release 1.1 is not signed off by the command's verdict. Its one open item is
+``lcp_eco1:equiv:registers`` in ``signoff/pending``: sign-off's comparison of
+the ECO netlist with the resynthesized copy leaves six registers of the
+channel 1 write encoder undecided at its fixed proof budget, because the
+copy's synthesis builds the encoder's XOR trees differently from release
+1.0's, which the ECO keeps. ``make eco1-equiv`` proves the ECO netlist equal
+to the patched RTL with the flow's equivalence checker in its place, and
+sign-off's rtl check passed. Every own check of the project passed on the ECO
+layout: floorplan and scan targets, every scan chain shifted, reset values in
+four states, the feed points, the error log unit test, random starts (32 of
+32) and the rate switch at SS and FF (12 of 12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.0
+     - release 1.1
+   * - setup slack, worst of three modes and corners
+     - 0
+     - +42.0 ps
+     - +33.8 ps
+   * - hold slack, worst
+     - 0
+     - +14.0 ps
+     - +14.0 ps
+   * - static drop, VDD and VSS
+     - 3%
+     - 2.12%, 1.86%
+     - 2.12% VDD, 1.86% VSS
+   * - workload power
+     - none
+     - 125.4 mW
+     - 125.5 mW
+   * - DRC and LVS
+     - clean
+     - clean
+     - clean
+   * - cells added, removed and moved, nets routed again
+     - 450, 520, 0, 1,200 (the ECO's own targets)
+     -
+     - 414, 386, 0, 1,059
+   * - rate switch on the routed netlist, shortest phase and switch time
+     - 450 ps, 8 cycles
+     - 487.4 ps (SS), 495.5 ps (FF), 4.3 cycles
+     - 487.4 ps (SS), 495.5 ps (FF), 4.3 cycles
+
+``make eco1-handoff`` writes release 1.1's views into ``build/eco1/handoff/``
+by the rules of release 1.0. Its abstract is identical to release 1.0's, and
+its pins, modes and exceptions are the same (*Gibbsite-LCP integration
+notes*, section Release 1.1).
+
+Release 1.0
+-----------
 
 Release 1.0 is signed off: a clean-checkout ``make signoff`` of commit
 56b016f (run 009) gave SIGNOFF PASS in all three modes, and every check of
@@ -7,7 +91,7 @@ the project's own beside it passed. The release is that commit's layout, with
 the records of the run committed after it.
 
 Verdict
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -20,12 +104,14 @@ Verdict
      - SIGNOFF PASS, 29 checks (the recorded figures included)
    * - ``make signoff`` on a clean checkout of 56b016f (run 009), with the corrected rate-switch check
      - SIGNOFF PASS, 28 checks in all three modes, and every own check passed (random starts 32 of 32, rate switch 12 of 12)
+   * - ``make signoff`` on a clean checkout of 0d28c78 (run 011), which builds release 1.1 beside it
+     - SIGNOFF PASS, 28 checks in all three modes, every own check passed, and the figures of run 009
 
 The README's table was written from the output of runs 008 and 009, whose
 figures agree, and follows them.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +157,7 @@ The SRAM paths and the macros' power rest on the kit's typical-only views, so
 the timing through the macros, the power and the drop are estimates.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes the views into ``build/handoff/``: the GDS, the
 abstract with the notch open, the netlist, one SPEF, timing models of ddr8000
@@ -81,7 +167,7 @@ integration notes*, section Views, describes them and what they leave out.
 ``make signoff`` rebuilds them with everything else from a clean checkout.
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

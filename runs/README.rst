@@ -97,3 +97,21 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0
      - 0 (sign-off drc and routing)
      - as run 008
+   * - 010 error log ECO on release 1.0's database, five attempts
+     - b37fc6a to 0d28c78
+     - ECO GDS, sign-off without the bench
+     - +28.1 (sign-off, attempt 4)
+     - 0
+     - +14.0 at FF (sign-off, attempt 4)
+     - 0
+     - 0 (sign-off drc and routing, attempt 4)
+     - 414 cells added, 386 removed
+   * - 011 clean-checkout make signoff, releases 1.0 and 1.1
+     - 0d28c78
+     - GDS of both, sign-off of both, hand-off of both, every own check
+     - +42.0 (1.0), +33.8 (1.1, sign-off)
+     - 0
+     - +14.0 (1.0), +14.0 (1.1) at FF
+     - 0
+     - 0 (sign-off drc and routing, both)
+     - as run 008 (1.0); 414 cells added, 386 removed (1.1)

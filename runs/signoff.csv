@@ -15,3 +15,19 @@ lcp,setup_slack_ns,0.042012
 lcp,synth_cells,53849
 lcp,timed_endpoints,84136
 lcp,wire_length_um,680967
+lcp_eco1,bench_cycles,4744
+lcp_eco1,bench_cycles_per_read,2
+lcp_eco1,bench_read_latency,13
+lcp_eco1,cell_area_um2,10007.1
+lcp_eco1,core_area_um2,36544
+lcp_eco1,die_area_um2,38698.4
+lcp_eco1,excepted_endpoints,163
+lcp_eco1,exceptions,15
+lcp_eco1,hold_slack_ns,0.014008
+lcp_eco1,max_delays_ns,16.75
+lcp_eco1,period_ns,1
+lcp_eco1,power_mw,125.453
+lcp_eco1,setup_slack_ns,0.033842
+lcp_eco1,synth_cells,53522
+lcp_eco1,timed_endpoints,84136
+lcp_eco1,wire_length_um,682913
