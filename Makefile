@@ -11,7 +11,7 @@ CI_BUILD = build/ci
 
 .PHONY: all ci function function-eco1 units checks final-checks model vectors signoff power-sources
 
-all: backend handoff eco1-backend eco1-handoff
+all: backend handoff eco1-backend eco1-handoff eco1-reference
 
 # testbench, coverage, mutants and the design description, judged by sign-off
 function:
@@ -37,7 +37,7 @@ checks: place
 	tests/scan/run.sh $(FLOW_PLACED_NETLIST)
 
 # the landing checks, in the order of their cost
-ci: function function-eco1 units place equiv early checks
+ci: function function-eco1 units place equiv eco1-reference-equiv early checks
 
 # the ordering models, outside CI
 model:
@@ -65,7 +65,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
 # every result from a clean checkout to GDS and the hand-off views, then the sign-off command on them
-signoff: backend handoff eco1-backend eco1-handoff
+signoff: backend handoff eco1-backend eco1-handoff eco1-reference
 	@failed=""; \
 	$(MAKE) --no-print-directory -k final-checks || failed="$$failed final-checks"; \
 	$(PYTHON) flow/power_sources.py --check signoff/lcp.toml $(FINAL_DEF) || failed="$$failed power-sources"; \
@@ -74,6 +74,7 @@ signoff: backend handoff eco1-backend eco1-handoff
 	$(SIGNOFF) run signoff/lcp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/lcp || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory eco1-final-checks || failed="$$failed eco1-final-checks"; \
 	$(MAKE) --no-print-directory eco1-equiv || failed="$$failed eco1-equiv"; \
+	$(MAKE) --no-print-directory eco1-reference-equiv || failed="$$failed eco1-reference-equiv"; \
 	BENCH_WORK=$(abspath $(ECO1_CHECKS))/error_log bash $(ECO1_SOURCE)/tb/run_error_log.sh || failed="$$failed eco1-error-log"; \
 	$(MAKE) --no-print-directory eco1-random-starts || failed="$$failed eco1-random-starts"; \
 	$(MAKE) --no-print-directory eco1-switch || failed="$$failed eco1-rate-switch"; \

@@ -158,3 +158,65 @@ eco1-pictures: $(ECO1_RESULTS)/6_final.def
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_picture.tcl RUN_LOG_NAME_STEM=eco1_pictures > $(ECO1_BACKEND)/pictures.log 2>&1 \
 	  || { tail -20 $(ECO1_BACKEND)/pictures.log; exit 1; }
 	grep 'eco: new cells' $(ECO1_BACKEND)/pictures.log
+
+# Release 1.1's reference netlist for sign-off: release 1.0's synthesis with the changed
+# registers' cones replaced by the patched synthesis's, spliced as the layout takes them in, so
+# that every cell outside the cones is the released one. The check fails on any other difference.
+ECO1_REFERENCE_DIR = $(ECO1)/reference
+ECO1_REFERENCE = $(ECO1_REFERENCE_DIR)/lcp.v
+ECO1_KEY_REFERENCE := $(call stage_key,$(ECO1_KEYS)/reference.key,$(ECO1_REGISTERS),\
+  flow/eco_reference.tcl flow/eco_netlist.tcl flow/eco_reference_check.py flow/eco_cones.py)
+ECO1_REFERENCE_CHECK = $(PYTHON) flow/eco_reference_check.py --released $(FLOW_NETLIST) \
+  --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) --registers $(ECO1_REGISTERS)
+
+# $(1) register left on its released cone or empty, $(2) netlist
+define eco1_reference
+mkdir -p $(dir $(2))
+ECO_TOP=$(FLOW_TOP) ECO_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)" \
+  ECO_LIBS="$(FLOW_SLOW_CELL_LIBS) $(FLOW_MACRO_LIBS)" ECO_RELEASED_NETLIST=$(FLOW_NETLIST) \
+  ECO_CONES=$(ECO1_CONES) ECO_REFERENCE_LEAVE='$(1)' ECO_REFERENCE_OUT=$(2).tmp \
+  $(PLACE_ROUTE) -no_init -exit flow/eco_reference.tcl > $(dir $(2))reference.log 2>&1 \
+  || { tail -20 $(dir $(2))reference.log; exit 1; }
+grep '^reference:' $(dir $(2))reference.log
+endef
+
+.PHONY: eco1-reference eco1-reference-equiv eco1-reference-negative eco1-reference-bad-proof
+eco1-reference: $(ECO1_REFERENCE)
+
+$(ECO1_REFERENCE): $(FLOW_NETLIST) $(ECO1_CONES) $(ECO1_KEY_REFERENCE)
+	$(call eco1_reference,,$@)
+	$(ECO1_REFERENCE_CHECK) --reference $@.tmp > $(ECO1_REFERENCE_DIR)/check.txt \
+	  || { cat $(ECO1_REFERENCE_DIR)/check.txt; exit 1; }
+	cat $(ECO1_REFERENCE_DIR)/check.txt
+	mv $@.tmp $@
+
+# the reference proved against the patched RTL by the flow's equivalence recipe; scan_out stays
+# on both sides, tied low in the RTL and in synthesis
+eco1-reference-equiv: FLOW_EQUIV_DIR = $(ECO1_REFERENCE_DIR)/equiv
+eco1-reference-equiv: FLOW_EQUIV_NETLIST = $(ECO1_REFERENCE)
+eco1-reference-equiv: FLOW_EQUIV_REMOVED =
+eco1-reference-equiv: FLOW_STAGES = $(ECO1_FLOW)/synth/stages
+eco1-reference-equiv: FLOW_RTL = $(ECO1_RTL)
+eco1-reference-equiv: $(ECO1_REFERENCE)
+	$(prove)
+
+# The negative case of both checks. The check must reject the patched copy's own synthesis, and
+# the proof must find CORRECTED bit 0 wrong in a reference that leaves its released cone in place.
+ECO1_REFERENCE_BAD = $(ECO1)/reference_bad
+ECO1_REFERENCE_LEFT = u_error_log.corrected_count[0]
+
+eco1-reference-bad-proof: FLOW_EQUIV_DIR = $(ECO1_REFERENCE_BAD)/equiv
+eco1-reference-bad-proof: FLOW_EQUIV_NETLIST = $(ECO1_REFERENCE_BAD)/lcp.v
+eco1-reference-bad-proof: FLOW_EQUIV_REMOVED =
+eco1-reference-bad-proof: FLOW_STAGES = $(ECO1_FLOW)/synth/stages
+eco1-reference-bad-proof: FLOW_RTL = $(ECO1_RTL)
+eco1-reference-bad-proof:
+	$(prove)
+
+eco1-reference-negative: $(ECO1_REFERENCE)
+	mkdir -p $(ECO1_REFERENCE_BAD)
+	! $(ECO1_REFERENCE_CHECK) --reference $(ECO1_NETLIST) > $(ECO1_REFERENCE_BAD)/check.txt
+	tail -1 $(ECO1_REFERENCE_BAD)/check.txt
+	$(call eco1_reference,$(ECO1_REFERENCE_LEFT),$(ECO1_REFERENCE_BAD)/lcp.v)
+	mv $(ECO1_REFERENCE_BAD)/lcp.v.tmp $(ECO1_REFERENCE_BAD)/lcp.v
+	! $(MAKE) --no-print-directory eco1-reference-bad-proof
