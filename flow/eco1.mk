@@ -220,3 +220,35 @@ eco1-reference-negative: $(ECO1_REFERENCE)
 	$(call eco1_reference,$(ECO1_REFERENCE_LEFT),$(ECO1_REFERENCE_BAD)/lcp.v)
 	mv $(ECO1_REFERENCE_BAD)/lcp.v.tmp $(ECO1_REFERENCE_BAD)/lcp.v
 	! $(MAKE) --no-print-directory eco1-reference-bad-proof
+
+# Release 1.1's hold buffers by the groups of ports and registers that they serve, with each
+# group's worst hold slack at the fast corner with the ideal driver, as built and without them.
+# Measurements for a later recovery of area and power. They change nothing.
+ECO1_HOLD = $(ECO1_REPORTS)/hold
+ECO1_HOLD_RATES = ddr8000 ddr6400
+
+.PHONY: eco1-hold-buffers
+eco1-hold-buffers: $(ECO1_RESULTS)/6_final.def $(BACKEND_IDEAL)/copied
+	mkdir -p $(ECO1_HOLD)
+	rm -f $(ECO1_HOLD)/*.tsv
+	@$(foreach rate,$(ECO1_HOLD_RATES),\
+	  HOLD_DB=$(ECO1_RESULTS)/6_final.odb HOLD_SDC=$(BACKEND_IDEAL)/$(rate).sdc HOLD_OUT=$(abspath $(ECO1_HOLD))/$(rate).tsv \
+	  $(ECO1_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_$(rate) \
+	  > $(ECO1_HOLD)/$(rate).log 2>&1 & ) wait
+	@for rate in $(ECO1_HOLD_RATES); do \
+	  test -s $(ECO1_HOLD)/$$rate.tsv || { tail -20 $(ECO1_HOLD)/$$rate.log; exit 1; }; \
+	  echo "$$rate"; column -t -s "$$(printf '\t')" $(ECO1_HOLD)/$$rate.tsv; \
+	done
+
+# release 1.1's workload power by kind and its cells by threshold voltage, read from the
+# sign-off run of make signoff
+ECO1_SIGNOFF = build/signoff/lcp_eco1
+
+.PHONY: eco1-power-split eco1-measurements
+eco1-power-split: $(ECO1_RESULTS)/6_final.def
+	mkdir -p $(ECO1_REPORTS)
+	$(PYTHON) flow/power_split.py --signoff $(ECO1_SIGNOFF) --def $(ECO1_DEF) \
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) --macro-lib $(FLOW_MACRO_LIBS) > $(ECO1_REPORTS)/power_split.txt
+	cat $(ECO1_REPORTS)/power_split.txt
+
+eco1-measurements: eco1-power-split eco1-hold-buffers
