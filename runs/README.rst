@@ -115,3 +115,12 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0
      - 0 (sign-off drc and routing, both)
      - as run 008 (1.0); 414 cells added, 386 removed (1.1)
+   * - 012 release 1.1 against its ECO's own reference, clean-checkout make signoff
+     - b9c2d57
+     - GDS of both, sign-off of both, hand-off of both, every own check
+     - +42.0 (1.0), +33.8 (1.1, sign-off)
+     - 0
+     - +14.0 (1.0), +14.0 (1.1) at FF
+     - 0
+     - 0 (sign-off drc and routing, both)
+     - as run 011

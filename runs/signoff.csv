@@ -28,6 +28,6 @@ lcp_eco1,max_delays_ns,16.75
 lcp_eco1,period_ns,1
 lcp_eco1,power_mw,125.453
 lcp_eco1,setup_slack_ns,0.033842
-lcp_eco1,synth_cells,53522
+lcp_eco1,synth_cells,53896
 lcp_eco1,timed_endpoints,84136
 lcp_eco1,wire_length_um,682913
