@@ -22,6 +22,14 @@ the reference register of the cfg_clk port delays (``u_axi.axi_rdata[6]``
 in place of ``[9]``), which is chosen again from the routed clock arrivals.
 Software that clears the error log must follow the release 1.1 rule.
 
+Release 1.1 is signed off (run 012). Sign-off proves its netlist against
+release 1.0's synthesis with only the changed error log cones replaced, the
+netlist that the ECO implements. The first reference, a fresh synthesis of
+the whole patched RTL, built the channel 1 write encoder another way, and
+sign-off could not prove six of its registers against the ECO's netlist,
+which keeps release 1.0's encoder. Nothing at the block's boundary changed
+with the reference.
+
 Placement
 ---------
 

@@ -16,30 +16,44 @@ registers from that netlist into the database (*Implementation flow*, section
 Release 1.1 ECO). The change is not metal-only, because release 1.0 has no
 spare cells: 8 of the 13 layers below M1 changed with the cells (run 010).
 
-The release is commit 0d28c78, built by a clean-checkout ``make signoff``
-(run 011), with its records committed after it.
+Release 1.1 is signed off. A clean-checkout ``make signoff`` of commit
+b9c2d57 (run 012) gave SIGNOFF PASS on both configurations, and every own
+check of both layouts passed. The layout is that of release 1.1 in run 011
+(commit 0d28c78), unchanged. Only its reference netlist and its records
+changed, and they are committed with and after b9c2d57.
 
 .. list-table::
    :header-rows: 1
 
    * - configuration
      - verdict in run 011
+     - verdict in run 012
    * - ``signoff/lcp.toml``, release 1.0
-     - SIGNOFF PASS, 28 checks in all three modes
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
    * - ``signoff/lcp_eco1.toml``, release 1.1
-     - SIGNOFF OPEN, 28 checks passed in all three modes, equiv open on its tool row
+     - SIGNOFF OPEN, equiv open
+     - SIGNOFF PASS, 29 checks
 
-Release 1.1 is not signed off by the command's verdict. Its one open item is
-``lcp_eco1:equiv:registers`` in ``signoff/pending``: sign-off's comparison of
-the ECO netlist with the resynthesized copy leaves six registers of the
-channel 1 write encoder undecided at its fixed proof budget, because the
-copy's synthesis builds the encoder's XOR trees differently from release
-1.0's, which the ECO keeps. ``make eco1-equiv`` proves the ECO netlist equal
-to the patched RTL with the flow's equivalence checker in its place, and
-sign-off's rtl check passed. Every own check of the project passed on the ECO
-layout: floorplan and scan targets, every scan chain shifted, reset values in
-four states, the feed points, the error log unit test, random starts (32 of
-32) and the rate switch at SS and FF (12 of 12).
+Sign-off compares the final netlist with a reference netlist register by
+register. In run 011 the reference was a fresh synthesis of the whole patched
+copy. That synthesis built the unchanged channel 1 encoder's XOR trees
+another way from release 1.0's, which the ECO keeps, and sign-off's proof
+budget left six of the encoder's registers undecided. The reference is now
+the netlist that the ECO implements: release 1.0's synthesized netlist with
+only the fan-in cones of the 121 changed registers replaced by the patched
+synthesis's, spliced as the ECO splices them into the database (``make
+eco1-reference``). A check fails when any cell outside those cones differs
+from release 1.0's synthesis, and the flow's equivalence checker proves the
+reference equal to the patched RTL in CI and in ``make signoff``. Against
+this reference sign-off's equiv check passes in about a minute.
+
+Sign-off's rtl check, which compares the final netlist with the patched RTL,
+passes on both releases, but not by proof alone. On release 1.1, 318 of its
+42,299 compare points rest on 64 random runs of 20,000 cycles (319 on
+release 1.0). They are the XOR trees of the two write encoders' outputs and of
+the decoder's syndromes (run 012). ``make eco1-equiv`` proves the ECO netlist
+against the patched RTL as a whole.
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +119,8 @@ Verdict
    * - ``make signoff`` on a clean checkout of 56b016f (run 009), with the corrected rate-switch check
      - SIGNOFF PASS, 28 checks in all three modes, and every own check passed (random starts 32 of 32, rate switch 12 of 12)
    * - ``make signoff`` on a clean checkout of 0d28c78 (run 011), which builds release 1.1 beside it
+     - SIGNOFF PASS, 28 checks in all three modes, every own check passed, and the figures of run 009
+   * - ``make signoff`` on a clean checkout of b9c2d57 (run 012), with release 1.1's new reference
      - SIGNOFF PASS, 28 checks in all three modes, every own check passed, and the figures of run 009
 
 The README's table was written from the output of runs 008 and 009, whose

@@ -10,26 +10,23 @@ block is one flat level, `lcp`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 about 54,000 cells and 19 SRAM macros, and runs in three modes on one layout:
 ddr8000 (1.0 GHz), ddr6400 (800 MHz) and scan shift.
 
-![release 1.1, routed, run 011](runs/pictures/011-routed.png)
+![release 1.1, routed, run 011 (run 012 drew the same picture)](runs/pictures/011-routed.png)
 
-Release 1.1 is the shipping layout (doc/release.rst). It changes the error
-log so that no event is lost to a clear (*Gibbsite-LCP interface*, section
-Error log timing), and it was made as an ECO on release 1.0's routed
-database: the patch in `eco/` goes on a copy of the sources, and the changed
-registers' cones are taken from the copy's synthesis into the database, with
-414 cells added, 386 removed and none moved. A clean-checkout `make signoff`
-of commit 0d28c78 (run 011) rebuilt both layouts from the committed files.
-Release 1.0 gave SIGNOFF PASS, 28 checks in all three modes, as in run 009.
-Release 1.1 passed every sign-off check but one, and every own check of the
-project: sign-off's equivalence of the ECO netlist with the resynthesized
-copy leaves six encoder registers undecided at the command's fixed proof
-budget, a fault of the command listed in `signoff/pending`, and the flow's
-equivalence proof of the ECO netlist against the patched RTL stands in for
-it. Release 1.1 is therefore **not signed off** by the command's verdict
-(SIGNOFF OPEN). The table gives the specification's targets against release
-1.1's figures from run 011.
+Release 1.1 is the shipping layout (doc/release.rst), and it is signed off.
+It changes the error log so that no event is lost to a clear (*Gibbsite-LCP
+interface*, section Error log timing), and it was made as an ECO on release
+1.0's routed database: the patch in `eco/` goes on a copy of the sources, and
+the changed registers' cones are taken from the copy's synthesis into the
+database, with 414 cells added, 386 removed and none moved. Sign-off proves
+the ECO's netlist against release 1.0's synthesis with the same cones
+replaced, the netlist that the ECO implements (`make eco1-reference`). A
+clean-checkout `make signoff` of commit b9c2d57 (run 012) rebuilt both
+layouts from the committed files and gave SIGNOFF PASS on release 1.0 and on
+release 1.1, in all three modes, with every own check of the project
+passing on both layouts. The table gives the specification's targets against
+release 1.1's figures from run 012.
 
-| target | limit | release 1.1 | source in run 011 |
+| target | limit | release 1.1 | source in run 012 |
 |---|---|---|---|
 | setup at SS, all modes, extracted | no negative slack | +33.8 ps (ddr8000, the new `CORRECTED` path; release 1.0 +42.0) | sign-off |
 | hold at SS and FF, all modes | no negative slack | +14.0 ps | sign-off |
@@ -46,7 +43,7 @@ it. Release 1.1 is therefore **not signed off** by the command's verdict
 | static IR drop | at most 3% per rail | 2.12% VDD, 1.86% VSS | sign-off |
 | workload power | none | 125.5 mW | sign-off |
 | DRC and LVS | clean | clean | sign-off |
-| cells | about 50,000, ceiling 100,000 | 53,522 after the copy's synthesis (release 1.0 53,849) | sign-off |
+| cells | about 50,000, ceiling 100,000 | 53,896 in the reference netlist (release 1.0 53,849) | sign-off |
 | ECO: cells added, removed, moved, nets rerouted | 450, 520, 0, 1,200 | 414, 386, 0, 1,059 | sign-off's frozen check |
 
 Paths through the SRAM macros are timed with the kit's typical-only views and
@@ -66,12 +63,14 @@ coverage, mutants and a random-start loop of every reset run, and its release
 1.1 cases in the patch; the flow from RTL to GDS with an ECO stage on the
 routed wires, and the functional ECO of release 1.1 on the final database;
 the hand-off views of both releases and their check; the rate switch on both
-routed netlists at SS and FF; SIGNOFF PASS on release 1.0 and every own check
-of both layouts in run 011.
+routed netlists at SS and FF; release 1.1's reference netlist and its proof;
+SIGNOFF PASS on both releases and every own check of both layouts in run 012.
 
-Open: release 1.1's row in `signoff/pending`, where sign-off's equivalence
-check leaves six registers of the channel 1 write encoder undecided (run
-010); the flow's proof with the equivalence checker stands in. Release 1.1's
+Open: sign-off's rtl check passes on both releases with 318 (release 1.1)
+and 319 (release 1.0) of 42,299 compare points, the encoder and syndrome XOR
+trees, resting on random runs rather than proof (its note, run 012). The
+wrong reference of `make eco1-reference-negative` makes the equivalence proof
+fail with no answer, not with a reported difference (run 012). Release 1.1's
 setup slack is 8 ps below release 1.0's, on the new `CORRECTED` counter path.
 The static drop meets its limit only with the chip's M8 straps of each net
 every 21.6 um; with 43.2 um it was 3.49% (run 007), and denser M5 over the
@@ -91,7 +90,8 @@ The test command, which `.ci/run` calls on every landing, is
 It runs sign-off's lock, design, bench, coverage and mutants checks on release 1.0 and on
 release 1.1's patched copy (which fails when a patch does not apply), the error log unit test, the unit tests of
 the clock unit, the decoder and the reference model, the flow through
-placement, the equivalence check of the placed netlist, sign-off's early run
+placement, the equivalence check of the placed netlist and of release 1.1's
+reference netlist, sign-off's early run
 on the placed DEF, and the project's own checks of the floorplan, scan, SLVT
 share, reset values and scan shift. `make` builds every result from the
 committed files into `build/`, the GDS and the hand-off views included,
@@ -99,7 +99,8 @@ committed files into `build/`, the GDS and the hand-off views included,
 each routed layout (floorplan and scan targets, SLVT share, reset values, scan
 shift, the feed points, the random-start loop of every reset run and the rate
 switch on the routed netlist; the clock checks on release 1.0; the error log
-unit test and the equivalence proof on release 1.1) and the whole sign-off of
+unit test and the equivalence proofs of the ECO netlist and of the reference
+netlist on release 1.1) and the whole sign-off of
 each (`signoff/lcp.toml` and `signoff/lcp_eco1.toml`),
 and `make model` runs the ordering models (outside CI). Stages are redone only
 when the content of their inputs changes.
