@@ -109,9 +109,13 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# throughput and latency from the testbench's workload run
+# throughput with returns in tag order and reordered, and latency, from the testbench's workload run
 [[goal]]
 figure = "bench_cycles_per_read"
+max = 2.0
+
+[[goal]]
+figure = "bench_cycles_per_read_reordered"
 max = 2.0
 
 [[goal]]

@@ -104,6 +104,8 @@ package lcp_tb_board;
     int                group_first [int];
     int                group_last [int];
     int                group_lines [int];
+    realtime           group_offered [int];
+    realtime           group_finished [int];
     int                latency_max;
     int                latency_samples;
     int                tag_arrival [128];
@@ -285,6 +287,8 @@ package lcp_tb_board;
         return;
       presenting = 1;
       valid = 1;
+      if (!group_offered.exists(head.group))
+        group_offered[head.group] = $realtime;
       write = head.write;
       mirror = head.mirror;
       chan = head.write || !head.mirror ? $urandom_range(0, 1) : head.chan;
@@ -594,6 +598,7 @@ package lcp_tb_board;
         group_lines[line.group] = 0;
       end
       group_last[line.group] = e;
+      group_finished[line.group] = $realtime;
       group_lines[line.group]++;
     endfunction
 
@@ -949,6 +954,12 @@ package lcp_tb_board;
         return;
       lines = group_lines[group];
       span = group_last[group] - group_first[group] + 1;
+    endfunction
+
+    // when a group's first request was offered and its last line taken
+    function void group_times(int group, output realtime offered, output realtime finished);
+      offered = group_offered.exists(group) ? group_offered[group] : 0;
+      finished = group_finished.exists(group) ? group_finished[group] : 0;
     endfunction
 
   endclass

@@ -407,15 +407,21 @@ package lcp_tb_tests;
 
     task test_workload();
       request_t request;
+      request_t window [$];
       int lines;
       int span;
       int codeword;
       int error_offset;
+      int delays [2];
+      int other;
+      realtime offered;
+      realtime finished;
       start_run();
       board.phy.fixed_delay[0] = $urandom_range(8, 40);
       do
         board.phy.fixed_delay[1] = $urandom_range(8, 40);
       while (board.phy.fixed_delay[1] == board.phy.fixed_delay[0]);
+      delays = board.phy.fixed_delay;
       board.host_ready_percent = 100;
 
       // one codeword in 32 with a single-symbol error
@@ -494,6 +500,41 @@ package lcp_tb_tests;
       if (board.latency_samples != 36)
         fail("workload", $sformatf("%0d latency samples, expected 36", board.latency_samples));
       $display("FIGURE read_latency %0d", board.latency_max);
+
+      // Reads are shuffled in windows of 16, as a scheduler that reorders for banks issues them.
+      // The tags still follow the issue order, because a read out of sequence is a mismatch.
+      board.phy.fixed_delay = delays;
+      codeword = 0;
+      for (int first = 0; first < 1000; first += 16) begin
+        window.delete();
+        for (int i = first; i < first + 16 && i < 1000; i++) begin
+          request = board.read_request(0, 0, board.normal_region());
+          request.group = 2;
+          for (int c = 0; c < 8; c++) begin
+            if (codeword % 32 == error_offset)
+              board.add_error(request, c, $urandom_range(0, 19), board.nonzero());
+            codeword++;
+          end
+          window.push_back(request);
+        end
+        for (int k = window.size() - 1; k > 0; k--) begin
+          other = $urandom_range(0, k);
+          request = window[k];
+          window[k] = window[other];
+          window[other] = request;
+        end
+        foreach (window[k])
+          issue(window[k]);
+      end
+      wait_idle(4000, "reordered workload");
+      board.group_figures(2, lines, span);
+      if (lines != 2000)
+        fail("reordered workload", $sformatf("%0d lines returned, expected 2000", lines));
+      check_throughput(2, 1000, 2.0, "reordered workload");
+      board.group_times(2, offered, finished);
+      $display("FIGURE cycles_per_read_reordered %0.3f", span / 1000.0);
+      $display("FIGURE reorder_start_ns %0.3f", offered / 1ns);
+      $display("FIGURE reorder_end_ns %0.3f", finished / 1ns);
     endtask
 
     // one corrected and one uncorrectable codeword
