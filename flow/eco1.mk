@@ -202,6 +202,8 @@ eco1-reference-equiv: $(ECO1_REFERENCE)
 
 # The negative case of both checks. The check must reject the patched copy's own synthesis, and
 # the proof must find CORRECTED bit 0 wrong in a reference that leaves its released cone in place.
+# Only the checker's own verdict of not proved, with that register as the differing point, passes:
+# a crash, a refusal or a missing report fails.
 ECO1_REFERENCE_BAD = $(ECO1)/reference_bad
 ECO1_REFERENCE_LEFT = u_error_log.corrected_count[0]
 
@@ -220,6 +222,8 @@ eco1-reference-negative: $(ECO1_REFERENCE)
 	$(call eco1_reference,$(ECO1_REFERENCE_LEFT),$(ECO1_REFERENCE_BAD)/lcp.v)
 	mv $(ECO1_REFERENCE_BAD)/lcp.v.tmp $(ECO1_REFERENCE_BAD)/lcp.v
 	! $(MAKE) --no-print-directory eco1-reference-bad-proof
+	$(PYTHON) tools/proof_outcome.py --report $(ECO1_REFERENCE_BAD)/equiv/report.json \
+	  --result $(ECO1_REFERENCE_BAD)/equiv/result.txt --register '$(ECO1_REFERENCE_LEFT)'
 
 # Release 1.1's hold buffers by the groups of ports and registers that they serve, with each
 # group's worst hold slack at the fast corner with the ideal driver, as built and without them.
