@@ -106,16 +106,21 @@ folder is committed.
 The check fails when a pin of the abstract cannot be reached from outside the
 L, when a constraint file matches nothing or leaves an endpoint unconstrained
 at any corner, or when the worst slack of a port group in a model lies more
-than 10 ps from the routed block's at the same mode and corner.
+than 10 ps from the routed block's at the same mode and corner. Each model is
+timed as one instance, ``u_lcp``, with the mode's constraints stated at its
+pins and with the cfg_clk block of its mode read from this document (below).
+The ``axi_`` group also fails when either side has no setup or no hold
+figure, and cfg_clk must have the block's period in the context.
+``make handoff-notes-negative`` times the ddr8000 model at the slow corner
+without the block, and passes only when the check then fails on the ``axi_``
+group alone.
 
 The following are left out of the views or must be added by the chip:
 
 - The SRAM paths rest on the kit's typical-only macro views with a 10% derate,
   so the slow and fast models are estimates, and say so in their headers.
-- ``cfg_clk`` is not in the models. At the block's root clock pin (``clk_a``
-  in ddr8000, ``clk_b`` in ddr6400) the chip creates it as a generated clock
-  with edges 1 2 5, and declares the paths between the ``axi_`` ports and the
-  root clock false, because the block never times them together.
+- ``cfg_clk`` is not in the models. The chip makes it on the instance's root
+  clock pin, as given under cfg_clk at the chip below.
 - The models' delay arcs leave out the constraints' 5% derates, while their
   check arcs include them. The chip applies ``set_timing_derate -cell_delay``
   of 0.95 and 1.05 to the instance.
@@ -129,6 +134,41 @@ The following are left out of the views or must be added by the chip:
   that LEF drops the L with a warning (ODB-0176) and the notch rests on the
   metal obstructions alone. The chip's technology LEF must define the layer,
   or the notch needs a placement region of its own.
+
+cfg_clk at the chip
+~~~~~~~~~~~~~~~~~~~
+
+The models relate every ``axi_`` arc to the root clock pin (``clk_a`` in
+ddr8000, ``clk_b`` in ddr6400), as if the AXI registers ran at the root's
+rate, and they cannot carry the division. The model writer puts out no
+generated clock for cfg_clk, and both the flow's timer and OpenSTA ignore a
+``generated_clock`` group that is added to the Liberty by hand. The chip
+therefore makes cfg_clk as a generated clock on the instance's root clock
+pin, before the port delays that name it. Each block below is written for an
+instance named ``u_lcp`` and opens with the name of its mode, by which the
+view check finds it.
+
+.. code-block:: tcl
+
+   # ddr8000, cfg_clk at 2.0 ns
+   create_generated_clock -name cfg_clk -source [get_pins u_lcp/clk_a] -master_clock clk_a \
+       -edges {1 2 5} [get_pins u_lcp/clk_a]
+
+.. code-block:: tcl
+
+   # ddr6400, cfg_clk at 2.5 ns
+   create_generated_clock -name cfg_clk -source [get_pins u_lcp/clk_b] -master_clock clk_b \
+       -edges {1 2 5} [get_pins u_lcp/clk_b]
+
+A clock made on a pin stops the root clock there, so every path of the
+instance is timed against cfg_clk, and no false path between the ``axi_``
+ports and the root clock is needed. cfg_clk rises with every second rising
+edge of the root clock and falls with its next falling edge, so the other
+ports keep the root clock's relations and the block's slack. The model's
+minimum period check at the pin is then made against the 2.0 or 2.5 ns of
+cfg_clk. The block's own timing at the root's period covers the paths behind
+it. Each copy of the block needs a cfg_clk of its own name, which its
+``axi_`` port delays name.
 
 Clocks and the rate switch
 --------------------------

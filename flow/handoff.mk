@@ -52,7 +52,11 @@ HANDOFF_MODES = ddr8000 ddr6400 scan_shift
 HANDOFF_MODELS = ddr8000:slow ddr8000:typical ddr8000:fast ddr6400:slow ddr6400:typical ddr6400:fast scan_shift:slow
 HANDOFF_CONSTRAINTS = constraints
 HANDOFF_GROUPS = dfi0_ dfi1_ sch_ host_ axi_ scan_
+HANDOFF_TIMED_GROUPS = axi_
 HANDOFF_TOLERANCE_PS = 10
+
+# the chip's own cfg_clk, read from the notes' Tcl block of each functional mode
+HANDOFF_NOTES = doc/integration.rst
 
 # The block's signals and supply straps end on M7, and the chip's grid crosses it from M8.
 HANDOFF_TOP_LAYER = M7
@@ -66,12 +70,18 @@ HANDOFF_CONTEXTS = $(foreach model,$(HANDOFF_MODEL_NAMES),$(HANDOFF_REPORTS)/mod
 HANDOFF_VIEWS = $(HANDOFF)/lcp.gds $(HANDOFF)/lcp.lef $(HANDOFF)/lcp.v $(HANDOFF)/lcp.spef \
   $(HANDOFF_LIBERTY) $(HANDOFF_SDCS)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-notes-negative
 
-HANDOFF_CHECK = $(PYTHON) tests/checks/handoff.py --views $(HANDOFF) --def $(HANDOFF_DEF) --top $(FLOW_TOP) \
+# Releases 1.0 and 1.1 keep the notch pins 0.22 um inside the notch's edges, which release 1.2
+# corrects. Their views still run that check, and it must still fail on them.
+HANDOFF_LISTED_MISSES ?= pin_edges
+
+HANDOFF_CHECK_VIEWS = $(PYTHON) tests/checks/handoff.py --views $(HANDOFF) --def $(HANDOFF_DEF) --top $(FLOW_TOP) \
   --top-layer $(HANDOFF_TOP_LAYER) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
-  --models $(HANDOFF_MODELS) --groups $(HANDOFF_GROUPS) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+  --listed-misses $(HANDOFF_LISTED_MISSES) \
+  --groups $(HANDOFF_GROUPS) --timed-groups $(HANDOFF_TIMED_GROUPS) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
   --estimates $(foreach corner,$(HANDOFF_CORNERS),$(if $(HANDOFF_ESTIMATE_$(corner)),$(corner)))
+HANDOFF_CHECK = $(HANDOFF_CHECK_VIEWS) --models $(HANDOFF_MODELS)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_READS) $(HANDOFF_CONTEXTS)
 	$(HANDOFF_CHECK)
@@ -149,12 +159,42 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_read,$(mode),$(corner)))))
 
-# each model timed as one instance, with the block's constraints stated at its pins
-$(HANDOFF_REPORTS)/model_%.txt: $(HANDOFF)/lcp_%.lib $(HANDOFF_WORK)/pins_%.sdc $(HANDOFF_NETLIST) \
+# Each model is timed as one instance, with the block's constraints stated at its pins and the
+# notes' cfg_clk. With no notes file, cfg_clk is made as the model states it.
+handoff_mode = $(firstword $(subst :, ,$(foreach model,$(HANDOFF_MODELS),$(if $(filter $(1),$(subst :,_,$(model))),$(model)))))
+define handoff_context
+@HANDOFF_TOP=$(FLOW_TOP) HANDOFF_MODE=$(call handoff_mode,$(1)) HANDOFF_MODEL=$(HANDOFF)/lcp_$(1).lib \
+  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_PINS_SDC=$(HANDOFF_WORK)/pins_$(1).sdc HANDOFF_NOTES="$(4)" \
+  HANDOFF_CONTEXT_NETLIST=$(2)/context_$(1).v HANDOFF_CONTEXT_SDC=$(2)/context_$(1).sdc \
+  HANDOFF_REPORT=$(3) HANDOFF_GROUPS="$(HANDOFF_GROUPS)" \
+  $(HANDOFF_RUN) flow/handoff_context.tcl > $(5) 2>&1 \
+  || { tail -20 $(5); exit 1; }
+endef
+
+$(HANDOFF_REPORTS)/model_%.txt: $(HANDOFF)/lcp_%.lib $(HANDOFF_WORK)/pins_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_NOTES) \
     flow/handoff_context.tcl flow/handoff_ports.tcl
 	@echo "timing model $< in context"
-	@HANDOFF_TOP=$(FLOW_TOP) HANDOFF_MODEL=$< HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
-	  HANDOFF_CONTEXT_NETLIST=$(HANDOFF_WORK)/context_$*.v HANDOFF_PINS_SDC=$(HANDOFF_WORK)/pins_$*.sdc \
-	  HANDOFF_REPORT=$@ HANDOFF_GROUPS="$(HANDOFF_GROUPS)" \
-	  $(HANDOFF_RUN) flow/handoff_context.tcl > $(HANDOFF_LOGS)/model_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/model_$*.log; exit 1; }
+	$(call handoff_context,$*,$(HANDOFF_WORK),$@,$(HANDOFF_NOTES),$(HANDOFF_LOGS)/model_$*.log)
+
+# One model timed without the notes' cfg_clk. The check must then fail on that model's axi_
+# group alone, by more than the tolerance, and a crash or a pass fails this target.
+HANDOFF_NEGATIVE = ddr8000:slow
+HANDOFF_NEGATIVE_NAME = $(subst :,_,$(HANDOFF_NEGATIVE))
+HANDOFF_NEGATIVE_DIR = $(HANDOFF_WORK)/without_notes
+HANDOFF_NEGATIVE_REPORT = $(HANDOFF_NEGATIVE_DIR)/model_$(HANDOFF_NEGATIVE_NAME).txt
+handoff_space = $(subst ,, )
+handoff_either = $(subst $(handoff_space),|,$(strip $(1)))
+
+handoff-notes-negative: $(HANDOFF_VIEWS) $(HANDOFF_READS) $(HANDOFF_CONTEXTS)
+	rm -rf $(HANDOFF_NEGATIVE_DIR)
+	mkdir -p $(HANDOFF_NEGATIVE_DIR)
+	@echo "timing model $(HANDOFF)/lcp_$(HANDOFF_NEGATIVE_NAME).lib in context, without the notes"
+	$(call handoff_context,$(HANDOFF_NEGATIVE_NAME),$(HANDOFF_NEGATIVE_DIR),$(HANDOFF_NEGATIVE_REPORT),,$(HANDOFF_NEGATIVE_DIR)/model.log)
+	! $(HANDOFF_CHECK_VIEWS) --models $(HANDOFF_NEGATIVE) --model-reports $(HANDOFF_NEGATIVE_DIR) \
+	  > $(HANDOFF_NEGATIVE_DIR)/check.txt
+	grep -A14 '^FAIL timing model of ' $(HANDOFF_NEGATIVE_DIR)/check.txt
+	grep -Eq '^[0-9]+ passed, 1 failed' $(HANDOFF_NEGATIVE_DIR)/check.txt
+	grep -Eq '^ +($(call handoff_either,$(HANDOFF_TIMED_GROUPS))) (setup|hold): the model gives .* ps apart$$' \
+	  $(HANDOFF_NEGATIVE_DIR)/check.txt
+	! grep -E '^ +($(call handoff_either,$(filter-out $(HANDOFF_TIMED_GROUPS),$(HANDOFF_GROUPS)))) (setup|hold):' \
+	  $(HANDOFF_NEGATIVE_DIR)/check.txt

@@ -142,9 +142,11 @@ proc arrival {clock pin side} {
 }
 
 # The same constraints at the block's pins. Clocks that the block makes are named after the pll
-# or scan clock at their root, or made at that root's pin where they divide it. An input delay
-# adds the reference register's late arrival for setup and its early one for hold, and an output
-# delay takes off the early one for setup and the late one for hold.
+# or scan clock at their root. A clock that divides its root is left out, because the model
+# cannot carry it, and the context makes it as the chip does (Gibbsite-LCP integration notes,
+# section Views). An input delay adds the reference register's late arrival for setup and its
+# early one for hold, and an output delay takes off the early one for setup and the late one
+# for hold.
 set lines {}
 set names {}
 proc root {clock} {
@@ -184,9 +186,6 @@ foreach entry $kept {
         dict set names $name [list $base identical $base]
       } elseif {[lsearch -exact $words -edges] >= 0} {
         dict set names $name [list $name made $base]
-        set port [get_full_name [lindex [[lindex [get_clocks $base] 0] sources] 0]]
-        lappend lines "create_generated_clock -name $name -source \[get_ports $port\] -master_clock $base\
-          -edges [list $edges] -add \[get_ports $port\]"
       } else {
         error "$name: only -divide_by 1 or -edges are stated at the pins"
       }
@@ -228,65 +227,6 @@ foreach entry $kept {
         lappend lines "$command [join [port_words $words]]"
       }
     }
-  }
-}
-# A clock that the block divides shares its root's pin in the context, which cannot tell the
-# two apart. Each pair of such a clock and a port that the block never times together is made
-# false there.
-proc block_clocks {context} {
-  global names
-  set found {}
-  dict for {name how} $names {
-    if {[lindex $how 0] eq $context} {
-      lappend found $name
-    }
-  }
-  return $found
-}
-set shared {}
-dict for {name how} $names {
-  lassign $how context kind base
-  if {$kind eq "made"} {
-    lappend shared $context $base
-  }
-}
-set outputs [get_ports -filter "direction == output" *]
-set sources {}
-foreach clock [all_clocks] {
-  foreach pin [$clock sources] {
-    lappend sources [get_full_name $pin]
-  }
-}
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $sources} {
-    lappend inputs $port
-  }
-}
-foreach context [lsort -unique $shared] {
-  set clocks [get_clocks [block_clocks $context]]
-  set reached {}
-  foreach end [find_timing_paths -from $clocks -to $outputs -path_delay min_max -group_path_count 100000 \
-      -endpoint_path_count 1] {
-    dict set reached [get_full_name [get_property $end endpoint]] 1
-  }
-  set apart {}
-  foreach port $outputs {
-    if {![dict exists $reached [get_full_name $port]]} {
-      lappend apart [get_full_name $port]
-    }
-  }
-  if {[llength $apart]} {
-    lappend lines "set_false_path -from \[get_clocks $context\] -to \[get_ports {$apart}\]"
-  }
-  set apart {}
-  foreach port $inputs {
-    if {![llength [find_timing_paths -from $port -to $clocks -path_delay min_max -group_path_count 1]]} {
-      lappend apart [get_full_name $port]
-    }
-  }
-  if {[llength $apart]} {
-    lappend lines "set_false_path -from \[get_ports {$apart}\] -to \[get_clocks $context\]"
   }
 }
 lappend lines "set_propagated_clock \[all_clocks\]"

@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from pin_edges import off_edge  # noqa: E402
+
 DEF_ORIENTATIONS = {
     "N": lambda x, y: (x, y),
     "S": lambda x, y: (-x, -y),
@@ -20,15 +23,29 @@ DEF_ORIENTATIONS = {
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.passed = 0
         self.failed = 0
+        self.missed = 0
+        self.listed = set(listed)
 
-    def run(self, name, function, *args):
+    def run(self, name, function, *args, key=None):
         try:
             problems = function(*args)
         except Exception as error:
             problems = [f"could not run: {type(error).__name__}: {error}"]
+        # A listed miss still runs and prints its failures. It must still fail, or the list is stale.
+        if key in self.listed:
+            self.listed.discard(key)
+            if problems:
+                self.missed += 1
+                print(f"FAIL {name} (listed miss {key})")
+                for problem in problems[:10]:
+                    print(f"     {problem}")
+                if len(problems) > 10:
+                    print(f"     and {len(problems) - 10} more")
+                return
+            problems = [f"listed as a miss ({key}), but it passes"]
         if problems:
             self.failed += 1
             print(f"FAIL {name}")
@@ -344,12 +361,17 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="MODE:CORNER of each timing model")
     parser.add_argument("--estimates", nargs="*", default=[], help="corners whose models rest on typical macro views")
     parser.add_argument("--groups", nargs="+", required=True, help="port name prefixes compared with the models")
+    parser.add_argument("--timed-groups", nargs="*", default=[],
+                        help="groups that must have setup and hold figures from both the block and the model")
+    parser.add_argument("--model-reports", type=Path, help="folder of the models' context reports, if not the views'")
     parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--listed-misses", nargs="*", default=[], help="checks of a released view that are known to fail")
     args = parser.parse_args()
     views = args.views
     reports = views / "reports"
+    model_reports = args.model_reports or reports
     work = views / "work"
-    checks = Checks()
+    checks = Checks(args.listed_misses)
     top = args.top
     models = [tuple(model.split(":")) for model in args.models]
     layer_number = lambda name: int(name[1:]) if re.fullmatch(r"M\d+", name) else None
@@ -504,6 +526,13 @@ def main():
 
     checks.run("abstract against the layout and the netlist", abstract)
 
+    def edges():
+        die, _ = def_layout(args.def_file)
+        _, pins, _ = lef_macro(views / f"{top}.lef", top)
+        return off_edge(pins, die)
+
+    checks.run("every signal pin on the edge that the pin table gives it", edges, key="pin_edges")
+
     exceptions = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_case_analysis",
                   "set_disable_timing", "set_clock_groups", "create_generated_clock", "set_timing_derate")
     for mode in args.modes:
@@ -597,16 +626,41 @@ def main():
                 if tree:
                     insertion.setdefault(mode, {}).setdefault(port, {})[corner] = first_value(tree[0], "cell_rise")
 
-            block = {words[0]: words[1:] for words in report(reports / f"read_{mode}_{corner}.txt")[0].get("group", [])}
-            timed = {words[0]: words[1:] for words in report(reports / f"model_{mode}_{corner}.txt")[0].get("group", [])}
+            block_entries, block_lines = report(reports / f"read_{mode}_{corner}.txt")
+            timed_entries, timed_lines = report(model_reports / f"model_{mode}_{corner}.txt")
+            block = {words[0]: words[1:] for words in block_entries.get("group", [])}
+            timed = {words[0]: words[1:] for words in timed_entries.get("group", [])}
+
+            # clocks that the context made beyond the pins file's, against the block's own
+            if "chip_clocks" not in timed_entries:
+                raise ValueError(f"model_{mode}_{corner}.txt has no line chip_clocks")
+            source, *made = timed_entries["chip_clocks"][0]
+            own_clocks = {words[1]: words for words in clocks_of(block_lines)}
+            context_clocks = {words[1]: words for words in clocks_of(timed_lines)}
+            for name in made:
+                if name not in context_clocks or name not in own_clocks:
+                    problems.append(f"{name} is not a clock of the {'context' if name in own_clocks else 'block'}")
+                    continue
+                _, _, period, sources = context_clocks[name]
+                own_period = own_clocks[name][2]
+                print(f"     {name} of {period} ps on {sources}, from the {source}, the block's {own_period} ps")
+                if float(period) != float(own_period):
+                    problems.append(f"{name} has a period of {period} ps in the context and {own_period} ps in the block")
+
             for group in args.groups:
                 if group not in block or group not in timed:
                     problems.append(f"{group}: no figures from the {'block' if group not in block else 'model'}")
+                    continue
+                if len(block[group]) != 2 or len(timed[group]) != 2:
+                    problems.append(f"{group}: {block[group]} from the block and {timed[group]} from the model, "
+                                    f"not a setup and a hold figure each")
                     continue
                 line = []
                 for side, own, seen in zip(("setup", "hold"), block[group], timed[group]):
                     own, seen = slack(own), slack(seen)
                     if own is None and seen is None:
+                        if group in args.timed_groups:
+                            problems.append(f"{group} {side}: neither the block nor the model times it")
                         line.append(f"{side} none")
                         continue
                     if own is None or seen is None:
@@ -638,7 +692,11 @@ def main():
 
     checks.run(f"models ordered from {args.corners[0]} to {args.corners[-1]}", order)
 
-    print(f"{checks.passed} passed, {checks.failed} failed")
+    for key in sorted(checks.listed):
+        checks.failed += 1
+        print(f"FAIL listed miss {key} names no check")
+    missed = f", {checks.missed} listed misses" if checks.missed else ""
+    print(f"{checks.passed} passed, {checks.failed} failed{missed}")
     return 1 if checks.failed else 0
 
 
