@@ -5,13 +5,14 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/eco2.mk
 
 SIGNOFF ?= signoff
 CI_BUILD = build/ci
 
 .PHONY: all ci function function-eco1 units checks final-checks model vectors signoff power-sources
 
-all: backend handoff eco1-backend eco1-handoff eco1-reference
+all: backend handoff eco1-backend eco1-handoff eco1-reference eco2-backend eco2-handoff
 
 # testbench, coverage, mutants and the design description, judged by sign-off
 function:
@@ -61,28 +62,43 @@ final-checks: backend
 # them run, and sign-off runs after them whatever they found, so that one miss hides no other.
 FINAL_SPEF = $(BACKEND_RESULTS)/6_final.spef
 RANDOM_START_JOBS ?= 4
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIGURATIONS = lcp lcp_eco1 lcp_eco2
 
-# every result from a clean checkout to GDS and the hand-off views, then the sign-off command on them
-signoff: backend handoff eco1-backend eco1-handoff eco1-reference
+# every result from a clean checkout to GDS and the hand-off views, the own checks of each release,
+# then the sign-off command on the three configurations side by side
+signoff: all
 	@failed=""; \
 	$(MAKE) --no-print-directory -k final-checks || failed="$$failed final-checks"; \
 	$(PYTHON) flow/power_sources.py --check signoff/lcp.toml $(FINAL_DEF) || failed="$$failed power-sources"; \
 	RANDOM_START_JOBS=$(RANDOM_START_JOBS) BENCH_THREADS=1 tb/run_random_starts.sh || failed="$$failed random-starts"; \
 	tests/switch/run.sh $(FINAL_NETLIST) $(FINAL_SPEF) || failed="$$failed rate-switch"; \
-	$(SIGNOFF) run signoff/lcp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/lcp || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory eco1-final-checks || failed="$$failed eco1-final-checks"; \
 	$(MAKE) --no-print-directory eco1-equiv || failed="$$failed eco1-equiv"; \
 	$(MAKE) --no-print-directory eco1-reference-equiv || failed="$$failed eco1-reference-equiv"; \
+	$(MAKE) --no-print-directory eco1-reference-negative || failed="$$failed eco1-reference-negative"; \
 	BENCH_WORK=$(abspath $(ECO1_CHECKS))/error_log bash $(ECO1_SOURCE)/tb/run_error_log.sh || failed="$$failed eco1-error-log"; \
 	$(MAKE) --no-print-directory eco1-random-starts || failed="$$failed eco1-random-starts"; \
 	$(MAKE) --no-print-directory eco1-switch || failed="$$failed eco1-rate-switch"; \
-	$(SIGNOFF) run signoff/lcp_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/lcp_eco1 \
-	  || failed="$$failed sign-off-eco1"; \
+	$(MAKE) --no-print-directory eco2-final-checks || failed="$$failed eco2-final-checks"; \
+	$(MAKE) --no-print-directory eco2-pin-edges-negative || failed="$$failed eco2-pin-edges-negative"; \
+	$(MAKE) --no-print-directory eco2-switch || failed="$$failed eco2-rate-switch"; \
+	mkdir -p build/signoff; \
+	for name in $(SIGNOFF_CONFIGURATIONS); do \
+	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$name \
+	    > build/signoff/$$name.log 2>&1 & \
+	  eval "pid_$$name=$$!"; \
+	done; \
+	for name in $(SIGNOFF_CONFIGURATIONS); do \
+	  eval "pid=\$$pid_$$name"; \
+	  wait $$pid || failed="$$failed sign-off-$$name"; \
+	  tail -3 build/signoff/$$name.log; \
+	done; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
-# the feed points of both sign-off configurations, written again from the final DEFs
-power-sources: $(FINAL_DEF) eco1-backend
+# the feed points of the sign-off configurations, written again from the final DEFs
+power-sources: $(FINAL_DEF) eco1-backend eco2-backend
 	$(PYTHON) flow/power_sources.py --update signoff/lcp.toml $(FINAL_DEF)
 	$(PYTHON) flow/power_sources.py --update signoff/lcp_eco1.toml $(ECO1_DEF)
+	$(PYTHON) flow/power_sources.py --update signoff/lcp_eco2.toml $(ECO2_DEF)
