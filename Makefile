@@ -83,6 +83,7 @@ signoff: all
 	$(MAKE) --no-print-directory eco1-switch || failed="$$failed eco1-rate-switch"; \
 	$(MAKE) --no-print-directory eco2-final-checks || failed="$$failed eco2-final-checks"; \
 	$(MAKE) --no-print-directory eco2-pin-edges-negative || failed="$$failed eco2-pin-edges-negative"; \
+	$(MAKE) --no-print-directory eco2-notes-negative || failed="$$failed eco2-notes-negative"; \
 	$(MAKE) --no-print-directory eco2-switch || failed="$$failed eco2-rate-switch"; \
 	mkdir -p build/signoff; \
 	for name in $(SIGNOFF_CONFIGURATIONS); do \

@@ -94,3 +94,15 @@ eco2-power-split: $(ECO2_RESULTS)/6_final.def
 	$(PYTHON) flow/power_split.py --signoff $(ECO2_SIGNOFF) --def $(ECO2_DEF) \
 	  --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) --macro-lib $(FLOW_MACRO_LIBS) > $(ECO2_REPORTS)/power_split.txt
 	cat $(ECO2_REPORTS)/power_split.txt
+
+# the notch's inner corner before and after the ECO
+.PHONY: eco2-pictures
+eco2-pictures: $(ECO2_RESULTS)/6_final.def
+	mkdir -p $(ECO2_REPORTS)
+	@$(foreach release,eco1 eco2,\
+	  ECO_DEF_IN=$(abspath $($(call eco2_upper,$(release))_DEF)) ECO_PICTURE=$(abspath $(ECO2_REPORTS))/corner_$(release).png \
+	  QT_QPA_PLATFORM=offscreen $(ECO2_MAKE) OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco_pins_picture.tcl RUN_LOG_NAME_STEM=pictures_$(release) \
+	  > $(ECO2_BACKEND)/pictures_$(release).log 2>&1 || { tail -20 $(ECO2_BACKEND)/pictures_$(release).log; exit 1; };)
+	ls $(ECO2_REPORTS)/corner_*.png
+eco2_upper = $(if $(filter eco1,$(1)),ECO1,ECO2)
