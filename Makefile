@@ -59,17 +59,25 @@ final-checks: backend
 	tests/clocks/run.sh
 
 # Checks that judge the routed design beside sign-off, each ending nonzero on a miss. All of
-# them run, and sign-off runs after them whatever they found, so that one miss hides no other.
+# them run, and so do the three sign-off runs, which start first and run beside the checks,
+# so that one miss hides no other. Every view is built before either starts, and the checks
+# write only into folders of their own, which sign-off does not read.
 FINAL_SPEF = $(BACKEND_RESULTS)/6_final.spef
 RANDOM_START_JOBS ?= 4
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGURATIONS = lcp lcp_eco1 lcp_eco2
 
-# every result from a clean checkout to GDS and the hand-off views, the own checks of each release,
-# then the sign-off command on the three configurations side by side
+# every result from a clean checkout to GDS and the hand-off views, the sign-off command on the
+# three configurations side by side, and the own checks of each release
 signoff: all
 	@failed=""; \
+	mkdir -p build/signoff; \
+	for name in $(SIGNOFF_CONFIGURATIONS); do \
+	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$name \
+	    > build/signoff/$$name.log 2>&1 & \
+	  eval "pid_$$name=$$!"; \
+	done; \
 	$(MAKE) --no-print-directory -k final-checks || failed="$$failed final-checks"; \
 	$(PYTHON) flow/power_sources.py --check signoff/lcp.toml $(FINAL_DEF) || failed="$$failed power-sources"; \
 	RANDOM_START_JOBS=$(RANDOM_START_JOBS) BENCH_THREADS=1 tb/run_random_starts.sh || failed="$$failed random-starts"; \
@@ -85,12 +93,6 @@ signoff: all
 	$(MAKE) --no-print-directory eco2-pin-edges-negative || failed="$$failed eco2-pin-edges-negative"; \
 	$(MAKE) --no-print-directory eco2-notes-negative || failed="$$failed eco2-notes-negative"; \
 	$(MAKE) --no-print-directory eco2-switch || failed="$$failed eco2-rate-switch"; \
-	mkdir -p build/signoff; \
-	for name in $(SIGNOFF_CONFIGURATIONS); do \
-	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$name \
-	    > build/signoff/$$name.log 2>&1 & \
-	  eval "pid_$$name=$$!"; \
-	done; \
 	for name in $(SIGNOFF_CONFIGURATIONS); do \
 	  eval "pid=\$$pid_$$name"; \
 	  wait $$pid || failed="$$failed sign-off-$$name"; \
