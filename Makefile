@@ -37,8 +37,49 @@ checks: place
 	tests/xprop/run.sh $(FLOW_NETLIST)
 	tests/scan/run.sh $(FLOW_PLACED_NETLIST)
 
-# the landing checks, in the order of their cost
-ci: function function-eco1 units place equiv eco1-reference-equiv early checks
+# The landing checks run side by side. Each step is pinned to cores of its own, with as many
+# threads, and writes its log to build/ci/logs. The function runs take four cores each, for
+# sign-off's -j 4. The flow takes seven through placement, then five for the early run, whose
+# nine timing runs fit there in two rounds, and two for the proofs and the checks of the placed
+# design. A step runs whatever the others gave. After a failed placement the early run ends
+# before the next step starts, because both would rebuild the layout.
+CI_LOGS = $(CI_BUILD)/logs
+CI_STEPS = function eco1-source function-eco1 units place equiv eco1-reference-equiv early checks
+
+# $(1) first core and $(2) count, wrapping round on a machine with fewer cores
+ci_cores = $$($(PYTHON) -c 'import os; cores = sorted(os.sched_getaffinity(0)); \
+  print(",".join(str(cores[n % len(cores)]) for n in range($(1), $(1) + $(2))))')
+
+# $(1) step, $(2) first core, $(3) cores, $(4) settings
+ci_step = { start=$$(date +%s); \
+  taskset -c $(call ci_cores,$(2),$(3)) $(MAKE) --no-print-directory -j1 $(4) $(1) > $(CI_LOGS)/$(1).log 2>&1; \
+  status=$$?; seconds=$$(( $$(date +%s) - start )); echo "$$status $$seconds $(3)" > $(CI_LOGS)/$(1).status; \
+  echo "ci: $(1) $$( ((status)) && echo failed || echo passed) in $$seconds s"; }
+
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(call ci_step,eco1-source,0,4); \
+	{ $(call ci_step,units,0,4); $(call ci_step,function,0,4); } & \
+	$(call ci_step,function-eco1,4,4) & \
+	{ $(call ci_step,place,8,7,FLOW_THREADS=7); \
+	  $(call ci_step,early,8,5,FLOW_THREADS=5) & \
+	  grep -q '^0 ' $(CI_LOGS)/place.status || wait $$!; \
+	  $(call ci_step,equiv,13,2,FLOW_THREADS=2); \
+	  $(call ci_step,eco1-reference-equiv,13,2,FLOW_THREADS=2); \
+	  $(call ci_step,checks,13,2,FLOW_THREADS=2); \
+	  wait; } & \
+	wait
+	@for step in $(CI_STEPS); do echo "ci: log of $$step"; cat $(CI_LOGS)/$$step.log; done
+	@failed=""; \
+	printf '%-22s %-7s %8s %6s\n' step result seconds cores; \
+	for step in $(CI_STEPS); do \
+	  status=missing seconds=- cores=-; \
+	  test -f $(CI_LOGS)/$$step.status && read status seconds cores < $(CI_LOGS)/$$step.status; \
+	  test "$$status" = 0 && result=passed || { result=failed; failed="$$failed $$step"; }; \
+	  printf '%-22s %-7s %8s %6s\n' $$step $$result $$seconds $$cores; \
+	done; \
+	for step in $$failed; do echo "ci: last lines of $$step"; tail -30 $(CI_LOGS)/$$step.log; done; \
+	test -z "$$failed" || { echo "ci: failed:$$failed"; exit 1; }
 
 # the ordering models, outside CI
 model:
