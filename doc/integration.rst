@@ -6,6 +6,28 @@ memory controller. Six copies serve the six channel pairs. This note says what
 chip integration receives, how the block is placed and connected, and what it
 assumes of its neighbours and of the chip's supply grid.
 
+Release 1.2
+-----------
+
+Release 1.2 moves the 132 pins of the notch's floor and wall onto those edges,
+each on its own layer and track, with its wire carried on to it (*Implementation
+flow*, section Release 1.2 ECO). The scheduler's and the AXI master's wires can
+then meet the block by abutment at the notch. Nothing else changes: the
+netlist, the placement of every cell, the clock tree, the pins' order and
+layers, the outline and every layer but M4 to M7 are those of release 1.1, and
+so are its function and its modes. ``make eco2-handoff`` writes its views into
+``build/eco2/handoff/``. Its abstract differs from release 1.1's only in the
+positions of those 132 pins, 0.220 um (M4, M5) or 0.236 um (M6, M7) further
+out.
+
+Release 1.2 is not signed off, and release 1.1 ships. In run 013 sign-off
+found the block's static drop on VDD at 3.19% against 3% at release 1.2's
+workload power, which comes from reads that stream in every cycle, and its
+pin order check misreads the notch's wall (*Gibbsite-LCP releases*, section
+Release 1.2). Against release 1.1's views in run 013, the worst slack of
+every port group moved by at most 0.2 ps at every mode and corner, since only
+132 wires of 0.22 to 0.24 um were added.
+
 Release 1.1
 -----------
 
@@ -67,9 +89,10 @@ stands, so the PLL wires enter there.
 
 The DFI pins follow the PHY's order by DQ, because the PHY is built of DQ
 slices, so each PHY abuts the block's south edge with straight wires. Each pin
-is 0.2 um long. The 132 pins on the notch's edges stand 0.220 to 0.236 um
-inside the edge in the layout, and a chip router reaches them through the
-open corridors that the abstract keeps. Signals use M1 to M7.
+is 0.2 um long and touches its edge in release 1.2. In releases 1.0 and 1.1
+the 132 pins on the notch's edges stand 0.220 to 0.236 um inside the edge,
+where a chip router reaches them through the open corridors that the abstract
+keeps, but an abutting wire does not. Signals use M1 to M7.
 
 Views
 -----
@@ -104,7 +127,9 @@ folder is committed.
      - one extraction, which serves every corner, because the kit has one set of extraction rules
 
 The check fails when a pin of the abstract cannot be reached from outside the
-L, when a constraint file matches nothing or leaves an endpoint unconstrained
+L, when a signal pin does not touch the edge that the table above gives its
+group (a listed miss for releases 1.0 and 1.1, which must still fail there),
+when a constraint file matches nothing or leaves an endpoint unconstrained
 at any corner, or when the worst slack of a port group in a model lies more
 than 10 ps from the routed block's at the same mode and corner. Each model is
 timed as one instance, ``u_lcp``, with the mode's constraints stated at its
@@ -270,7 +295,17 @@ limit, and the chip adds its own grid's drop to it.
 The workload power and the block's drop, from the last whole sign-off run,
 are in the README's table. Both rest on the kit's typical-only SRAM power
 views with the specification's added macro power (3, 4 and 2 mW per 64x64,
-128x64 and 256x32 macro), so they are estimates.
+128x64 and 256x32 macro), so they are estimates. Releases 1.0 and 1.1 take
+them from the first phase of the testbench's workload, and release 1.2 from
+its second phase, whose reads the scheduler issues shuffled in windows of 16.
+Both phases stream lockstep reads at the full rate, and the tags follow the
+issue order in both, as the specification requires, so every line reaches
+the reorder buffer as its head and passes through the bypass register. The
+eight reorder macros then get no clock edge in either phase and draw only
+leakage, while the specification's 4 mW each is still added. A line goes
+into them only when it arrives before the line ahead of it has left, as when
+the host stalls or a mirrored read on one channel overtakes one on the other,
+and neither phase has such a case.
 
 Test
 ----

@@ -1,6 +1,92 @@
 Gibbsite-LCP releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the 132 pins of the notch's floor and wall
+moved onto those edges, on their own layers, by a metal-only ECO on release
+1.1's final database (*Implementation flow*, section Release 1.2 ECO). No
+cell, via or other net changed, and the shapes that changed lie on M4 to M7
+alone. Its RTL, netlist, modes and constraints are release 1.1's. Two further
+changes came with it: the integration notes give the chip's cfg_clk for the
+timing models as a tested constraint, and release 1.2's power and drop come
+from a second phase of the workload run, in which the scheduler issues reads
+shuffled in windows of 16.
+
+Release 1.2 is not signed off, and release 1.1 stays the shipping block.
+In a clean-checkout ``make signoff`` of commit a9af92a (run 013) every own
+check of the three layouts passed, and sign-off gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict in run 013
+   * - ``signoff/lcp.toml``, release 1.0
+     - SIGNOFF FAIL: the routing check's checker was killed for memory while three sign-offs shared the machine with other jobs; the same check alone on that layout passed, and every other check passed with run 009's figures
+   * - ``signoff/lcp_eco1.toml``, release 1.1
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff/lcp_eco2.toml``, release 1.2
+     - SIGNOFF FAIL on the static drop (3.19% on VDD), with pin order open as a tool row; with the drop listed, a whole run on the same build left only the two listed rows open and failed only the record check, whose checkout predated the commit of run 013's figures
+
+Two rows of ``signoff/pending`` hold release 1.2 open. Its power and drop
+come from the workload's reordered phase, in which reads stream in every
+cycle. At that power, 161.9 mW, the static drop on VDD is 3.19% against 3%,
+worst at channel 1's return buffer macros. The grid is release 1.1's and was
+not changed in this release. The first phase's window, which releases 1.0 and
+1.1 take, holds the latency reads' idle gaps too, and gives 2.13% at
+125.7 mW on the same grid. Sign-off's pin order check reads the die as its
+bounding box and counts the notch wall's pins as top-edge pins ordered by x,
+so the ECO's move across the wall reads to it as a reordering. The project's
+own check of the order along each edge of the L stands in and passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.1
+     - release 1.2
+   * - setup slack, worst of three modes and corners
+     - 0
+     - +33.8 ps
+     - +33.8 ps
+   * - hold slack, worst
+     - 0
+     - +14.0 ps
+     - +14.0 ps
+   * - workload power and window
+     - none
+     - 125.7 mW, first phase and latency reads
+     - 161.9 mW, reordered phase
+   * - static drop, VDD and VSS
+     - 3%
+     - 2.13%, 1.86%
+     - 3.19%, 2.79%
+   * - DRC and LVS
+     - clean
+     - clean
+     - clean
+   * - signal pins that touch their edge
+     - all
+     - 2,358 of 2,490
+     - 2,490 of 2,490
+   * - cells added, removed, resized and moved, nets routed again
+     - 0, 0, 0, 0, 132 (the ECO's own goals)
+     -
+     - 0, 0, 0, 0, 132
+   * - rate switch on the routed netlist, shortest phase and switch time
+     - 450 ps, 8 cycles
+     - 487.4 ps (SS), 495.5 ps (FF), 4.3 cycles
+     - 487.4 ps (SS), 495.5 ps (FF), 4.3 cycles
+
+``make eco2-handoff`` writes release 1.2's views into ``build/eco2/handoff/``.
+Its check holds every signal pin to its edge with no listed miss, and times
+every model with the chip's cfg_clk from the integration notes (section
+cfg_clk at the chip). Release 1.1's views keep the off-edge pins as a listed
+miss of the same check.
+
 Release 1.1
 -----------
 
@@ -196,7 +282,7 @@ Open items
      - with 43.2 um the drop is 3.49% (run 007); denser M5 over the macros, which would lower it, left router markers at a macro pin edge
    * - notch pins
      - 0.220 to 0.236 um inside the notch edges
-     - the back end places them inside the edge, and the abstract keeps corridors open to them
+     - the back end's track step moved them inside (run 013), and the abstract keeps corridors open to them; release 1.2 puts them on the edges
    * - OVERLAP layer
      - not defined in the kit's technology LEF
      - a reader with only the kit's LEF drops the L outline and sees the full box

@@ -124,3 +124,12 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0
      - 0 (sign-off drc and routing, both)
      - as run 011
+   * - 013 release 1.2, notch pins on their edges, clean-checkout make signoff of three releases
+     - a9af92a
+     - GDS of three, sign-off of three, hand-off of three, every own check
+     - +42.0 (1.0), +33.8 (1.1), +33.8 (1.2, sign-off)
+     - 0
+     - +14.0 (all three) at FF
+     - 0
+     - 0 (sign-off drc and routing; release 1.0's routing check rerun alone after an out-of-memory kill)
+     - as run 011 (1.0, 1.1); 1.2: 0 cells changed, 132 nets rerouted
