@@ -716,8 +716,10 @@ RTL freeze
 The RTL was frozen at commit 9d0c9c3, with ``CORRECTION_UNITS`` = 2, 53,866
 cells after synthesis (run 002) and the outline above. From then on an RTL
 change needs a reason from a report, a review or a failing test. The changes
-since the freeze are listed here with their reason. Release 1.0's RTL stays as it was frozen,
-and release 1.1 is made from a patch that the build applies to a copy.
+since the freeze are listed here with their reason. Releases 1.0 to 1.2 are
+built from the commits that *Gibbsite-LCP releases* gives for them. From
+release 2.0 on, the RTL and the testbench hold release 1.1's change, and the
+build applies no patch.
 
 .. list-table::
    :header-rows: 1
@@ -731,6 +733,9 @@ and release 1.1 is made from a patch that the build applies to a copy.
    * - f98660a
      - release 1.1, as an ECO on release 1.0's database (patch in ``eco/``): a write to a counter restarts it with the increment of its edge, and a capture at the edge of a ``FIRST_ERROR`` write stands
      - software that read the error log and then cleared it lost the events of the clearing edge for good
+   * - (this commit)
+     - release 1.1's patch folded into the RTL and the testbench, for release 2.0
+     - release 1.1 was signed off in run 012 and its function ships, so a re-spin starts from it rather than from release 1.0
 
 Targets
 -------

@@ -108,14 +108,16 @@ module lcp_error_log (
   assign apply_clear_mismatch = clear_mismatch && axi_phase;
   assign apply_clear_first_error = clear_first_error && axi_phase;
 
-  // saturating counters, a clear wins over a count
+  // saturating counters, restarted by a clear with the step of its cycle
   assign corrected_total = {1'b0, corrected_count} + {30'd0, corrected_step};
   assign uncorrectable_total = {1'b0, uncorrectable_count} + {30'd0, uncorrectable_step};
   assign mismatch_total = {1'b0, mismatch_count} + {32'd0, mismatch_step};
 
   always_ff @(posedge clk) begin
-    if (rst || apply_clear_corrected) begin
+    if (rst) begin
       corrected_count <= 32'd0;
+    end else if (apply_clear_corrected) begin
+      corrected_count <= {29'd0, corrected_step};
     end else if (corrected_total[32]) begin
       corrected_count <= 32'hffff_ffff;
     end else begin
@@ -124,8 +126,10 @@ module lcp_error_log (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || apply_clear_uncorrectable) begin
+    if (rst) begin
       uncorrectable_count <= 32'd0;
+    end else if (apply_clear_uncorrectable) begin
+      uncorrectable_count <= {29'd0, uncorrectable_step};
     end else if (uncorrectable_total[32]) begin
       uncorrectable_count <= 32'hffff_ffff;
     end else begin
@@ -134,8 +138,10 @@ module lcp_error_log (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || apply_clear_mismatch) begin
+    if (rst) begin
       mismatch_count <= 32'd0;
+    end else if (apply_clear_mismatch) begin
+      mismatch_count <= {31'd0, mismatch_step};
     end else if (mismatch_total[32]) begin
       mismatch_count <= 32'hffff_ffff;
     end else begin
@@ -143,12 +149,14 @@ module lcp_error_log (
     end
   end
 
-  // first error since the last clear
+  // first error since the last clear, kept when captured in the cycle of the clear
   always_ff @(posedge clk) begin
-    if (rst || apply_clear_first_error) begin
+    if (rst) begin
       first_valid <= 1'b0;
     end else if (capture) begin
       first_valid <= 1'b1;
+    end else if (apply_clear_first_error) begin
+      first_valid <= 1'b0;
     end
   end
 
@@ -159,7 +167,7 @@ module lcp_error_log (
       first_region <= 8'd0;
       first_codeword <= 3'd0;
       first_position <= 5'd0;
-    end else if (capture && !first_valid && !apply_clear_first_error) begin
+    end else if (capture && (!first_valid || apply_clear_first_error)) begin
       first_uncorrectable <= capture_uncorrectable;
       first_tag <= capture_tag;
       first_region <= capture_region;

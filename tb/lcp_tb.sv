@@ -186,6 +186,8 @@ module lcp_tb;
   int      power_edges_since_release = 0;
   int      cfg_edges_since_release = 0;
   bit      rate_switching = 0;
+  bit      bvalid_seen = 0;
+  bit      rvalid_seen = 0;
 
   task automatic wait_core_edge();
     if (core_on_b)
@@ -266,6 +268,16 @@ module lcp_tb;
     board.host_wr_edge(now, host_wr_valid, host_wr_ready, !core_closed);
     board.host_rd_edge(now, host_rd_valid, host_rd_ready, host_rd_tag, host_rd_data, host_rd_status);
     board.dfi_write_edge(now, dfi0_wrdata_en, dfi1_wrdata_en, dfi0_wrdata, dfi1_wrdata);
+
+    // the edges that raised axi_bvalid and axi_rvalid, for the timed error log accesses
+    if (axi_bvalid === 1'b1 && !bvalid_seen)
+      tests.bvalid_raised = now - 1;
+    bvalid_seen = axi_bvalid === 1'b1;
+    if (axi_rvalid === 1'b1 && !rvalid_seen)
+      tests.rvalid_raised = now - 1;
+    rvalid_seen = axi_rvalid === 1'b1;
+    tests.cfg_edge = cfg_edge;
+
     if (cfg_edge)
       axi.step(now, axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp);
   endfunction

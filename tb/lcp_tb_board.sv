@@ -110,6 +110,9 @@ package lcp_tb_board;
     int                latency_samples;
     int                tag_arrival [128];
     int                tag_shown [128];
+    bit                record_releases;
+    int                released_arrival [$];
+    int                released_corrected [$];
 
     // host write side
     line_t             offer_lines [$];
@@ -164,6 +167,7 @@ package lcp_tb_board;
       lines_taken = 0;
       latency_max = 0;
       latency_samples = 0;
+      record_releases = 0;
       offering = 0;
       offer_percent = 100;
       write_port_live = 0;
@@ -606,6 +610,10 @@ package lcp_tb_board;
     function void line_released(int e, expect_line_t line);
       int arrival;
       arrival = reads[line.read_id].arrival[line.index];
+      if (record_releases) begin
+        released_arrival.push_back(arrival);
+        released_corrected.push_back(line.corrected_low);
+      end
       if (!clear_pending[0] && arrival > clear_done_edge[0])
         corrected_low += line.corrected_low;
       if (!clear_pending[1] && arrival > clear_done_edge[1])

@@ -15,6 +15,19 @@ package lcp_tb_tests;
   localparam logic [31:0] ID_VALUE = 32'h4c43_5001;
   localparam int AXI_LIMIT = 400;
 
+  // an error log event of a timed case, by the edge that counts it
+  typedef struct {
+    int          at;
+    int          arrival;
+    logic [6:0]  tag;
+    int          corrected;
+    int          uncorrectable;
+    int          mismatch;
+    bit          capture;
+    logic [31:0] first_error;
+    bit          host_edge;
+  } log_event_t;
+
   class lcp_tests;
 
     lcp_board    board;
@@ -30,6 +43,9 @@ package lcp_tb_tests;
     real         core_period;
     bit          settled;
     int          planned_tag;
+    bit          cfg_edge;
+    int          bvalid_raised;
+    int          rvalid_raised;
 
     // requests to the bench
     event        stop;
@@ -1591,6 +1607,7 @@ package lcp_tb_tests;
 
     task test_reset_cfg();
       real fractions [3] = '{0.5, 0.97, 0.3};
+      int length;
       start_run();
       board.host_ready_percent = 80;
       for (int k = 0; k < 3; k++) begin
@@ -1612,6 +1629,11 @@ package lcp_tb_tests;
       end
       board.host_ready_percent = 100;
       reset_sweep(0, 0, 1, 4);
+
+      // a counter write cut by cfg_rst_n while the counter counts in every cycle
+      measure_access(2, length);
+      for (int offset = 0; offset <= length + 1; offset++)
+        cut_counter_write(offset);
 
       // the first access after a cfg reset is a write with a partial strobe, then one with a full strobe
       region_write(210, $urandom());
@@ -1683,92 +1705,670 @@ package lcp_tb_tests;
       issue_mixed(60, 5);
     endtask
 
-    // A FIRST_ERROR clear in the cycle of a capture wins, and that codeword is not captured. One
-    // more cycle of return delay a case moves the capture one cycle across the clear, so exactly
-    // one case meets it.
-    localparam int CLEAR_FIRST_DELAY = 8;
-    localparam int CLEAR_DELAYS = 24;
-    localparam int CLEAR_OFFSET = 22;
+    // Error log timing, from the interface. A write takes effect at the edge that raises
+    // axi_bvalid for it, and a read returns the value from before the edge that raises axi_rvalid.
+    // A slot is counted and captured at the edge that starts cycle 11 after its half-burst, or
+    // cycle 12 when a lockstep read waits for a correction unit, and a mismatch at the fourth edge
+    // after its acceptance. Each half-line of a mirrored read is a slot of its own.
+    localparam int SLOT_EDGE = 10;
+    localparam int MISMATCH_EDGE = 4;
+    localparam int CASE_DELAY = 24;
 
-    task clear_against_capture();
-      request_t request;
-      logic [31:0] kept;
-      logic [31:0] captured;
-      logic [31:0] data;
-      int outcomes [CLEAR_DELAYS];
+    request_t    case_reads [$];
+    log_event_t  case_events [$];
+    int          write_lag;
+    int          read_lag;
+    logic [31:0] read_value;
+
+    function bit cfg_at(int e);
+      return cfg_edge ^ ((e - now) & 1);
+    endfunction
+
+    function int read_waits(request_t request);
+      int mode;
+      int failed;
+      int status [8];
+      int position;
+      word_t result;
+      if (request.mirror)
+        return 0;
+      mode = board.decode_mode(request.mirror, request.chan, request.region, failed);
+      for (int c = 0; c < 8; c++)
+        lcp_code::decode(mode, failed, request.word[c], result, status[c], position);
+      return board.slots_waiting(mode, status);
+    endfunction
+
+    function int case_delay(request_t request);
+      return request.mirror ? request.delay[request.chan] : request.delay[0];
+    endfunction
+
+    // the two slots of a mirrored read, each with its own counts and capture
+    function void mirrored_events(request_t request, logic [6:0] tag, int arrival);
+      int mode;
+      int failed;
+      int status;
+      int position;
+      word_t result;
+      log_event_t entry;
+      mode = board.decode_mode(request.mirror, request.chan, request.region, failed);
+      for (int h = 0; h < 2; h++) begin
+        entry.arrival = arrival + h;
+        entry.at = entry.arrival + SLOT_EDGE;
+        entry.tag = tag;
+        entry.corrected = 0;
+        entry.uncorrectable = 0;
+        entry.mismatch = 0;
+        entry.capture = 0;
+        entry.first_error = 0;
+        entry.host_edge = h == 1;
+        for (int c = 4 * h; c < 4 * h + 4; c++) begin
+          lcp_code::decode(mode, failed, request.word[c], result, status, position);
+          if (status == CORRECTED)
+            entry.corrected++;
+          if (status == UNCORRECTABLE)
+            entry.uncorrectable++;
+          if (status != CLEAN && !entry.capture)
+            entry.first_error = {3'b0, 5'(position), 1'b0, 3'(c), request.region, 1'b0, tag, 2'b0,
+                                 status == UNCORRECTABLE, 1'b1};
+          if (status != CLEAN)
+            entry.capture = 1;
+        end
+        case_events.push_back(entry);
+      end
+    endfunction
+
+    // edges from the start of an access at the master to the edge that raises axi_bvalid or
+    // axi_rvalid for it
+    task measure_lag(logic [11:0] address, bit write);
+      axi_op op;
+      wait_idle(400, "traffic before a timed access");
+      op = write ? axi_op::write_op(address, $urandom(), 4'hf) : axi_op::read_op(address);
+      axi.submit(op);
+      wait_op(op, AXI_LIMIT);
+      if (write && op.write_response !== 2'd0)
+        fail("axi write response", $sformatf("timed write to 0x%03h answered %0d", address, op.write_response));
+      if (!write && op.read_response !== 2'd0)
+        fail("axi read response", $sformatf("timed read of 0x%03h answered %0d", address, op.read_response));
+      if (write)
+        write_lag = bvalid_raised - op.start_edge;
+      else
+        read_lag = rvalid_raised - op.start_edge;
+    endtask
+
+    // Issues case_reads back to back and a write to address (or a read of it), so that
+    // axi_bvalid (or axi_rvalid) rises for it at the edge that counts slot (or with slot -1 the
+    // mismatch) of read target, moved by shift edges. The events of the reads are left in
+    // case_events, and a read's value in read_value.
+    task placed_access(logic [11:0] address, bit write, int target, int slot, int shift, output int access_edge);
+      axi_op op;
+      int lag;
+      int offset;
+      int accept;
       int start;
-      int read_id;
-      int clear_won;
-      string listing;
+      int first_id;
+      int count;
+      int k;
+      bit issued;
+      bit submitted;
+      log_event_t entry;
+
+      // the target's edge, counted from the first acceptance
+      if (slot < 0)
+        offset = target + MISMATCH_EDGE;
+      else
+        offset = target + case_delay(case_reads[target]) + slot + SLOT_EDGE + (read_waits(case_reads[target]) > 0);
+      offset += shift;
+      lag = write ? write_lag : read_lag;
+
+      // The master starts a write at a cfg_clk edge, and a request is accepted two edges after
+      // it is queued.
+      accept = now + 3;
+      if (!cfg_at(accept + offset))
+        accept++;
+      while (accept + offset - lag <= now + 1)
+        accept += 2;
+      access_edge = accept + offset;
+      start = access_edge - lag;
+      first_id = board.next_read_id;
+      count = case_reads.size();
+      issued = 0;
+      submitted = 0;
+      while (!(issued && submitted)) begin
+        if (!issued && now == accept - 2) begin
+          foreach (case_reads[i])
+            issue(case_reads[i]);
+          issued = 1;
+        end
+        if (!submitted && now == start - 1) begin
+          op = write ? axi_op::write_op(address, $urandom(), 4'hf) : axi_op::read_op(address);
+          axi.submit(op);
+          submitted = 1;
+        end
+        if (!(issued && submitted))
+          @(cycle);
+      end
+      wait_reads(board.reads_accepted + count - (board.next_read_id - first_id), 2 * count + 8,
+                 "reads of a timed case");
+      for (int i = 0; i < count; i++) begin
+        k = board.read_accept_edges[board.read_accept_edges.size() - count + i];
+        if (k != accept + i)
+          fail("bench case", $sformatf("read %0d of a timed case accepted at edge %0d, planned %0d", i, k, accept + i));
+      end
+
+      // events by the edge that counts them
+      case_events.delete();
+      foreach (board.expected[i]) begin
+        k = board.expected[i].read_id - first_id;
+        if (k < 0 || k >= count)
+          continue;
+        if (case_reads[k].mirror) begin
+          mirrored_events(case_reads[k], board.expected[i].tag, accept + k + case_delay(case_reads[k]));
+          continue;
+        end
+        entry.arrival = accept + k + case_reads[k].delay[0] + board.expected[i].index;
+        entry.at = entry.arrival + SLOT_EDGE + (read_waits(case_reads[k]) > 0);
+        entry.tag = board.expected[i].tag;
+        entry.corrected = board.expected[i].corrected_low;
+        entry.uncorrectable = board.expected[i].uncorrectable_low;
+        entry.mismatch = 0;
+        entry.capture = board.expected[i].events > 0;
+        entry.first_error = board.expected[i].first_error;
+        entry.host_edge = 1;
+        case_events.push_back(entry);
+      end
+      for (int i = 0; i < count; i++)
+        if (board.reads.exists(first_id + i) && board.reads[first_id + i].mismatch) begin
+          entry.arrival = -1;
+          entry.at = accept + i + MISMATCH_EDGE;
+          entry.tag = 0;
+          entry.corrected = 0;
+          entry.uncorrectable = 0;
+          entry.mismatch = 1;
+          entry.capture = 0;
+          entry.first_error = 0;
+          entry.host_edge = 0;
+          case_events.push_back(entry);
+        end
+
+      wait_op(op, AXI_LIMIT);
+      if (write) begin
+        if (op.write_response !== 2'd0)
+          fail("axi write response", $sformatf("timed write to 0x%03h answered %0d", address, op.write_response));
+        if (bvalid_raised != access_edge)
+          fail("bench case", $sformatf("axi_bvalid raised at edge %0d for a write planned at edge %0d", bvalid_raised,
+                                       access_edge));
+      end else begin
+        if (op.read_response !== 2'd0)
+          fail("axi read response", $sformatf("timed read of 0x%03h answered %0d", address, op.read_response));
+        if (rvalid_raised != access_edge)
+          fail("bench case", $sformatf("axi_rvalid raised at edge %0d for a read planned at edge %0d", rvalid_raised,
+                                       access_edge));
+        read_value = op.read_data;
+      end
+      wait_idle(400, "reads of a timed case");
+
+      // with the host ready and nothing waiting, host_rd_valid rises for a line at its slot's edge
+      foreach (case_events[i]) begin
+        if (!case_events[i].host_edge)
+          continue;
+        k = board.tag_shown[case_events[i].tag] - 1 - case_events[i].arrival;
+        if (board.tag_arrival[case_events[i].tag] != case_events[i].arrival)
+          fail("bench case", $sformatf("line %0d returned at edge %0d, planned %0d", case_events[i].tag,
+                                       board.tag_arrival[case_events[i].tag], case_events[i].arrival));
+        else if (k != case_events[i].at - case_events[i].arrival)
+          fail("error log timing", $sformatf("host_rd_valid rose for line %0d %0d edges after its half-burst, not %0d",
+                                             case_events[i].tag, k, case_events[i].at - case_events[i].arrival));
+      end
+    endtask
+
+    // a counter written at write_edge holds that edge's increment and every later one
+    function longint counter_after(int which, int write_edge);
+      longint total;
+      total = 0;
+      foreach (case_events[i])
+        if (case_events[i].at >= write_edge)
+          total += which == 0 ? case_events[i].corrected :
+                   (which == 1 ? case_events[i].uncorrectable : case_events[i].mismatch);
+      return total;
+    endfunction
+
+    // a capture at the edge of a FIRST_ERROR write stands, with bit 0 set
+    function logic [31:0] first_error_after(logic [31:0] held, int write_edge);
+      logic [31:0] value;
+      int low;
+      int high;
+      int found;
+      value = held;
+      low = write_edge;
+      high = write_edge;
+      foreach (case_events[i])
+        if (case_events[i].capture) begin
+          low = case_events[i].at < low ? case_events[i].at : low;
+          high = case_events[i].at > high ? case_events[i].at : high;
+        end
+      for (int e = low; e <= high; e++) begin
+        found = -1;
+        foreach (case_events[i])
+          if (case_events[i].capture && case_events[i].at == e)
+            found = i;
+        if (found >= 0 && (value[0] !== 1'b1 || e == write_edge))
+          value = case_events[found].first_error;
+        else if (e == write_edge)
+          value[0] = 1'b0;
+      end
+      return value;
+    endfunction
+
+    function string relative(int offset);
+      string text;
+      text = $sformatf("%0d", offset);
+      return offset > 0 ? {"+", text} : text;
+    endfunction
+
+    function string placement(int shift);
+      case (shift)
+        -1:      return "one edge before";
+        0:       return "at the edge of";
+        1:       return "one edge after";
+        default: return "two edges after";
+      endcase
+    endfunction
+
+    // the events of a case from the write, and the moves of the write that would explain a value
+    function string counter_detail(int which, int write_edge, logic [31:0] data);
+      string text;
+      string moves;
+      int amount;
+      text = "; counts at";
+      foreach (case_events[i]) begin
+        amount = which == 0 ? case_events[i].corrected :
+                 (which == 1 ? case_events[i].uncorrectable : case_events[i].mismatch);
+        if (amount > 0)
+          text = {text, $sformatf(" %s (%0d)", relative(case_events[i].at - write_edge), amount)};
+      end
+      text = {text, " edges from the write"};
+      moves = "";
+      for (int s = -3; s <= 3; s++)
+        if (s != 0 && counter_after(which, write_edge + s) == data)
+          moves = {moves, " ", relative(s)};
+      return moves == "" ? text : {text, ", and the value is that of a write moved by", moves};
+    endfunction
+
+    function string capture_detail(logic [31:0] held, int write_edge, logic [31:0] data);
+      string text;
+      string moves;
+      text = $sformatf(", held 0x%08h; captures at", held);
+      foreach (case_events[i])
+        if (case_events[i].capture)
+          text = {text, $sformatf(" %s (0x%08h)", relative(case_events[i].at - write_edge),
+                                  case_events[i].first_error)};
+      text = {text, " edges from the write"};
+      moves = "";
+      for (int s = -3; s <= 3; s++)
+        if (s != 0 && first_error_after(held, write_edge + s) === data)
+          moves = {moves, " ", relative(s)};
+      return moves == "" ? text : {text, ", and the value is that of a write moved by", moves};
+    endfunction
+
+    // which = 0 CORRECTED, 1 UNCORRECTABLE, 2 MISMATCH
+    task counter_write_case(int which, int target, int slot, int shift, string what);
+      logic [11:0] address;
+      logic [31:0] data;
+      longint expected;
+      int write_edge;
+      address = CORRECTED_ADDRESS + 12'(4 * which);
+      measure_lag(address, 1);
+      placed_access(address, 1, target, slot, shift, write_edge);
+      expected = counter_after(which, write_edge);
+      reg_read(address, data);
+      $display("bench: %s, written %s the count: %0d", what, placement(shift), data);
+      if (data != expected)
+        fail("error log counter write", $sformatf("%s, written %s the count: 0x%03h reads %0d, expected %0d%s", what,
+                                                  placement(shift), address, data, expected,
+                                                  counter_detail(which, write_edge, data)));
+
+      // the model goes on from the value read
+      case (which)
+        0: begin
+          board.corrected_low = data;
+          board.corrected_high = data;
+        end
+        1: begin
+          board.uncorrectable_low = data;
+          board.uncorrectable_high = data;
+        end
+        default: begin
+          board.mismatch_low = data;
+          board.mismatch_high = data;
+        end
+      endcase
+      board.clear_pending[which] = 0;
+      board.clear_done_edge[which] = write_edge;
+    endtask
+
+    task first_error_write_case(int target, int slot, int shift, string what);
+      logic [31:0] held;
+      logic [31:0] data;
+      logic [31:0] expected;
+      int write_edge;
+      measure_lag(FIRST_ERROR_ADDRESS, 1);
+      first_error_clear();
+      if (!board.first_kept_known)
+        give_up("bench case", "FIRST_ERROR not known before a timed clear");
+      held = board.first_kept;
+      placed_access(FIRST_ERROR_ADDRESS, 1, target, slot, shift, write_edge);
+      foreach (case_events[i])
+        if (case_events[i].capture && case_events[i].first_error[31:1] == held[31:1])
+          fail("bench case", $sformatf("%s: a capture has the fields already held", what));
+      expected = first_error_after(held, write_edge);
+      reg_read(FIRST_ERROR_ADDRESS, data);
+      $display("bench: %s, cleared %s the capture: 0x%08h", what, placement(shift), data);
+      if (data !== expected)
+        fail("first error clear", $sformatf("%s, cleared %s the capture: FIRST_ERROR 0x%08h, expected 0x%08h%s", what,
+                                            placement(shift), data, expected,
+                                            capture_detail(held, write_edge, data)));
+
+      // the model goes on from the value read
+      board.first_kept_known = 1;
+      board.first_kept = data & 32'hffff_fffe;
+      board.first_state = data[0] ? 1 : 0;
+      board.first_value = data;
+      board.first_mask = 32'hffff_ffff;
+      board.first_arrival = now;
+    endtask
+
+    // a lockstep read of a normal region, codeword c corrected for kinds[c] = 1 and
+    // uncorrectable for 2
+    function request_t case_read(int delay, int kinds [8]);
+      request_t request;
+      request = board.read_request(0, 0, board.normal_region());
+      for (int c = 0; c < 8; c++)
+        if (kinds[c] > 0)
+          board.spoil(request, c, kinds[c]);
+      request.delay[0] = delay;
+      request.delay[1] = delay;
+      return request;
+    endfunction
+
+    task counter_timing(int shift);
+      // CORRECTED: two reads counted at four edges in a row, 1, 2, 1 and 2 codewords
+      case_reads.delete();
+      case_reads.push_back(case_read(CASE_DELAY, '{1, 0, 0, 0, 0, 1, 1, 0}));
+      case_reads.push_back(case_read(CASE_DELAY + 1, '{0, 0, 1, 0, 1, 0, 0, 1}));
+      counter_write_case(0, 0, 1, shift, "CORRECTED, step of two");
+
+      // CORRECTED: a slot of four, which waits for the correction units, then 1 and 2 codewords
+      case_reads.delete();
+      case_reads.push_back(case_read(CASE_DELAY, '{1, 1, 1, 1, 0, 0, 1, 0}));
+      case_reads.push_back(case_read(CASE_DELAY + 8, '{0, 1, 0, 1, 0, 0, 0, 0}));
+      counter_write_case(0, 0, 0, shift, "CORRECTED, step of four");
+
+      // UNCORRECTABLE: as the first CORRECTED case
+      case_reads.delete();
+      case_reads.push_back(case_read(CASE_DELAY, '{0, 2, 0, 0, 2, 0, 0, 2}));
+      case_reads.push_back(case_read(CASE_DELAY + 1, '{0, 0, 2, 0, 0, 2, 2, 0}));
+      counter_write_case(1, 0, 1, shift, "UNCORRECTABLE, step of two");
+
+      // UNCORRECTABLE: as the second CORRECTED case
+      case_reads.delete();
+      case_reads.push_back(case_read(CASE_DELAY, '{2, 2, 2, 2, 0, 0, 2, 0}));
+      case_reads.push_back(case_read(CASE_DELAY + 8, '{0, 2, 0, 2, 0, 0, 0, 0}));
+      counter_write_case(1, 0, 0, shift, "UNCORRECTABLE, step of four");
+
+      // MISMATCH: four lockstep reads of a mirrored region accepted back to back
+      case_reads.delete();
+      for (int k = 0; k < 4; k++)
+        case_reads.push_back(board.read_request(0, 0, REGION_MIRROR_0));
+      foreach (case_reads[k]) begin
+        case_reads[k].delay[0] = CASE_DELAY + k;
+        case_reads[k].delay[1] = CASE_DELAY + k;
+      end
+      counter_write_case(2, 1, -1, shift, "MISMATCH, step of one");
+    endtask
+
+    // CORRECTED read placed against the 2 of the first CORRECTED case
+    task read_timing(int shift);
+      longint base;
+      longint expected;
+      int read_edge;
+      string detail;
+      wait_idle(400, "traffic before a timed read");
+      if (board.corrected_low != board.corrected_high)
+        give_up("bench case", "CORRECTED not known before a timed read");
+      base = board.corrected_low;
+      measure_lag(CORRECTED_ADDRESS, 0);
+      case_reads.delete();
+      case_reads.push_back(case_read(CASE_DELAY, '{1, 0, 0, 0, 0, 1, 1, 0}));
+      case_reads.push_back(case_read(CASE_DELAY + 1, '{0, 0, 1, 0, 1, 0, 0, 1}));
+      placed_access(CORRECTED_ADDRESS, 0, 0, 1, shift, read_edge);
+      expected = base + counted_before(read_edge);
+      $display("bench: CORRECTED, step of two, read %s the count: %0d", placement(shift), read_value);
+      if (read_value != expected) begin
+        detail = $sformatf("; %0d before the case, counts at", base);
+        foreach (case_events[i])
+          if (case_events[i].corrected > 0)
+            detail = {detail, $sformatf(" %s (%0d)", relative(case_events[i].at - read_edge),
+                                        case_events[i].corrected)};
+        detail = {detail, " edges from the edge that raised axi_rvalid"};
+        for (int s = -3; s <= 3; s++)
+          if (s != 0 && base + counted_before(read_edge + s) == read_value)
+            detail = {detail, $sformatf(", the value of a read moved by %s", relative(s))};
+        fail("error log read sampling", $sformatf("CORRECTED, step of two, read %s the count: %0d, expected %0d%s",
+                                                  placement(shift), read_value, expected, detail));
+      end
+    endtask
+
+    function longint counted_before(int read_edge);
+      longint total;
+      total = 0;
+      foreach (case_events[i])
+        if (case_events[i].at < read_edge)
+          total += case_events[i].corrected;
+      return total;
+    endfunction
+
+    function request_t mirrored_case_read(int delay, int kinds [8]);
+      request_t request;
+      bit chan;
+      chan = $urandom_range(0, 1);
+      request = board.read_request(1, chan, board.mirrored_region(chan));
+      for (int c = 0; c < 8; c++)
+        if (kinds[c] > 0)
+          board.spoil(request, c, kinds[c]);
+      request.delay[0] = delay;
+      request.delay[1] = delay;
+      return request;
+    endfunction
+
+    // both half-lines of one mirrored read with events, written at the edge of each
+    task mirrored_timing();
+      int kinds [8];
+      for (int half = 0; half < 2; half++) begin
+        case_reads.delete();
+        case_reads.push_back(mirrored_case_read(CASE_DELAY, '{1, 0, 1, 0, 1, 1, 0, 1}));
+        counter_write_case(0, 0, half, 0, half ? "CORRECTED, mirrored, second half-line" :
+                                                 "CORRECTED, mirrored, first half-line");
+      end
+      for (int half = 0; half < 2; half++) begin
+        kinds = '{0, 0, 0, 0, 0, 0, 0, 0};
+        kinds[$urandom_range(0, 3)] = $urandom_range(1, 2);
+        kinds[$urandom_range(4, 7)] = $urandom_range(1, 2);
+        case_reads.delete();
+        case_reads.push_back(mirrored_case_read(CASE_DELAY, kinds));
+        first_error_write_case(0, half, 0, half ? "FIRST_ERROR, mirrored, second half-line" :
+                                                  "FIRST_ERROR, mirrored, first half-line");
+      end
+    endtask
+
+    // Three lockstep reads with tags out of sequence, the second also to a mirrored region. Each
+    // tag is out of sequence whether the sequence goes on from the expected lines or from the
+    // tag given.
+    task sequence_timing(int target, int shift);
+      int offsets [3] = '{3, 66, 36};
+      case_reads.delete();
+      case_reads.push_back(board.read_request(0, 0, board.normal_region()));
+      case_reads.push_back(board.read_request(0, 0, REGION_MIRROR_0));
+      case_reads.push_back(board.read_request(0, 0, board.normal_region()));
+      foreach (case_reads[k]) begin
+        case_reads[k].tag_forced = 1;
+        case_reads[k].tag = 7'(planned_tag + offsets[k]);
+        case_reads[k].delay[0] = CASE_DELAY + k;
+        case_reads[k].delay[1] = CASE_DELAY + k;
+      end
+      counter_write_case(2, target, -1, shift, target ? "MISMATCH, tag out of sequence and region mismatch" :
+                                                        "MISMATCH, tag out of sequence");
+    endtask
+
+    task first_error_timing(int shift);
+      int lowest;
+      int kinds [8];
+
+      // captures at three edges in a row, one codeword each
+      kinds = '{0, 0, 0, 0, 0, 0, 0, 0};
+      kinds[$urandom_range(0, 3)] = 1;
+      kinds[$urandom_range(4, 7)] = 2;
+      case_reads.delete();
+      case_reads.push_back(case_read(CASE_DELAY, kinds));
+      case_reads.push_back(case_read(CASE_DELAY + 1, '{0, 0, 0, 1, 0, 0, 0, 0}));
+      first_error_write_case(0, 1, shift, "FIRST_ERROR, one codeword");
+
+      // the same with two codewords in the middle slot, of which the lower is captured
+      lowest = $urandom_range(4, 6);
+      kinds = '{0, 0, 0, 0, 0, 0, 0, 0};
+      kinds[$urandom_range(0, 3)] = 1;
+      kinds[lowest] = $urandom_range(1, 2);
+      kinds[$urandom_range(lowest + 1, 7)] = $urandom_range(1, 2);
+      case_reads.delete();
+      case_reads.push_back(case_read(CASE_DELAY, kinds));
+      case_reads.push_back(case_read(CASE_DELAY + 1, '{0, 2, 0, 0, 0, 0, 0, 0}));
+      first_error_write_case(0, 1, shift, "FIRST_ERROR, two codewords");
+
+      // three codewords of a slot that waits, then one in the next slot
+      case_reads.delete();
+      case_reads.push_back(case_read(CASE_DELAY, '{0, 1, 2, 1, 0, 0, 1, 0}));
+      first_error_write_case(0, 0, shift, "FIRST_ERROR, three codewords");
+    endtask
+
+    // Each write is placed against an event and one edge to either side. A FIRST_ERROR write
+    // also follows the last capture of its case by one edge, where a write that also acted an
+    // edge early would have let that capture stand.
+    task error_log_timing();
+      int kinds [8];
       board.host_ready_percent = 100;
       axi.stall_percent = 0;
       axi.skew_percent = 0;
-      clear_won = 0;
-      listing = "";
-      for (int k = 0; k < CLEAR_DELAYS; k++) begin
-        wait_idle(400, "traffic before a clear against a capture");
-        first_error_clear();
-        if (!board.first_kept_known)
-          give_up("bench case", "FIRST_ERROR not known before a clear against a capture");
-        kept = board.first_kept;
-        request = board.read_request(0, 0, board.normal_region());
-        board.add_error(request, $urandom_range(0, 3), $urandom_range(0, 19), board.nonzero());
-        request.delay[0] = CLEAR_FIRST_DELAY + k;
-        request.delay[1] = CLEAR_FIRST_DELAY + k;
-        request.isolated = 1;
+      for (int shift = -1; shift <= 1; shift++)
+        counter_timing(shift);
+      for (int shift = -1; shift <= 1; shift++)
+        read_timing(shift);
+      mirrored_timing();
+      for (int target = 0; target < 2; target++)
+        for (int shift = 0; shift <= 1; shift++)
+          sequence_timing(target, shift);
+      for (int shift = -1; shift <= 2; shift++)
+        first_error_timing(shift);
 
-        // the AXI master works on every other core cycle, so each case starts on the same parity
-        while (now % 2 != 0)
-          @(cycle);
-        start = now;
-        read_id = board.next_read_id;
-        issue(request);
-        wait_reads(board.reads_accepted + 1, 16, "read against a clear");
-        captured = 0;
-        foreach (board.expected[i])
-          if (board.expected[i].read_id == read_id && board.expected[i].events > 0)
-            captured = board.expected[i].first_error;
-        if (captured[31:1] == kept[31:1])
-          give_up("bench case", "the read against a clear would capture the fields already held");
-        while (now < start + CLEAR_OFFSET)
-          @(cycle);
-        reg_write(FIRST_ERROR_ADDRESS, $urandom());
-        wait_idle(400, "read against a clear");
-        reg_read(FIRST_ERROR_ADDRESS, data);
-
-        // 0 captured and then cleared, 1 the clear won, 2 cleared and then captured
-        if (data === {captured[31:1], 1'b0})
-          outcomes[k] = 0;
-        else if (data === kept)
-          outcomes[k] = 1;
-        else if (data === captured)
-          outcomes[k] = 2;
-        else begin
-          outcomes[k] = -1;
-          fail("first error clear", $sformatf("return delay %0d: FIRST_ERROR 0x%08h, expected 0x%08h, 0x%08h or 0x%08h",
-                                              CLEAR_FIRST_DELAY + k, data, {captured[31:1], 1'b0}, kept, captured));
-        end
-        if (outcomes[k] == 1)
-          clear_won++;
-        if (k > 0 && outcomes[k] >= 0 && outcomes[k] < outcomes[k - 1])
-          fail("first error clear", $sformatf("return delay %0d: a later capture came before the clear",
-                                              CLEAR_FIRST_DELAY + k));
-        listing = {listing, $sformatf("%0d", outcomes[k])};
-      end
-      $display("bench: FIRST_ERROR clear against a capture, delays %0d to %0d: %s", CLEAR_FIRST_DELAY,
-               CLEAR_FIRST_DELAY + CLEAR_DELAYS - 1, listing);
-      if (outcomes[0] != 0 || outcomes[CLEAR_DELAYS - 1] != 2)
-        fail("bench case", "the return delays do not bracket the clear");
-      if (clear_won != 1)
-        fail("first error clear", $sformatf("the clear won over a capture in %0d cases, expected exactly 1",
-                                            clear_won));
-
-      // a capture after the clear is taken again
+      // a capture after these clears is taken again
       first_error_clear();
-      request = board.read_request(0, 0, board.normal_region());
-      board.add_error(request, 2, $urandom_range(0, 19), board.nonzero());
-      first_error_single(request, "first error after a clear against a capture");
+      kinds = '{0, 0, 1, 0, 0, 0, 0, 0};
+      first_error_single(case_read(0, kinds), "first error after the timed clears");
     endtask
+
+    // CORRECTED after a write cut by cfg_rst_n: the value of no write, or of a restart at one edge
+    // of the write's window, which ends when the synchronized reset has reached the slave
+    task cut_counter_write(int offset);
+      axi_op op;
+      request_t request;
+      longint base;
+      longint total;
+      logic [31:0] data;
+      int first;
+      int last;
+      int counted;
+      bit allowed;
+      string outcome;
+      string detail;
+      wait_idle(400, "traffic before a cut counter write");
+      if (board.corrected_low != board.corrected_high)
+        give_up("bench case", "CORRECTED not known before a cut counter write");
+      base = board.corrected_low;
+      board.released_arrival.delete();
+      board.released_corrected.delete();
+      board.record_releases = 1;
+
+      // one or two corrected codewords in every slot, one slot an edge
+      for (int i = 0; i < 24; i++) begin
+        request = board.read_request(0, 0, board.normal_region());
+        for (int h = 0; h < 2; h++)
+          board.spoil_slot(request, h, $urandom_range(1, 2), 0);
+        request.delay[0] = 8;
+        request.delay[1] = 8;
+        issue(request);
+      end
+      cycles(24);
+
+      bvalid_raised = -1;
+      op = axi_op::write_op(CORRECTED_ADDRESS, $urandom(), 4'hf);
+      axi.submit(op);
+      wait_op_start(op);
+      first = op.start_edge + 1;
+      cycles(offset);
+      last = now + 5;
+      reset(0, 0, 1, offset % 2 ? 0.5 : (core_period - 0.03) / core_period);
+      wait_op(op, 800);
+      wait_idle(1000, "reads across a cut counter write");
+      board.record_releases = 0;
+      reg_read(CORRECTED_ADDRESS, data);
+
+      total = 0;
+      counted = 0;
+      foreach (board.released_arrival[i]) begin
+        total += board.released_corrected[i];
+        if (board.released_arrival[i] + SLOT_EDGE >= first && board.released_arrival[i] + SLOT_EDGE <= last)
+          counted++;
+      end
+      if (counted == 0)
+        fail("bench case", "no count in the window of a cut counter write");
+      if (!op.cut) begin
+        first = bvalid_raised;
+        last = bvalid_raised;
+        if (op.write_response !== 2'd0)
+          fail("axi write response", $sformatf("counter write across a cfg reset answered %0d", op.write_response));
+      end
+      allowed = op.cut && data == base + total;
+      detail = allowed ? "no write" : "";
+      for (int e = first; e <= last; e++)
+        if (!allowed && data == restart_value(e)) begin
+          allowed = 1;
+          detail = $sformatf("a restart %0d edges after the start", e - op.start_edge);
+        end
+      outcome = op.cut ? "cut" : "answered";
+      $display("bench: CORRECTED write with cfg_rst_n %0d cycles after its start, %s: %0d, %s", offset, outcome,
+               data, detail);
+      if (!allowed) begin
+        detail = op.cut ? $sformatf("%0d with no write, or a restart at edge %0d to %0d:", base + total, first, last) :
+                          $sformatf("a restart at edge %0d:", first);
+        for (int e = first; e <= last; e++)
+          detail = {detail, $sformatf(" %0d", restart_value(e))};
+        fail("counter write cut by cfg_rst_n",
+             $sformatf("CORRECTED with cfg_rst_n %0d cycles after the write's start: %0d, expected %s", offset, data,
+                       detail));
+      end
+
+      // the model goes on from the value read
+      board.corrected_low = data;
+      board.corrected_high = data;
+      board.clear_done_edge[0] = now;
+    endtask
+
+    function longint restart_value(int e);
+      longint total;
+      total = 0;
+      foreach (board.released_arrival[i])
+        if (board.released_arrival[i] + SLOT_EDGE >= e)
+          total += board.released_corrected[i];
+      return total;
+    endfunction
 
     // core resets in the cycles after a write's acceptance; the cut write is lost and the next
     // ones are driven whole
@@ -1807,7 +2407,7 @@ package lcp_tb_tests;
 
     task test_directed();
       start_run();
-      clear_against_capture();
+      error_log_timing();
       reset_in_write();
     endtask
 
