@@ -4,30 +4,24 @@ SHELL := bash
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
-include flow/eco1.mk
-include flow/eco2.mk
 
 SIGNOFF ?= signoff
 CI_BUILD = build/ci
 
-.PHONY: all ci function function-eco1 units checks final-checks model vectors signoff power-sources
+.PHONY: all ci function units checks final-checks model vectors signoff power-sources
 
-all: backend handoff eco1-backend eco1-handoff eco1-reference eco2-backend eco2-handoff
+all: backend handoff
 
 # testbench, coverage, mutants and the design description, judged by sign-off
 function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/lcp.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_BUILD)/function
 
-# the same on release 1.1's patched copy; the copy fails to build when a patch does not apply
-function-eco1: eco1-source
-	$(SIGNOFF) run signoff/lcp_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_BUILD)/function_eco1
-	BENCH_WORK=$(abspath $(ECO1_CHECKS))/error_log bash $(ECO1_SOURCE)/tb/run_error_log.sh
-
-# unit tests of the clock unit, the decoder and the reference model
+# unit tests of the clock unit, the decoder, the error log and the reference model
 units:
 	tests/clocks/run.sh
 	tests/units/run_decode.sh
+	BENCH_WORK=$(abspath $(CI_BUILD))/error_log tb/run_error_log.sh
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # floorplan, scan and cell-mix targets of the placed design, reset values, scan shift
@@ -38,13 +32,13 @@ checks: place
 	tests/scan/run.sh $(FLOW_PLACED_NETLIST)
 
 # The landing checks run side by side. Each step is pinned to cores of its own, with as many
-# threads, and writes its log to build/ci/logs. The function runs take four cores each, for
-# sign-off's -j 4. The flow takes seven through placement, then five for the early run, whose
-# nine timing runs fit there in two rounds, and two for the proofs and the checks of the placed
-# design. A step runs whatever the others gave. After a failed placement the early run ends
-# before the next step starts, because both would rebuild the layout.
+# threads, and writes its log to build/ci/logs. The function run takes four cores, for sign-off's
+# -j 4, and the unit tests four more. The flow takes seven through placement, then five for the
+# early run, whose nine timing runs fit there in two rounds, and two for the proof and the checks
+# of the placed design. A step runs whatever the others gave. After a failed placement the early
+# run ends before the next step starts, because both would rebuild the layout.
 CI_LOGS = $(CI_BUILD)/logs
-CI_STEPS = function eco1-source function-eco1 units place equiv eco1-reference-equiv early checks
+CI_STEPS = function units place equiv early checks
 
 # $(1) first core and $(2) count, wrapping round on a machine with fewer cores
 ci_cores = $$($(PYTHON) -c 'import os; cores = sorted(os.sched_getaffinity(0)); \
@@ -58,14 +52,12 @@ ci_step = { start=$$(date +%s); \
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@$(call ci_step,eco1-source,0,4); \
-	{ $(call ci_step,units,0,4); $(call ci_step,function,0,4); } & \
-	$(call ci_step,function-eco1,4,4) & \
+	@$(call ci_step,function,0,4) & \
+	$(call ci_step,units,4,4) & \
 	{ $(call ci_step,place,8,7,FLOW_THREADS=7); \
 	  $(call ci_step,early,8,5,FLOW_THREADS=5) & \
 	  grep -q '^0 ' $(CI_LOGS)/place.status || wait $$!; \
 	  $(call ci_step,equiv,13,2,FLOW_THREADS=2); \
-	  $(call ci_step,eco1-reference-equiv,13,2,FLOW_THREADS=2); \
 	  $(call ci_step,checks,13,2,FLOW_THREADS=2); \
 	  wait; } & \
 	wait
@@ -100,49 +92,22 @@ final-checks: backend
 	tests/clocks/run.sh
 
 # Checks that judge the routed design beside sign-off, each ending nonzero on a miss. All of
-# them run, and so do the three sign-off runs, which start first and run beside the checks,
-# so that one miss hides no other. Every view is built before either starts, and the checks
-# write only into folders of their own, which sign-off does not read.
+# them run, and so does sign-off, which starts first. Every view is built before either starts,
+# and the checks write only into folders of their own, which sign-off does not read. The two go
+# side by side only when the machine's free memory holds both at their measured peaks (flow
+# notes, section Sign-off run), else the checks follow sign-off.
 FINAL_SPEF = $(BACKEND_RESULTS)/6_final.spef
 RANDOM_START_JOBS ?= 4
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGURATIONS = lcp lcp_eco1 lcp_eco2
+SIGNOFF_MEMORY_GIB ?= 30
+CHECKS_MEMORY_GIB ?= 8
+export SIGNOFF SIGNOFF_JOBS SIGNOFF_ARGS SIGNOFF_MEMORY_GIB CHECKS_MEMORY_GIB RANDOM_START_JOBS PYTHON
 
-# every result from a clean checkout to GDS and the hand-off views, the sign-off command on the
-# three configurations side by side, and the own checks of each release
+# every result from a clean checkout to GDS and the hand-off views, then sign-off and the own checks
 signoff: all
-	@failed=""; \
-	mkdir -p build/signoff; \
-	for name in $(SIGNOFF_CONFIGURATIONS); do \
-	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$name \
-	    > build/signoff/$$name.log 2>&1 & \
-	  eval "pid_$$name=$$!"; \
-	done; \
-	$(MAKE) --no-print-directory -k final-checks || failed="$$failed final-checks"; \
-	$(PYTHON) flow/power_sources.py --check signoff/lcp.toml $(FINAL_DEF) || failed="$$failed power-sources"; \
-	RANDOM_START_JOBS=$(RANDOM_START_JOBS) BENCH_THREADS=1 tb/run_random_starts.sh || failed="$$failed random-starts"; \
-	tests/switch/run.sh $(FINAL_NETLIST) $(FINAL_SPEF) || failed="$$failed rate-switch"; \
-	$(MAKE) --no-print-directory eco1-final-checks || failed="$$failed eco1-final-checks"; \
-	$(MAKE) --no-print-directory eco1-equiv || failed="$$failed eco1-equiv"; \
-	$(MAKE) --no-print-directory eco1-reference-equiv || failed="$$failed eco1-reference-equiv"; \
-	$(MAKE) --no-print-directory eco1-reference-negative || failed="$$failed eco1-reference-negative"; \
-	BENCH_WORK=$(abspath $(ECO1_CHECKS))/error_log bash $(ECO1_SOURCE)/tb/run_error_log.sh || failed="$$failed eco1-error-log"; \
-	$(MAKE) --no-print-directory eco1-random-starts || failed="$$failed eco1-random-starts"; \
-	$(MAKE) --no-print-directory eco1-switch || failed="$$failed eco1-rate-switch"; \
-	$(MAKE) --no-print-directory eco2-final-checks || failed="$$failed eco2-final-checks"; \
-	$(MAKE) --no-print-directory eco2-pin-edges-negative || failed="$$failed eco2-pin-edges-negative"; \
-	$(MAKE) --no-print-directory eco2-notes-negative || failed="$$failed eco2-notes-negative"; \
-	$(MAKE) --no-print-directory eco2-switch || failed="$$failed eco2-rate-switch"; \
-	for name in $(SIGNOFF_CONFIGURATIONS); do \
-	  eval "pid=\$$pid_$$name"; \
-	  wait $$pid || failed="$$failed sign-off-$$name"; \
-	  tail -3 build/signoff/$$name.log; \
-	done; \
-	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+	FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) flow/signoff.sh
 
-# the feed points of the sign-off configurations, written again from the final DEFs
-power-sources: $(FINAL_DEF) eco1-backend eco2-backend
+# the feed points of the sign-off configuration, written again from the final DEF
+power-sources: $(FINAL_DEF)
 	$(PYTHON) flow/power_sources.py --update signoff/lcp.toml $(FINAL_DEF)
-	$(PYTHON) flow/power_sources.py --update signoff/lcp_eco1.toml $(ECO1_DEF)
-	$(PYTHON) flow/power_sources.py --update signoff/lcp_eco2.toml $(ECO2_DEF)

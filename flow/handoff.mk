@@ -70,11 +70,10 @@ HANDOFF_CONTEXTS = $(foreach model,$(HANDOFF_MODEL_NAMES),$(HANDOFF_REPORTS)/mod
 HANDOFF_VIEWS = $(HANDOFF)/lcp.gds $(HANDOFF)/lcp.lef $(HANDOFF)/lcp.v $(HANDOFF)/lcp.spef \
   $(HANDOFF_LIBERTY) $(HANDOFF_SDCS)
 
-.PHONY: handoff handoff-check handoff-notes-negative
+.PHONY: handoff handoff-check handoff-notes-negative pin-edges-negative
 
-# Releases 1.0 and 1.1 keep the notch pins 0.22 um inside the notch's edges, which release 1.2
-# corrects. Their views still run that check, and it must still fail on them.
-HANDOFF_LISTED_MISSES ?= pin_edges
+# checks of the view check that are known to fail on these views and must still fail there
+HANDOFF_LISTED_MISSES ?=
 
 HANDOFF_CHECK_VIEWS = $(PYTHON) tests/checks/handoff.py --views $(HANDOFF) --def $(HANDOFF_DEF) --top $(FLOW_TOP) \
   --top-layer $(HANDOFF_TOP_LAYER) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
@@ -198,3 +197,18 @@ handoff-notes-negative: $(HANDOFF_VIEWS) $(HANDOFF_READS) $(HANDOFF_CONTEXTS)
 	  $(HANDOFF_NEGATIVE_DIR)/check.txt
 	! grep -E '^ +($(call handoff_either,$(filter-out $(HANDOFF_TIMED_GROUPS),$(HANDOFF_GROUPS)))) (setup|hold):' \
 	  $(HANDOFF_NEGATIVE_DIR)/check.txt
+
+# The edge rule on a copy of the abstract whose notch pins stand 0.22 um inside the notch, as
+# releases 1.0 and 1.1 had them. The check must fail there on exactly the moved pins.
+HANDOFF_INSIDE = $(HANDOFF_WORK)/notch_inside
+pin-edges-negative: $(HANDOFF)/lcp.lef $(HANDOFF_DEF)
+	mkdir -p $(HANDOFF_INSIDE)
+	$(PYTHON) tests/checks/shift_pins.py --lef $(HANDOFF)/lcp.lef --out $(HANDOFF_INSIDE)/lcp.lef \
+	  --moved $(HANDOFF_INSIDE)/moved.txt --move 'sch_*' 0 -0.22 --move clk_a 0 -0.22 --move clk_b 0 -0.22 \
+	  --move scan_clk 0 -0.22 --move 'axi_*' -0.22 0
+	! $(PYTHON) tests/checks/pin_edges.py --lef $(HANDOFF_INSIDE)/lcp.lef --def $(HANDOFF_DEF) --top $(FLOW_TOP) \
+	  > $(HANDOFF_INSIDE)/pin_edges.txt
+	tail -1 $(HANDOFF_INSIDE)/pin_edges.txt
+	sed -n 's/^off edge: \([^ ]*\) .*/\1/p' $(HANDOFF_INSIDE)/pin_edges.txt | sort > $(HANDOFF_INSIDE)/named.txt
+	sort $(HANDOFF_INSIDE)/moved.txt | diff - $(HANDOFF_INSIDE)/named.txt \
+	  || { echo "the check names other pins than the moved ones"; exit 1; }
