@@ -202,8 +202,6 @@ proc free_track {pattern value floor supply shapes name layer vertical along hal
 
 # whether a point lies inside the die's outline or on its edge
 set outline [[$block getDieAreaPolygon] getPoints]
-set die_box [$block getDieArea]
-set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
 proc inside {outline x y} {
   set count [llength $outline]
   set crossings 0
@@ -220,14 +218,31 @@ proc inside {outline x y} {
   return [expr {$crossings % 2}]
 }
 
-# whether a box, grown by clear on every side, lies inside the outline; growth past the die's
-# outer edges is clipped, since only the notch counts as an obstruction there
-proc box_inside {outline die x y half_x half_y {clear 0}} {
-  lassign $die die_x1 die_y1 die_x2 die_y2
+# whether a box, grown by clear on every side, lies inside the outline; the growth is clipped
+# at the nearest edge lines of the L on each side of the box, the notch's as well as the
+# outer ones, so that a pin on any edge stands on that edge
+set edge_xs [lsort -integer -unique [lmap point $outline {lindex $point 0}]]
+set edge_ys [lsort -integer -unique [lmap point $outline {lindex $point 1}]]
+proc clip_range {lines low high} {
+  set below [lindex $lines 0]
+  set above [lindex $lines end]
+  foreach line $lines {
+    if {$line <= $low} {
+      set below $line
+    }
+    if {$line >= $high && $line < $above} {
+      set above $line
+    }
+  }
+  return [list $below $above]
+}
+proc box_inside {outline edge_xs edge_ys x y half_x half_y {clear 0}} {
+  lassign [clip_range $edge_xs [expr {$x - $half_x}] [expr {$x + $half_x}]] clip_x1 clip_x2
+  lassign [clip_range $edge_ys [expr {$y - $half_y}] [expr {$y + $half_y}]] clip_y1 clip_y2
   foreach dx [list [expr {-$half_x - $clear}] [expr {$half_x + $clear}]] {
     foreach dy [list [expr {-$half_y - $clear}] [expr {$half_y + $clear}]] {
-      set corner_x [expr {max($die_x1, min($die_x2, $x + $dx))}]
-      set corner_y [expr {max($die_y1, min($die_y2, $y + $dy))}]
+      set corner_x [expr {max($clip_x1, min($clip_x2, $x + $dx))}]
+      set corner_y [expr {max($clip_y1, min($clip_y2, $y + $dy))}]
       if {![inside $outline $corner_x $corner_y]} {
         return 0
       }
@@ -237,9 +252,9 @@ proc box_inside {outline die x y half_x half_y {clear 0}} {
 }
 
 # Ports go onto their tracks along the edge, and into the die across it: a pin that straddles
-# the edge ends outside the die, where the router cannot reach it. On the notch's edges the
-# router counts the notch as a wide obstruction, so pins there keep its wide-metal spacing and
-# one pitch more, which leaves the ends of their wires room as well.
+# the edge ends outside the die, where the router cannot reach it. Each pin keeps the wide-metal
+# spacing and one pitch more from the outline along its edge, which leaves the ends of its wire
+# room near the inner corner.
 set reach [expr {5 * $micron}]
 set moved_ports 0
 
@@ -305,10 +320,10 @@ foreach item $ordered {
         set steps [list [list $half_x 0] [list -$half_x 0] [list [expr {$half_x + $clear}] 0] \
           [list [expr {-$half_x - $clear}] 0] [list $clear 0] [list -$clear 0]]
       }
-      if {![box_inside $outline $die $new_x $new_y $half_x $half_y $clear]} {
+      if {![box_inside $outline $edge_xs $edge_ys $new_x $new_y $half_x $half_y $clear]} {
         foreach step $steps {
           lassign $step dx dy
-          if {[box_inside $outline $die [expr {$new_x + $dx}] [expr {$new_y + $dy}] $half_x $half_y $clear]} {
+          if {[box_inside $outline $edge_xs $edge_ys [expr {$new_x + $dx}] [expr {$new_y + $dy}] $half_x $half_y $clear]} {
             set new_x [expr {$new_x + $dx}]
             set new_y [expr {$new_y + $dy}]
             break
