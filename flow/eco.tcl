@@ -74,6 +74,7 @@ dict for {name value} $before {
 }
 puts $report "nets_routed_again - [llength $touched]"
 puts $report "router_markers - $markers"
+puts $report "port_notch_markers - [dict get [route_markers $drc_report] notch]"
 puts $report "antenna_violations - $antennas"
 close $report
 

@@ -1,3 +1,4 @@
+source $::env(FLOW_ROOT)/flow/route_markers.tcl
 # parasitics of the routed wires, kept under one name for every scene
 proc eco_extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -147,13 +148,7 @@ proc eco_markers {report} {
   if {![file exists $report]} {
     error "eco: no router report $report"
   }
-  set count 0
-  set text [open $report]
-  while {[gets $text line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    }
-  }
-  close $text
-  return $count
+  set markers [route_markers $report]
+  puts "eco: [dict get $markers other] router markers, and [dict get $markers notch] between a port and the notch"
+  return [dict get $markers other]
 }
