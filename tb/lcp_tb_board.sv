@@ -91,6 +91,7 @@ package lcp_tb_board;
     // host read side
     expect_line_t      expected [$];
     int                host_stall_until;
+    bit                host_drops [int];
     int                host_ready_percent;
     int                host_ready_period;
     bit                host_scripted;
@@ -543,7 +544,7 @@ package lcp_tb_board;
         return (n >= host_window_from && n < host_window_to) || n >= host_release;
       if (host_reactive)
         return host_waiting;
-      if (n < host_stall_until || n % host_ready_period != 0)
+      if (n < host_stall_until || host_drops.exists(n) || n % host_ready_period != 0)
         return 0;
       return $urandom_range(1, 100) <= host_ready_percent;
     endfunction

@@ -7,6 +7,11 @@ package lcp_tb_log;
     static int failure_limit = 20;
     static int macro_reads = 0;
 
+    // port edges of the reorder macros, counted by their bound monitors
+    static int reorder_macros = 0;
+    static int reorder_writes [8];
+    static int reorder_reads [8];
+
     static function void fail(string check, string detail);
       failures++;
       $display("BENCH FAIL at %0.3f ns, %s: %s", $realtime / 1ns, check, detail);

@@ -65,3 +65,27 @@ bind lcp_sram_1p_256x32 lcp_tb_macro_check #(.ADDRESS_BITS(8), .WIDTH(32)) u_sha
   .write_address (address),
   .write_data    (write_data)
 );
+
+// The reorder macros' own enables are tied high, so every edge of a gated port clock is an
+// access. Each instance takes the next slot of the counters at time zero.
+module lcp_tb_macro_count (
+  input logic rclk,
+  input logic wclk
+);
+
+  import lcp_tb_log::*;
+
+  int slot;
+
+  initial
+    slot = lcp_log::reorder_macros++;
+
+  always @(posedge wclk)
+    lcp_log::reorder_writes[slot]++;
+
+  always @(posedge rclk)
+    lcp_log::reorder_reads[slot]++;
+
+endmodule
+
+bind fakeregfile_128x64 lcp_tb_macro_count u_count (.*);

@@ -412,14 +412,32 @@ package lcp_tb_tests;
       end
     endtask
 
-    task check_throughput(int group, int reads, real per_read, string what);
+    // cycles in which the bench held host_rd_ready low are taken out of the span
+    task check_throughput(int group, int reads, real per_read, string what, int stalls = 0);
       int lines;
       int span;
       board.group_figures(group, lines, span);
-      $display("bench: %s, %0d lines in %0d cycles", what, lines, span);
-      if (span > per_read * reads)
-        fail(what, $sformatf("%0d reads took %0d cycles at the host, more than %0.1f a read", reads, span, per_read));
+      if (stalls > 0)
+        $display("bench: %s, %0d lines in %0d cycles, %0d of them stalled", what, lines, span, stalls);
+      else
+        $display("bench: %s, %0d lines in %0d cycles", what, lines, span);
+      if (span - stalls > per_read * reads)
+        fail(what, $sformatf("%0d reads took %0d cycles at the host, more than %0.1f a read", reads, span - stalls,
+                             per_read));
     endtask
+
+    // a lockstep read of the sustained phases, one codeword in 32 with a single-symbol error
+    function request_t workload_read(int group, int error_offset, inout int codeword);
+      request_t request;
+      request = board.read_request(0, 0, board.normal_region());
+      request.group = group;
+      for (int c = 0; c < 8; c++) begin
+        if (codeword % 32 == error_offset)
+          board.add_error(request, c, $urandom_range(0, 19), board.nonzero());
+        codeword++;
+      end
+      return request;
+    endfunction
 
     task test_workload();
       request_t request;
@@ -432,6 +450,15 @@ package lcp_tb_tests;
       int other;
       realtime offered;
       realtime finished;
+      int waited;
+      int stall_edge;
+      int stalls;
+      int taken_before;
+      int stored;
+      int least_written;
+      int least_read;
+      int macro_writes [8];
+      int macro_reads [8];
       start_run();
       board.phy.fixed_delay[0] = $urandom_range(8, 40);
       do
@@ -443,16 +470,8 @@ package lcp_tb_tests;
       // one codeword in 32 with a single-symbol error
       error_offset = $urandom_range(0, 31);
       codeword = 0;
-      for (int i = 0; i < 1000; i++) begin
-        request = board.read_request(0, 0, board.normal_region());
-        request.group = 1;
-        for (int c = 0; c < 8; c++) begin
-          if (codeword % 32 == error_offset)
-            board.add_error(request, c, $urandom_range(0, 19), board.nonzero());
-          codeword++;
-        end
-        issue(request);
-      end
+      for (int i = 0; i < 1000; i++)
+        issue(workload_read(1, error_offset, codeword));
       wait_idle(4000, "workload");
       board.group_figures(1, lines, span);
       if (lines != 2000)
@@ -523,16 +542,8 @@ package lcp_tb_tests;
       codeword = 0;
       for (int first = 0; first < 1000; first += 16) begin
         window.delete();
-        for (int i = first; i < first + 16 && i < 1000; i++) begin
-          request = board.read_request(0, 0, board.normal_region());
-          request.group = 2;
-          for (int c = 0; c < 8; c++) begin
-            if (codeword % 32 == error_offset)
-              board.add_error(request, c, $urandom_range(0, 19), board.nonzero());
-            codeword++;
-          end
-          window.push_back(request);
-        end
+        for (int i = first; i < first + 16 && i < 1000; i++)
+          window.push_back(workload_read(2, error_offset, codeword));
         for (int k = window.size() - 1; k > 0; k--) begin
           other = $urandom_range(0, k);
           request = window[k];
@@ -551,6 +562,61 @@ package lcp_tb_tests;
       $display("FIGURE cycles_per_read_reordered %0.3f", span / 1000.0);
       $display("FIGURE reorder_start_ns %0.3f", offered / 1ns);
       $display("FIGURE reorder_end_ns %0.3f", finished / 1ns);
+
+      // The host drops ready for one cycle once the first lines are out. The head then stays
+      // one line behind the arrivals, so each later line is written into the reorder macros and
+      // read from them, which the macros' port edges must show.
+      for (int m = 0; m < 8; m++) begin
+        macro_writes[m] = lcp_log::reorder_writes[m];
+        macro_reads[m] = lcp_log::reorder_reads[m];
+      end
+      codeword = 0;
+      for (int i = 0; i < 1000; i++)
+        issue(workload_read(3, error_offset, codeword));
+      waited = 0;
+      while (!board.group_lines.exists(3)) begin
+        @(cycle);
+        waited++;
+        if (waited > 400)
+          give_up("progress", "held workload: no line at the host after 400 cycles");
+      end
+      stall_edge = now + 2;
+      board.host_drops[stall_edge] = 1;
+      stalls = 1;
+      while (now < stall_edge)
+        @(cycle);
+      taken_before = board.lines_taken;
+      wait_idle(4000, "held workload");
+      board.group_figures(3, lines, span);
+      if (lines != 2000)
+        fail("held workload", $sformatf("%0d lines returned, expected 2000", lines));
+      check_throughput(3, 1000, 2.0, "held workload", stalls);
+
+      // the line shown at the stall, the one in the skid register and the one in the bypass
+      // register are the only lines after the stall that the macros do not hold
+      if (lcp_log::reorder_macros != 0) begin
+        stored = board.lines_taken - taken_before - 3;
+        least_written = stored + 1;
+        least_read = stored + 1;
+        for (int m = 0; m < 8; m++) begin
+          if (lcp_log::reorder_writes[m] - macro_writes[m] < least_written)
+            least_written = lcp_log::reorder_writes[m] - macro_writes[m];
+          if (lcp_log::reorder_reads[m] - macro_reads[m] < least_read)
+            least_read = lcp_log::reorder_reads[m] - macro_reads[m];
+        end
+        $display("bench: held workload, %0d lines after the stall, least writes %0d and reads %0d of a reorder macro",
+                 stored, least_written, least_read);
+        if (lcp_log::reorder_macros != 8 || least_written < stored || least_read < stored)
+          fail("held workload", $sformatf({"%0d lines after the stall, but a reorder macro took %0d writes and %0d ",
+                                           "reads (%0d macros counted)"}, stored, least_written, least_read,
+                                          lcp_log::reorder_macros));
+      end else
+        $display("bench: held workload, reorder macros not counted without their monitors");
+
+      board.group_times(3, offered, finished);
+      $display("FIGURE cycles_per_read_held %0.3f", (span - stalls) / 1000.0);
+      $display("FIGURE held_start_ns %0.3f", offered / 1ns);
+      $display("FIGURE held_end_ns %0.3f", finished / 1ns);
     endtask
 
     // one corrected and one uncorrectable codeword
