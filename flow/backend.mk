@@ -31,7 +31,7 @@ BACKEND_KEY_CTS := $(call stage_key,$(BACKEND_KEYS)/cts.key,$(FLOW_SDC) $(FLOW_D
   $(BACKEND_COMMON) flow/pdn.tcl flow/snap_tracks.tcl flow/cts_pre.tcl flow/cts.tcl $(BACKEND_CONSTRAINT_FILES) \
   $(if $(filter $(FLOW_ORFS_RESULTS),$(BACKEND_PLACED)),$(FLOW_KEY_LAYOUT)))
 BACKEND_KEY_GRT := $(call stage_key,$(BACKEND_KEYS)/grt.key,,flow/grt_pre.tcl $(BACKEND_KEY_CTS))
-BACKEND_KEY_ROUTE := $(call stage_key,$(BACKEND_KEYS)/route.key,,flow/drt_post.tcl $(BACKEND_KEY_GRT))
+BACKEND_KEY_ROUTE := $(call stage_key,$(BACKEND_KEYS)/route.key,,flow/drt_post.tcl flow/route_markers.tcl $(BACKEND_KEY_GRT))
 BACKEND_KEY_IDEAL := $(call stage_key,$(BACKEND_KEYS)/ideal.key,,$(BACKEND_CONSTRAINT_FILES))
 BACKEND_KEY_ECO := $(call stage_key,$(BACKEND_KEYS)/eco.key,,flow/eco.tcl flow/eco_timing.tcl flow/route_markers.tcl \
   $(FLOW_CONSTRAINTS) $(BACKEND_KEY_ROUTE))
