@@ -1,6 +1,67 @@
 Gibbsite-LCP releases
 =====================
 
+Release 1.1 is the shipping block. Trunk is release 2.0, which is not yet
+signed off.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new implementation of release 1.2's function. The error log
+change of release 1.1 is part of the RTL and the testbench, and the build
+applies no patch. The track step clips each pin's spacing box at the notch's
+edges as at the outer ones, so every notch pin stands on its edge from the
+first layout. The workload run has a third phase, in which the host stalls for
+one cycle and every later line passes the reorder macros, and sign-off takes
+the power and drop from it (203.7 mW). The grid adds M5 straps over the ten
+return buffer macros, which brought the drop at that power from 3.21% to
+2.09% on VDD (run 014).
+
+Release 2.0 is not signed off. Only sign-off's power and ir checks have run on
+its layout, and the clean-checkout ``make signoff`` that would sign it off has
+not been run.
+
+Rebuilding releases 1.0 to 1.2
+------------------------------
+
+Main builds and signs off release 2.0 alone. Releases 1.0, 1.1 and 1.2 are
+built from commit 21f7721, whose make files, configurations and patch build
+all three. The sign-off configurations are ``signoff/lcp.toml`` (release 1.0),
+``signoff/lcp_eco1.toml`` (release 1.1) and ``signoff/lcp_eco2.toml`` (release
+1.2). From a clean checkout, with ``build/`` empty:
+
+.. code-block:: sh
+
+   git checkout 21f7721
+   make backend handoff                             # release 1.0
+   signoff run signoff/lcp.toml -j 4 --out build/signoff/lcp
+   make eco1-backend eco1-handoff eco1-reference    # release 1.1
+   signoff run signoff/lcp_eco1.toml -j 4 --out build/signoff/lcp_eco1
+   make eco2-backend eco2-handoff                   # release 1.2
+   signoff run signoff/lcp_eco2.toml -j 4 --out build/signoff/lcp_eco2
+
+``make signoff`` at that commit builds the three releases and runs the three
+sign-offs side by side with every own check. The three together came close to
+the machine's 47 GiB in run 013, so the sign-offs are better run one at a
+time, as above. At that commit ``make -n signoff`` runs the sign-off recipe
+rather than printing it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - last whole sign-off
+     - verdict
+   * - 1.0
+     - run 014, alone on run 013's build, at a checkout of 21f7721
+     - SIGNOFF PASS, 29 checks (setup +42.0 ps, hold +14.0 ps)
+   * - 1.1
+     - run 013, clean checkout of a9af92a
+     - SIGNOFF PASS, 29 checks
+   * - 1.2
+     - run 013, clean checkout of a9af92a
+     - SIGNOFF FAIL on the static drop (3.19% on VDD), pin order open as a tool row
+
 Release 1.2
 -----------
 
@@ -90,7 +151,7 @@ miss of the same check.
 Release 1.1
 -----------
 
-Release 1.1 is the shipping block. It is release 1.0 with one functional
+Release 1.1 is release 1.0 with one functional
 change to the error log: a write to a counter restarts it with the increment
 of its own edge, and a capture at the edge of a ``FIRST_ERROR`` write stands
 (*Gibbsite-LCP interface*, section Error log timing). It was made as an ECO on

@@ -733,7 +733,7 @@ build applies no patch.
    * - f98660a
      - release 1.1, as an ECO on release 1.0's database (patch in ``eco/``): a write to a counter restarts it with the increment of its edge, and a capture at the edge of a ``FIRST_ERROR`` write stands
      - software that read the error log and then cleared it lost the events of the clearing edge for good
-   * - (this commit)
+   * - f369664
      - release 1.1's patch folded into the RTL and the testbench, for release 2.0
      - release 1.1 was signed off in run 012 and its function ships, so a re-spin starts from it rather than from release 1.0
 

@@ -133,3 +133,12 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0
      - 0 (sign-off drc and routing; release 1.0's routing check rerun alone after an out-of-memory kill)
      - as run 011 (1.0, 1.1); 1.2: 0 cells changed, 132 nets rerouted
+   * - 014 release 2.0: trunk at release 1.2's function, held phase, return buffer straps (development layouts, power and ir only)
+     - 63daaf0
+     - GDS of two layouts, sign-off power and ir on both; no whole sign-off
+     - +31.2 (flow's report)
+     - 0
+     - +12.6 at FF (flow's report)
+     - 0
+     - 0 router markers that count, 264 port-to-notch markers
+     - 53,541 cells after synthesis
