@@ -100,7 +100,8 @@ split by ``flow/ir_split.py``:
 The macro clock pins took 53.9 mW in release 1.2's reordered phase, so the
 reorder macros' clocked internal power is about 42 mW of this total. The
 instance report's macro lines were not quoted here, and the power of the
-first and reordered phases was not run on trunk's layout.
+first and reordered phases was not run on trunk's layout in this run (run 015
+gives both).
 
 Drop before the change
 ----------------------
@@ -228,7 +229,8 @@ A whole sign-off of trunk's layout, the clean-checkout ``make signoff``, the
 hand-off views and their check, the own checks of the routed layout (clock
 tree, scan shift, four-state reset, random starts, rate switch) and the
 memory figure of the own checks. A clean-checkout run was started at c4fefde
-and stopped in synthesis, because it could not end within the session.
+and stopped in synthesis, because it could not end within the session. Run
+015 ran all of these from a clean checkout of d6582c5.
 
 .. image:: pictures/014-trunk-routed.png
    :width: 600

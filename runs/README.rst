@@ -142,3 +142,12 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0
      - 0 router markers that count, 264 port-to-notch markers
      - 53,541 cells after synthesis
+   * - 015 release 2.0: clean-checkout make signoff
+     - d6582c5
+     - GDS, hand-off views, whole sign-off and every own check
+     - +50.4 (sign-off)
+     - 0
+     - +11.8 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 53,541 cells after synthesis; layout identical to run 014's second
