@@ -6,6 +6,38 @@ memory controller. Six copies serve the six channel pairs. This note says what
 chip integration receives, how the block is placed and connected, and what it
 assumes of its neighbours and of the chip's supply grid.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new implementation of release 1.2's function. The error log
+change of release 1.1 is in the RTL, and the block is synthesized, placed,
+given its clock tree and routed again from it (*Gibbsite-LCP releases*,
+section Release 2.0). For the chip it is a new block: its netlist, placement,
+clock tree, hold buffers and parasitics are not those of release 1.2, so the
+chip's timing is run again with its views. Its outline, pin table, pin order,
+pin layers, modes, clocks and exceptions are those of release 1.2. Each of its
+2,490 signal pins has the same layer and rectangle in the abstract as in
+release 1.2's abstract of run 013, so every pin touches its edge, the notch's
+132 included, and the scheduler and the AXI master can meet the block by
+abutment. The supply pins are the same M7 straps, except that one VDD strap
+(x = 139.516 um) ends at y = 77.488 um in place of 77.252 um.
+
+Inside the block, M5 straps at 1.08 um pitch cross the ten return buffer
+macros (*Implementation flow*, section Power grid). The chip's M8 feed is
+unchanged (Supply and static drop, below).
+
+Against release 1.1's views of run 013, the worst slack of each port group at
+each mode and corner moved by -22.9 to +32.4 ps in setup and by -5.3 to
++4.7 ps in hold, and every one stays positive. The worst in setup is 64.6 ps
+(``sch_`` at ddr8000 and the slow corner) against release 1.1's 35.7 ps
+(``host_``), and the worst in hold 11.4 ps (``dfi0_`` at ddr8000 and the fast
+corner) against 11.8 ps (``axi_``). These figures come from the views of
+run 015 (``build/handoff/reports/read_*.txt``).
+
+Release 2.0 is signed off (run 015) and replaces release 1.1. Its workload
+power is 203.7 mW and its static drop 2.09% on VDD and 1.95% on VSS, both
+taken from the workload's held phase (Supply and static drop, below).
+
 Release 1.2
 -----------
 
@@ -20,7 +52,7 @@ so are its function and its modes. ``make eco2-handoff`` writes its views into
 positions of those 132 pins, 0.220 um (M4, M5) or 0.236 um (M6, M7) further
 out.
 
-Release 1.2 is not signed off, and release 1.1 ships. In run 013 sign-off
+Release 1.2 is not signed off; release 1.1 shipped until release 2.0. In run 013 sign-off
 found the block's static drop on VDD at 3.19% against 3% at release 1.2's
 workload power, which comes from reads that stream in every cycle, and its
 pin order check misreads the notch's wall (*Gibbsite-LCP releases*, section
@@ -89,7 +121,7 @@ stands, so the PLL wires enter there.
 
 The DFI pins follow the PHY's order by DQ, because the PHY is built of DQ
 slices, so each PHY abuts the block's south edge with straight wires. Each pin
-is 0.2 um long and touches its edge in release 1.2. In releases 1.0 and 1.1
+is 0.2 um long and touches its edge in releases 1.2 and 2.0. In releases 1.0 and 1.1
 the 132 pins on the notch's edges stand 0.220 to 0.236 um inside the edge,
 where a chip router reaches them through the open corridors that the abstract
 keeps, but an abutting wire does not. Signals use M1 to M7.
@@ -298,14 +330,32 @@ views with the specification's added macro power (3, 4 and 2 mW per 64x64,
 128x64 and 256x32 macro), so they are estimates. Releases 1.0 and 1.1 take
 them from the first phase of the testbench's workload, and release 1.2 from
 its second phase, whose reads the scheduler issues shuffled in windows of 16.
-Both phases stream lockstep reads at the full rate, and the tags follow the
-issue order in both, as the specification requires, so every line reaches
-the reorder buffer as its head and passes through the bypass register. The
-eight reorder macros then get no clock edge in either phase and draw only
-leakage, while the specification's 4 mW each is still added. A line goes
-into them only when it arrives before the line ahead of it has left, as when
-the host stalls or a mirrored read on one channel overtakes one on the other,
-and neither phase has such a case.
+In both phases every line reaches the reorder buffer as its head and passes
+through the bypass register, so the eight reorder macros get no clock edge
+and draw only leakage, while the specification's 4 mW each is still added.
+
+Release 2.0 takes them from the third, held phase: 1,000 lockstep reads at
+the full rate in which the host's ready falls for one cycle at the start, so
+that every later line is written into the reorder macros and read from them.
+It is the highest sustained activity that the block sees. For the chip's
+power budget, run 015 gives release 2.0's power in each phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload phase
+     - power
+   * - first: lockstep reads in tag order
+     - 125.7 mW
+   * - second: reads shuffled in windows of 16
+     - 161.9 mW
+   * - third: held, every reorder macro clocked
+     - 203.7 mW
+
+Of the held phase's 203.7 mW, 95.8 mW is the macros' clocked power from the
+kit's views and 64.0 mW the specification's added macro power. Inside the
+block, M5 straps cross the ten return buffer macros more densely than the
+rest of the core; the chip's M8 grid above is unchanged.
 
 Test
 ----

@@ -1,8 +1,8 @@
 Gibbsite-LCP releases
 =====================
 
-Release 1.1 is the shipping block. Trunk is release 2.0, which is not yet
-signed off.
+Release 2.0 is the shipping block, signed off from a clean checkout in run
+015. Release 1.1 shipped before it.
 
 Release 2.0
 -----------
@@ -17,9 +17,15 @@ the power and drop from it (203.7 mW). The grid adds M5 straps over the ten
 return buffer macros, which brought the drop at that power from 3.21% to
 2.09% on VDD (run 014).
 
-Release 2.0 is not signed off. Only sign-off's power and ir checks have run on
-its layout, and the clean-checkout ``make signoff`` that would sign it off has
-not been run.
+Release 2.0 is built and signed off by ``make signoff`` on main, from a
+clean checkout with ``build/`` empty. Its clean run at commit d6582c5 (run
+015) gave SIGNOFF PASS, 28 checks passed, with frozen, antenna, rebuilt, levels, faults and record not applicable, with every own check of the routed layout
+passing. Release 2.0 replaces release 1.1 as the shipping release.
+
+.. code-block:: sh
+
+   git checkout d6582c5
+   make signoff SIGNOFF_ARGS=--record
 
 Rebuilding releases 1.0 to 1.2
 ------------------------------
@@ -52,6 +58,9 @@ rather than printing it.
    * - release
      - last whole sign-off
      - verdict
+   * - 2.0
+     - run 015, clean checkout of d6582c5
+     - SIGNOFF PASS, 28 checks (setup +50.4 ps, hold +11.8 ps, 203.7 mW, drop 2.09% VDD and 1.95% VSS); record written, not compared
    * - 1.0
      - run 014, alone on run 013's build, at a checkout of 21f7721
      - SIGNOFF PASS, 29 checks (setup +42.0 ps, hold +14.0 ps)
@@ -75,7 +84,7 @@ timing models as a tested constraint, and release 1.2's power and drop come
 from a second phase of the workload run, in which the scheduler issues reads
 shuffled in windows of 16.
 
-Release 1.2 is not signed off, and release 1.1 stays the shipping block.
+Release 1.2 is not signed off, and release 1.1 stayed the shipping block until release 2.0.
 In a clean-checkout ``make signoff`` of commit a9af92a (run 013) every own
 check of the three layouts passed, and sign-off gave:
 
@@ -91,7 +100,7 @@ check of the three layouts passed, and sign-off gave:
    * - ``signoff/lcp_eco2.toml``, release 1.2
      - SIGNOFF FAIL on the static drop (3.19% on VDD), with pin order open as a tool row; with the drop listed, a whole run on the same build left only the two listed rows open and failed only the record check, whose checkout predated the commit of run 013's figures
 
-Two rows of ``signoff/pending`` hold release 1.2 open. Its power and drop
+Two rows of ``signoff/pending`` at commit 21f7721 hold release 1.2 open. Its power and drop
 come from the workload's reordered phase, in which reads stream in every
 cycle. At that power, 161.9 mW, the static drop on VDD is 3.19% against 3%,
 worst at channel 1's return buffer macros. The grid is release 1.1's and was

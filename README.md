@@ -10,44 +10,44 @@ block is one flat level, `lcp`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 about 54,000 cells and 19 SRAM macros, and runs in three modes on one layout:
 ddr8000 (1.0 GHz), ddr6400 (800 MHz) and scan shift.
 
-![trunk (release 2.0), routed, run 014, commit 63daaf0](runs/pictures/014-trunk-routed.png)
+![release 2.0, routed, run 015, commit d6582c5](runs/pictures/015-release-2-0-routed.png)
 
-Release 1.1 is the shipping layout and is signed off (runs 012 and 013). Its
-error log change (*Gibbsite-LCP interface*, section Error log timing) was
-made as an ECO on release 1.0's database. Release 1.2, which moved the notch
-pins onto the notch's edges by a metal-only ECO, is not signed off: its
-static drop on VDD is 3.19% at the workload's sustained power (run 013).
-Releases 1.0 to 1.2 rebuild and sign off from commit 21f7721, as
-[doc/release.rst](doc/release.rst) gives. Release 1.0's whole sign-off
-passed again alone on run 013's build at that commit (SIGNOFF PASS, 29
-checks, run 014).
+Release 2.0 is the shipping layout. It is signed off by a clean-checkout
+`make signoff` of commit d6582c5 (run 015): SIGNOFF PASS, 28 checks passed,
+with frozen, antenna, rebuilt, levels, faults and record not applicable, and
+every own check of the routed layout passed. Release 2.0 is a new
+implementation of release 1.2's function: the error log change of
+release 1.1 (*Gibbsite-LCP interface*, section Error log timing) is in `rtl/`
+and `tb/`, the track step puts every notch pin on its edge, the workload has a
+third, held phase in which every reorder macro is clocked, and the grid has M5
+straps over the return buffer macros. Sign-off takes its power and drop from
+that held phase, the block's highest sustained activity.
 
-Trunk is release 2.0, a new implementation of release 1.2's function: the
-error log change is in `rtl/` and `tb/`, the track step puts every notch pin
-on its edge, the workload has a third, held phase in which every reorder
-macro is clocked, and the grid has M5 straps over the return buffer macros.
-Release 2.0 is not signed off. Its layout has been routed, and only
-sign-off's power and ir checks have run on it (run 014). No whole sign-off,
-clean-checkout `make signoff`, hand-off view check or own check of the routed
-layout has been run on trunk yet. The table gives the targets against
-release 1.1 (run 013, commit a9af92a) and against trunk's development layout
-(run 014, commit 63daaf0).
+Releases 1.0, 1.1 and 1.2 rebuild and sign off from commit 21f7721, as
+[doc/release.rst](doc/release.rst) gives. Release 1.1 was signed off in
+runs 012 and 013 and shipped until release 2.0. Release 1.2 is not signed
+off: its static drop on VDD is 3.19% at its reordered phase's power (run 013).
+Release 1.0's whole sign-off passed again alone on run 013's build at commit
+21f7721 (SIGNOFF PASS, 29 checks, run 014).
 
-| target | limit | release 1.1 | trunk, release 2.0 | source |
+The table gives the targets for release 1.1 (run 013, commit a9af92a) and
+release 2.0 (run 015, commit d6582c5).
+
+| target | limit | release 1.1 | release 2.0 | source |
 |---|---|---|---|---|
-| setup at SS, all modes, extracted | no negative slack | +33.8 ps (release 1.0 +42.0) | +31.2 ps, flow's report | sign-off (1.1), flow (trunk) |
-| hold at SS and FF, all modes | no negative slack | +14.0 ps | +12.6 ps, flow's report | as above |
-| core_clk insertion, both rates | at most 350 ps | 304.7 ps | not run | project's clock check |
-| core_clk skew, both rates | at most 80 ps | 29.3 ps | not run | as above |
-| cfg_clk insertion | at most 420 ps | 288.1 ps | not run | as above |
+| setup at SS, all modes, extracted | no negative slack | +33.8 ps (release 1.0 +42.0) | +50.4 ps | sign-off |
+| hold at SS and FF, all modes | no negative slack | +14.0 ps | +11.8 ps | sign-off |
+| core_clk insertion, both rates | at most 350 ps | 304.7 ps | 312.4 ps | project's clock check |
+| core_clk skew, both rates | at most 80 ps | 29.3 ps | 42.7 ps | as above |
+| cfg_clk insertion | at most 420 ps | 288.1 ps | 281.0 ps | as above |
 | read latency, no contention | at most 13 cycles | 11, and 13 for a failed-device read | same | testbench workload |
 | sustained lockstep reads: in tag order, shuffled, held | 2.0 cycles a read | 2.000, 2.000, - | 2.000, 2.000, 2.000 | testbench workload |
-| rate switch, routed netlist: shortest phase, switch time | 450 ps, 8 cycles | 487.4 ps (SS), 495.5 ps (FF), 4.3 | not run | `tests/switch/run.sh` |
-| SLVT cells | at most 35% | 4.5% | not run | project's check |
-| workload power | none | 125.7 mW (first phase) | 203.7 mW (held phase) | sign-off |
+| rate switch, routed netlist: shortest phase, switch time | 450 ps, 8 cycles | 487.4 ps (SS), 495.5 ps (FF), 4.3 | 485.6 ps (SS), 494.7 ps (FF), 4.3 | `tests/switch/run.sh` |
+| SLVT cells | at most 35% | 4.5% | 3.2% | project's check |
+| workload power | none | 125.7 mW (first phase) | 203.7 mW (held phase); 125.7 first, 161.9 reordered | sign-off |
 | static IR drop | at most 3% per rail | 2.13% VDD, 1.86% VSS (first phase) | 2.09% VDD, 1.95% VSS (held phase) | sign-off |
-| DRC and LVS | clean | clean | not run | sign-off |
-| notch pins on their edges | every pin touches its edge | 132 stand 0.220 to 0.236 um inside | on their edges in the DEF; view check not run | project's check |
+| DRC and LVS | clean | clean | clean | sign-off |
+| notch pins on their edges | every pin touches its edge | 132 stand 0.220 to 0.236 um inside | every pin on its edge, view check passes | project's check |
 | cells after synthesis | about 50,000, ceiling 100,000 | 53,849 (release 1.0) | 53,541 | synthesis report |
 
 Paths through the SRAM macros are timed with the kit's typical-only views and
@@ -65,26 +65,19 @@ the error log change of release 1.1, and that change folded into trunk), all
 in the specification's freeze table; the self-checking testbench with its
 three workload phases, coverage, mutants and a random-start loop of every
 reset run; the flow from RTL to GDS with an ECO stage on the routed wires;
-releases 1.0 and 1.1 signed off, rebuildable from commit 21f7721; the held
-phase's drop under 3% on both rails on trunk's development layout (run 014).
+release 2.0 signed off from a clean checkout with every own check passing
+(run 015); releases 1.0 and 1.1 signed off, rebuildable from commit 21f7721.
 
-Open: release 2.0 is not signed off. Its whole sign-off, the clean-checkout
-`make signoff` that the release needs, its hand-off views and their check,
-and the own checks of its routed layout have not been run. The memory that
-the own checks need beside sign-off (`CHECKS_MEMORY_GIB`, 8 GiB) is an
-estimate, not a measurement. The router takes the notch as an obstruction
-and reports two markers for each notch pin; the flow counts them apart
-(run 014), and sign-off's routing check has not yet been run on such a
-layout of trunk. Release 1.2's drop (3.19%) stays its open row at commit
-21f7721. In sign-off's own bench run the held phase's reorder macro count is
-not made, because the counting monitors are bound in the project's bench
-files only. The chip's cfg_clk constraint was tested with this project's
-timer only. Sign-off's rtl check passes with about 319 of 42,300 compare
-points, the encoder and syndrome XOR trees, resting on random runs rather
-than proof. Setup slack stays about 8 ps below release 1.0's on the
-`CORRECTED` counter path. The abstract's L outline needs an OVERLAP layer
-that the kit's technology LEF does not define. The design is one flat level,
-so there is no hierarchy to time flat.
+Open: release 1.2's drop (3.19%) stays its open row at commit 21f7721. In
+sign-off's own bench run the held phase's reorder macro count is not made,
+because the counting monitors are bound in the project's bench files only.
+The chip's cfg_clk constraint was tested with this project's timer only.
+Sign-off's rtl check passes with 318 of 42,309 compare points, the encoder
+and syndrome XOR trees, resting on 20,000 random cycles rather than proof
+(run 015; 319 in release 1.0). The abstract's L outline needs an OVERLAP layer that the kit's technology
+LEF does not define. The macro power and the drop rest on the kit's
+typical-only views. The design is one flat level, so there is no hierarchy to
+time flat.
 
 ## Use
 
@@ -104,8 +97,8 @@ sign-off of `signoff/lcp.toml` and the project's own checks of the routed
 layout (floorplan and scan targets, SLVT share, reset values, scan shift, the
 feed points, the random-start loop of every reset run, the rate switch on the
 routed netlist, the unit tests and both negative view checks), side by side
-only when the free memory holds both. `make -n signoff` prints the steps
-only. `make model` runs the ordering models (outside CI). Stages are redone
+only when the free memory holds both (*Implementation flow*, section Sign-off
+run). `make -n signoff` prints the steps only. `make model` runs the ordering models (outside CI). Stages are redone
 only when the content of their inputs changes.
 
 The project needs the installed sign-off command `signoff`, which judges it,
