@@ -194,6 +194,7 @@ module lcp #(
   lcp_request u_request (
     .clk            (core_clk),
     .rst            (core_rst),
+    .test_enable    (scan_en),
     .sch_req_valid  (sch_req_valid),
     .sch_req_write  (sch_req_write),
     .sch_req_mirror (sch_req_mirror),
@@ -294,6 +295,7 @@ module lcp #(
   ) u_decode (
     .clk                 (core_clk),
     .rst                 (core_rst),
+    .test_enable         (scan_en),
     .slot_valid          (slot_valid),
     .slot_mirror         (slot_mirror),
     .slot_channel        (slot_channel),
@@ -321,6 +323,7 @@ module lcp #(
   lcp_write_path u_write_path (
     .clk           (core_clk),
     .rst           (core_rst),
+    .test_enable   (scan_en),
     .host_wr_valid (host_wr_valid),
     .host_wr_ready (write_ready),
     .host_wr_data  (host_wr_data),
@@ -335,6 +338,7 @@ module lcp #(
   lcp_reorder u_reorder (
     .clk            (core_clk),
     .rst            (core_rst),
+    .test_enable    (scan_en),
     .line_valid     (line_valid),
     .line_mirror    (line_mirror),
     .line_half      (line_half),

@@ -1,7 +1,10 @@
 module lcp_channel_lane
   import lcp_gf_pkg::*;
 (
-  input  logic        clk,
+  input  logic        clk_e4,
+  input  logic        clk_e5,
+  input  logic        clk_e6,
+  input  logic        clk_e7,
   input  logic        advance,
   input  logic        channel,
   input  logic [31:0] channel_syndrome,
@@ -16,7 +19,7 @@ module lcp_channel_lane
   logic [7:0] syndrome0_e4;
   logic [7:0] syndrome1_e4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_e4) begin
     if (advance) begin
       syndrome0_e4 <= channel ? channel_syndrome[23:16] : channel_syndrome[7:0];
       syndrome1_e4 <= channel ? channel_syndrome[31:24] : channel_syndrome[15:8];
@@ -26,7 +29,7 @@ module lcp_channel_lane
   logic [7:0] syndrome0_e5;
   logic [7:0] syndrome1_e5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_e5) begin
     syndrome0_e5 <= syndrome0_e4;
     syndrome1_e5 <= syndrome1_e4;
   end
@@ -49,7 +52,7 @@ module lcp_channel_lane
   logic       corrected_e6;
   logic       uncorrectable_e6;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_e6) begin
     location_e6 <= location_next;
     value_e6 <= syndrome0_e5;
     corrected_e6 <= |location_next;
@@ -67,7 +70,7 @@ module lcp_channel_lane
   logic [9:0] location_e7;
   logic [7:0] value_e7;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_e7) begin
     location_e7 <= location_e6;
     value_e7 <= value_e6;
     error_corrected <= corrected_e6;

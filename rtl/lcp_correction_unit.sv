@@ -2,6 +2,10 @@ module lcp_correction_unit
   import lcp_gf_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_enable,
+  input  logic        enable_e5,
+  input  logic        enable_e6,
+  input  logic        enable_e7,
   input  logic [31:0] syndrome,
   input  logic        erasure,
   input  logic [4:0]  failed,
@@ -42,6 +46,33 @@ module lcp_correction_unit
       inverse_next[p] = ERASURE_INVERSE[p][failed];
   end
 
+  // Each stage is clocked only when it holds a codeword that this unit serves, since only
+  // those results are selected downstream.
+  logic clk_e5;
+  logic clk_e6;
+  logic clk_e7;
+
+  lcp_icg u_gate_e5 (
+    .clk         (clk),
+    .enable      (enable_e5),
+    .test_enable (test_enable),
+    .gated_clk   (clk_e5)
+  );
+
+  lcp_icg u_gate_e6 (
+    .clk         (clk),
+    .enable      (enable_e6),
+    .test_enable (test_enable),
+    .gated_clk   (clk_e6)
+  );
+
+  lcp_icg u_gate_e7 (
+    .clk         (clk),
+    .enable      (enable_e7),
+    .test_enable (test_enable),
+    .gated_clk   (clk_e7)
+  );
+
   logic [7:0] locator [4];
   logic [7:0] inverse_table [LOCKSTEP_SYMBOLS];
   logic [7:0] syndrome0_e5;
@@ -49,7 +80,7 @@ module lcp_correction_unit
   logic       erasure_e5;
   logic [4:0] failed_e5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_e5) begin
     locator <= locator_next;
     inverse_table <= inverse_next;
     syndrome0_e5 <= syndrome[7:0];
@@ -95,7 +126,7 @@ module lcp_correction_unit
   logic        corrected_e6;
   logic        uncorrectable_e6;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_e6) begin
     location_e6 <= location_next;
     locator0_e6 <= locator[0];
     syndrome0_e6 <= syndrome0_e5;
@@ -118,7 +149,7 @@ module lcp_correction_unit
       located_position = located_position | (5'(p) & {5{location_e6[p]}});
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_e7) begin
     error_location <= location_e6;
     error_value <= value_next;
     erasure_value <= (syndrome0_e6 ^ value_next) & {8{erasure_e6 & corrected_e6}};

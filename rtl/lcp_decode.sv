@@ -5,6 +5,7 @@ module lcp_decode
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         slot_valid,
   input  logic         slot_mirror,
   input  logic         slot_channel,
@@ -117,12 +118,18 @@ module lcp_decode
   correction_t unit_result [UNITS];
   correction_t codeword_result [4];
   logic        partial_e7;
+  logic [UNITS-1:0] unit_enable_e5;
+  logic [UNITS-1:0] unit_enable_e6;
+  logic [UNITS-1:0] unit_enable_e7;
 
   if (UNITS == 4) begin : g_static
 
     assign advance = 1'b1;
     assign hold = 1'b0;
     assign partial_e7 = 1'b0;
+    assign unit_enable_e5 = '1;
+    assign unit_enable_e6 = '1;
+    assign unit_enable_e7 = '1;
 
     for (genvar c = 0; c < 4; c++) begin : g_codeword
       assign unit_syndrome[c] = syndrome[c];
@@ -240,6 +247,20 @@ module lcp_decode
       partial_e7 <= partial_e6;
     end
 
+    // a unit's stage takes an edge only for a codeword that the unit serves
+    always_comb begin
+      unit_enable_e5 = '0;
+      unit_enable_e6 = '0;
+      unit_enable_e7 = '0;
+      for (int c = 0; c < 4; c++) begin
+        for (int u = 0; u < UNITS; u++) begin
+          unit_enable_e5[u] = unit_enable_e5[u] | (served[c] & (rank[c] == 2'(u)));
+          unit_enable_e6[u] = unit_enable_e6[u] | (served_e5[c] & (unit_of_e5[c] == 2'(u)));
+          unit_enable_e7[u] = unit_enable_e7[u] | (served_e6[c] & (unit_of_e6[c] == 2'(u)));
+        end
+      end
+    end
+
     // results of the first round wait one cycle for the second
     correction_t selected [4];
     correction_t early [4];
@@ -276,6 +297,10 @@ module lcp_decode
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     lcp_correction_unit u_correction (
       .clk                 (clk),
+      .test_enable         (test_enable),
+      .enable_e5           (unit_enable_e5[u]),
+      .enable_e6           (unit_enable_e6[u]),
+      .enable_e7           (unit_enable_e7[u]),
       .syndrome            (unit_syndrome[u]),
       .erasure             (slot_e4.erasure),
       .failed              (slot_e4.failed),
@@ -317,11 +342,49 @@ module lcp_decode
   logic [3:0]  lane_uncorrectable_flag;
   logic [3:0]  lane_position [4];
 
+  // The lanes' results are used only for a mirrored slot at E7, so each lane stage is
+  // clocked only when a mirrored slot enters it, valid or not.
+  logic lane_clk_e4;
+  logic lane_clk_e5;
+  logic lane_clk_e6;
+  logic lane_clk_e7;
+
+  lcp_icg u_lane_gate_e4 (
+    .clk         (clk),
+    .enable      (advance && slot_e3.mirror),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk_e4)
+  );
+
+  lcp_icg u_lane_gate_e5 (
+    .clk         (clk),
+    .enable      (slot_e4.mirror),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk_e5)
+  );
+
+  lcp_icg u_lane_gate_e6 (
+    .clk         (clk),
+    .enable      (slot_e5.mirror),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk_e6)
+  );
+
+  lcp_icg u_lane_gate_e7 (
+    .clk         (clk),
+    .enable      (slot_e6.mirror),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk_e7)
+  );
+
   for (genvar c = 0; c < 4; c++) begin : g_lane
     assign lane_received[c] = slot_e7.channel ? data_e7[c][127:64] : data_e7[c][63:0];
 
     lcp_channel_lane u_lane (
-      .clk                 (clk),
+      .clk_e4              (lane_clk_e4),
+      .clk_e5              (lane_clk_e5),
+      .clk_e6              (lane_clk_e6),
+      .clk_e7              (lane_clk_e7),
       .advance             (advance),
       .channel             (slot_e3.channel),
       .channel_syndrome    (channel_syndrome[c]),

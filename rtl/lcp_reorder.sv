@@ -1,6 +1,7 @@
 module lcp_reorder (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         line_valid,
   input  logic         line_mirror,
   input  logic         line_half,
@@ -118,10 +119,30 @@ module lcp_reorder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic bypass_low_clk;
+  logic bypass_high_clk;
+
+  lcp_icg u_bypass_low_gate (
+    .clk         (clk),
+    .enable      (write_low && to_bypass),
+    .test_enable (test_enable),
+    .gated_clk   (bypass_low_clk)
+  );
+
+  lcp_icg u_bypass_high_gate (
+    .clk         (clk),
+    .enable      (write_high && to_bypass),
+    .test_enable (test_enable),
+    .gated_clk   (bypass_high_clk)
+  );
+
+  always_ff @(posedge bypass_low_clk) begin
     if (write_low && to_bypass) begin
       bypass_low <= line_data[255:0];
     end
+  end
+
+  always_ff @(posedge bypass_high_clk) begin
     if (write_high && to_bypass) begin
       bypass_high <= data_high;
     end
@@ -133,9 +154,27 @@ module lcp_reorder (
   assign merged_status = {status[line_tag][1] || line_status[1], !(status[line_tag][1] || line_status[1]) && (status[line_tag][0] || line_status[0])};
   assign written_status = (line_mirror && line_half) ? merged_status : line_status;
 
-  always_ff @(posedge clk) begin
-    if (line_valid) begin
-      status[line_tag] <= written_status;
+  // one gate for each block of 16 lines
+  logic [7:0] status_clk;
+
+  for (genvar block = 0; block < 8; block++) begin : g_status
+    lcp_icg u_gate (
+      .clk         (clk),
+      .enable      (line_valid && line_tag[6:4] == 3'(block)),
+      .test_enable (test_enable),
+      .gated_clk   (status_clk[block])
+    );
+
+    for (genvar line = 16 * block; line < 16 * block + 16; line++) begin : g_line
+      logic [1:0] stored;
+
+      always_ff @(posedge status_clk[block]) begin
+        if (line_valid && line_tag == 7'(line)) begin
+          stored <= written_status;
+        end
+      end
+
+      assign status[line] = stored;
     end
   end
 

@@ -1,6 +1,7 @@
 module lcp_request (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        sch_req_valid,
   input  logic        sch_req_write,
   input  logic        sch_req_mirror,
@@ -258,16 +259,44 @@ module lcp_request (
     end
   end
 
-  // expected returns, in order, one queue per channel
-  always_ff @(posedge clk) begin
-    if (push0) begin
-      queue0[write_pointer0[4:0]] <= push_entry;
-    end
-  end
+  // expected returns, in order, one queue per channel, with a clock gate for each block of
+  // four entries that opens for a push into the block
+  logic [7:0] block_clk0;
+  logic [7:0] block_clk1;
 
-  always_ff @(posedge clk) begin
-    if (push1) begin
-      queue1[write_pointer1[4:0]] <= push_entry;
+  for (genvar block = 0; block < 8; block++) begin : g_block
+    lcp_icg u_gate0 (
+      .clk         (clk),
+      .enable      (push0 && write_pointer0[4:2] == 3'(block)),
+      .test_enable (test_enable),
+      .gated_clk   (block_clk0[block])
+    );
+
+    lcp_icg u_gate1 (
+      .clk         (clk),
+      .enable      (push1 && write_pointer1[4:2] == 3'(block)),
+      .test_enable (test_enable),
+      .gated_clk   (block_clk1[block])
+    );
+
+    for (genvar entry = 4 * block; entry < 4 * block + 4; entry++) begin : g_entry
+      logic [ENTRY_BITS-1:0] stored0;
+      logic [ENTRY_BITS-1:0] stored1;
+
+      always_ff @(posedge block_clk0[block]) begin
+        if (push0 && write_pointer0[4:0] == 5'(entry)) begin
+          stored0 <= push_entry;
+        end
+      end
+
+      always_ff @(posedge block_clk1[block]) begin
+        if (push1 && write_pointer1[4:0] == 5'(entry)) begin
+          stored1 <= push_entry;
+        end
+      end
+
+      assign queue0[entry] = stored0;
+      assign queue1[entry] = stored1;
     end
   end
 

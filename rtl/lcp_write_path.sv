@@ -3,6 +3,7 @@ module lcp_write_path
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         host_wr_valid,
   output logic         host_wr_ready,
   input  logic [511:0] host_wr_data,
@@ -24,9 +25,26 @@ module lcp_write_path
   assign push = host_wr_valid & host_wr_ready;
   assign taken = write_accept ? (write_mirror ? 3'd1 : 3'd2) : 3'd0;
 
-  always_ff @(posedge clk) begin
-    if (push)
-      queue[write_pointer] <= host_wr_data;
+  // One gate per entry. The host's valid is a port, so each gate opens on registered
+  // state alone, while the entry is the next to be written and the queue has room.
+  logic [3:0] queue_clk;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_queue
+    lcp_icg u_gate (
+      .clk         (clk),
+      .enable      (host_wr_ready && write_pointer == 2'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (queue_clk[entry])
+    );
+
+    logic [511:0] stored;
+
+    always_ff @(posedge queue_clk[entry]) begin
+      if (push && write_pointer == 2'(entry))
+        stored <= host_wr_data;
+    end
+
+    assign queue[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -105,7 +123,16 @@ module lcp_write_path
   assign line_load = pending_valid | (read_valid & ~read_half & ~read_mirror);
   assign line_entry = pending_valid ? pending_entry : read_entry + 2'd1;
 
-  always_ff @(posedge clk) begin
+  logic line_clk;
+
+  lcp_icg u_line_gate (
+    .clk         (clk),
+    .enable      (line_load),
+    .test_enable (test_enable),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     if (line_load)
       line <= queue[line_entry];
   end
@@ -140,9 +167,29 @@ module lcp_write_path
     end
   end
 
+  // The encoders' inputs change only at an edge that sees a write pending or under way, so
+  // the output registers take the edge after one. Reset opens the gate too, so that the
+  // registers follow the encoders from reset on, as they did without the gate.
+  logic wrdata_update;
+  logic wrdata_clk;
+
   always_ff @(posedge clk) begin
+    wrdata_update <= pending_valid || read_valid || rst;
+  end
+
+  lcp_icg u_wrdata_gate (
+    .clk         (clk),
+    .enable      (wrdata_update),
+    .test_enable (test_enable),
+    .gated_clk   (wrdata_clk)
+  );
+
+  always_ff @(posedge wrdata_clk) begin
     dfi0_wrdata <= wrdata0_next;
     dfi1_wrdata <= wrdata1_next;
+  end
+
+  always_ff @(posedge clk) begin
     wrdata_en <= read_valid;
     if (rst)
       wrdata_en <= 1'b0;
