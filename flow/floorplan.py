@@ -9,6 +9,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+FROZEN_OUTLINE = (248.832, 155.520)
 UTILIZATION = 0.52
 ASPECT = 1.6
 SITE_WIDTH = 0.054
@@ -349,7 +350,15 @@ def main():
 
     needed_core = (scan_cell_area + macro_area) / UTILIZATION
     least_width = 2 * (2 * CORE_MARGIN + 8 * sizes[REORDER][0] + 4 * MIN_REORDER_CHANNEL)
-    width, height, core = size_outline(needed_core, least_width)
+    sized_width, sized_height, _ = size_outline(needed_core, least_width)
+
+    # The outline stays at its size from the RTL freeze, because the chip holds the block's
+    # abstract. A netlist that needs a larger core stops the build.
+    width, height = FROZEN_OUTLINE
+    core = polygon_area(l_polygon(width, height, CORE_MARGIN))
+    if core < needed_core or width < least_width:
+        sys.exit("floorplan: the netlist needs %.1f um2 of core and W %.3f um, the frozen outline gives %.1f um2 and W %.3f um"
+                 % (needed_core, least_width, core, width))
     plan = place_rows(width, height, sizes)
     half_width = width / 2
     half_height = height / 2
@@ -400,7 +409,8 @@ def main():
         "cell area, scan      %.1f um2" % scan_cell_area,
         "macro area           %.1f um2 (%d macros)" % (macro_area, macros),
         "core needed at %.0f%%  %.1f um2" % (100 * UTILIZATION, needed_core),
-        "die                  W %.3f um, H %.3f um, W/H %.3f" % (width, height, width / height),
+        "die, frozen          W %.3f um, H %.3f um, W/H %.3f" % (width, height, width / height),
+        "die sized for this   W %.3f um, H %.3f um" % (sized_width, sized_height),
         "core of the L        %.1f um2" % core,
         "utilization          %.1f %%" % (100 * (scan_cell_area + macro_area) / core),
         "reorder channel      %.2f um" % plan["reorder_channel"],
