@@ -218,3 +218,23 @@ $(BACKEND_REPORTS)/routed.png: $(BACKEND_RESULTS)/6_final.def $(BACKEND_KEY_PICT
 	  $(BACKEND_MAKE) OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/backend_picture.tcl RUN_LOG_NAME_STEM=pictures > /dev/null
 	test -s $@ && test -s $(BACKEND_REPORTS)/clock_tree.png
+
+# Hold buffers of the final database by group, at the fast corner with an ideal driver. The
+# flow's own mode is used because it leaves scan_en free, so that the buffers on the scan enable
+# lie on timed paths, which the rates' modes cut with their case analysis.
+BACKEND_HOLD = $(BACKEND_REPORTS)/hold
+BACKEND_HOLD_MODE = $(basename $(notdir $(FLOW_SDC)))
+BACKEND_KEY_HOLD := $(call stage_key,$(BACKEND_KEYS)/hold.key,$(BACKEND_HOLD_MODE),\
+  flow/hold_buffers.tcl $(FLOW_CONSTRAINTS))
+
+.PHONY: hold-buffers
+
+hold-buffers: $(BACKEND_HOLD)/$(BACKEND_HOLD_MODE).tsv
+
+$(BACKEND_HOLD)/$(BACKEND_HOLD_MODE).tsv: $(BACKEND_RESULTS)/6_final.def $(BACKEND_IDEAL)/copied $(BACKEND_KEY_HOLD)
+	mkdir -p $(BACKEND_HOLD)
+	rm -f $@
+	HOLD_DB=$(BACKEND_RESULTS)/6_final.odb HOLD_SDC=$(BACKEND_IDEAL)/$(BACKEND_HOLD_MODE).sdc HOLD_OUT=$(abspath $@) \
+	  $(BACKEND_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_$(BACKEND_HOLD_MODE) \
+	  > $(BACKEND_HOLD)/$(BACKEND_HOLD_MODE).log 2>&1 || { tail -20 $(BACKEND_HOLD)/$(BACKEND_HOLD_MODE).log; exit 1; }
+	column -t $@
