@@ -20,6 +20,7 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+export BACKEND_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # global route
 # Clock nets above the leaves go on M6 and M7 with a rule of double spacing.

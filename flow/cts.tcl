@@ -30,6 +30,41 @@ foreach bterm [$block getBTerms] {
   puts "cts: input [$bterm getName] buffered"
 }
 
+# The tree builder balances each macro's clock gate as a sink and puts a buffer behind it, so
+# the macro clock pin switches about 22 ps after the registers' mean (run 016). The SRAM views ask
+# for 50 ps of hold at the write data, which took some 2,000 hold buffers. Each macro gate is
+# therefore fed from the net above its tree buffer, one level earlier, and a buffer left without
+# load is removed.
+set macro_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(BACKEND_MACRO_GATE)} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set driver_net [[$driver findITerm Y] getNet]
+  set upper_net [[$driver findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upper_net
+  incr macro_gates
+  if {[llength [$driver_net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $driver_net
+  }
+}
+puts "cts: $macro_gates macro clock gates fed one tree level earlier"
+if {!$macro_gates} {
+  error "cts: no macro clock gate behind a tree buffer"
+}
+
 # Port budgets count from the mean arrival of the built tree, so the constraints are read
 # again before any repair. The flow has dropped SDC_FILE by this step. The first set_mode
 # renames the default mode and clears its constraints.
@@ -44,6 +79,10 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min
+
+# The hold repair may use the kit's delay cells, which give about twice a buffer's delay for the
+# same area. The platform keeps them from every other step.
+unset_dont_use $::env(BACKEND_HOLD_CELLS)
 
 # setup and hold repair on the built tree
 repair_timing_helper

@@ -29,6 +29,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(BACKEND_ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again \
   -skip_last_gasp -verbose
+unset_dont_use $::env(BACKEND_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(BACKEND_ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again \
   -verbose
 
