@@ -8,7 +8,9 @@ run that covers it. Rows R1 to R15 come from the first review of the plan, and
 rows S1 to S4 from a second one. Rows G1 to G4 come from a review of the macro
 clock gates that were added after the RTL freeze, and rows E1 to E12 from a review of
 the error log change of release 1.1, whose reader had only the requirements and the
-changed part of the interface and specification. The last column names the testbench run
+changed part of the interface and specification. Rows C1 to C5 come from a review of the
+register clock gates of release 2.1, whose reader had only the specification, the interface
+and the gating plan. The last column names the testbench run
 (``+test=NAME``) or the flow run that shows the case.
 
 .. list-table::
@@ -195,3 +197,28 @@ changed part of the interface and specification. The last column names the testb
      - minor
      - Counts and captures of such reads may or may not be made (section Error log timing).
      - testbench run ``reset_core``, whose log checks accept either
+   * - C1
+     - The write queue gate's enable was given as ``host_wr_ready``, which the section Resets gates with the raw reset pins. A reset pin falling just before an edge would then reach a clock gate's enable through no timed path, and could clip the gated clock of 512 flip-flops.
+     - moderate
+     - The enable is the write path's registered room flag (fewer than four lines queued) and the write pointer, taken before the port's reset gating. The RTL already worked so, and the plan now says so (section Register clock gating).
+     - own test ``tests/gating``; sign-off's constrained and slack checks time every gate enable from registers
+   * - C2
+     - The plan said every gated register takes exactly its ungated values, but a correction unit stage that served a codeword keeps that codeword's syndromes where the ungated stage would load zeros in an idle cycle, and a lane stage likewise.
+     - moderate
+     - The plan now has two kinds of group. For the correction units and channel lanes it states that a result is selected only for a codeword that the unit or lane serves, and that the flags that select it are registers outside the gated stages.
+     - locked testbench, every run, on the gated RTL with the same figures; own test ``tests/gating``, whose run with the gates forced open passes the locked checks too
+   * - C3
+     - In an in-order lockstep stream every line enters the bypass register, so the two bypass gates are open in every cycle and save nothing, while their enable is the deepest in the plan.
+     - minor
+     - Kept. The register group measurement of release 2.0 shows the bypass halves keeping their value in 48.7% of the first phase's cycles and 99.8% of the held phase's, in which every line passes the macros. The enable's setup at the gate is timed by sign-off's slack check.
+     - run 016 (measurement); sign-off's slack check
+   * - C4
+     - The resets table said that the core reset clears the request queues, write queue and pipeline, while the plan says no gated register has a synchronous reset, so the queues' data registers keep their contents through a reset.
+     - minor
+     - The resets table now says that a core reset clears pointers, counts, credits, valid flags and half-line records, and that data registers keep their contents and are written before they are read.
+     - testbench runs ``reset_core`` and ``reset_power``
+   * - C5
+     - "Every gate is open in scan shift" contradicted the section Memories, whose SRAM port gates have their test enable tied low.
+     - minor
+     - The plan now says every register gate is open in scan shift.
+     - scan shift simulation ``tests/scan``

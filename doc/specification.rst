@@ -521,6 +521,84 @@ cycle, so both trees share one root and their edges align. ``axi_phase`` is
 high in the core_clk cycle that ends with a cfg_clk rising edge. In scan mode
 the gate's test enable is held high.
 
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Register groups that keep their value through most cycles of a read stream
+have a clock gate (``lcp_icg``) of their own, placed in the RTL. Each gate's
+enable is formed from registered state alone, through logic but never from an
+input port. No gated register has a synchronous reset, so no reset depends on a
+gate. ``scan_en`` drives the gates' test enable, so every register gate is open
+in scan shift, while scan capture sees the functional enables. The SRAM port
+gates of the section Memories are not register gates.
+
+There are two kinds of gated group. In the first, the enable is true in every
+cycle in which any register of the group can load, and the registers keep
+their own load conditions behind the gate, so every register takes exactly the
+values that it took without the gate. These are the write queue, the copied
+write line, the request queues, the reorder bypass and the line status. In the
+second kind, a closed gate holds values that the ungated registers would have
+replaced, and no output uses them. These are the DFI write data, the
+correction units and the channel lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flip-flops
+     - gates
+     - enable of gate k
+   * - write queue entries (``u_write_path``)
+     - 2,048
+     - 4
+     - the queue's registered room flag (fewer than four lines queued) and the write pointer at entry k
+   * - copied write line (``u_write_path.line``)
+     - 512
+     - 1
+     - the line's load: a write accepted at the last edge, or the second line of a lockstep write
+   * - DFI write data (``dfi0_wrdata``, ``dfi1_wrdata``)
+     - 640
+     - 1
+     - a register set at each edge that sees a write pending or under way, or the core reset
+   * - request queues (``u_request``, both channels)
+     - 1,472
+     - 16
+     - a push into the channel's queue while its write pointer is in block k of four entries
+   * - reorder bypass halves (``bypass_low``, ``bypass_high``)
+     - 512
+     - 2
+     - a half-line written into that half of the bypass register
+   * - reorder line status
+     - 256
+     - 8
+     - a line from the decoder with its tag in block k of 16 lines
+   * - correction unit stages E5, E6 and E7, each unit
+     - 596
+     - 6
+     - the unit serves a codeword in the stage before
+   * - channel lane stages E4 to E7, all four lanes
+     - 296
+     - 4
+     - a mirrored slot, valid or not, in the stage before
+
+The DFI write data registers are the only group whose enable is not a copy of
+its registers' load: they followed the encoders in every cycle, and the
+encoders' inputs change only at an edge that sees a write pending or under way.
+The enable register also takes the core reset, so from the first reset on the
+outputs show the same values in every cycle as without the gate. Before the
+first reset they may hold other values, which no check reads while
+``wrdata_en`` is low. The correction units' and channel lanes' stages hold
+their last served values while closed, where they would otherwise compute from
+a zero syndrome. A unit's result is selected only for a codeword that the unit
+serves, and a lane's only for a mirrored slot at E7. The flags that select them
+(``served_e5`` to ``served_e7``, ``unit_of_e5`` to ``unit_of_e7`` and the
+slots' mirror bits) are registers outside the gated stages, so the decoder's
+outputs do not change.
+
+The DFI input registers, the syndrome lanes, the decoder's data stages and the
+host output registers take a new value in almost every cycle of a read stream
+and have no gate.
+
 Resets
 ------
 
@@ -539,7 +617,7 @@ Resets
      - 16 cycles of clk_a, with clk_a running
    * - ``core_rst_n``
      - core_clk
-     - request queues, credits, buffer pointers, write queue, pipeline, reorder state, host output
+     - pointers, counts, credits, valid flags and half-line records of the request queues, buffers, write queue, pipeline, reorder buffer and host output; their data registers keep their contents and are written before they are read
      - region table, error log, mux state
      - 72 cycles of core_clk
    * - ``cfg_rst_n``
