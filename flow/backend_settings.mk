@@ -19,7 +19,9 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts.tcl
 # repair after the tree runs in the hook, once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# Hold after the tree is repaired to 5 ps, the margin of the ECO on extracted wires. A margin of
+# 15 ps padded every path below it, most of them into the gated register groups (run 017).
+export HOLD_SLACK_MARGIN = 5
 export BACKEND_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # global route

@@ -30,39 +30,47 @@ foreach bterm [$block getBTerms] {
   puts "cts: input [$bterm getName] buffered"
 }
 
-# The tree builder balances each macro's clock gate as a sink and puts a buffer behind it, so
-# the macro clock pin switches about 22 ps after the registers' mean (run 016). The SRAM views ask
-# for 50 ps of hold at the write data, which took some 2,000 hold buffers. Each macro gate is
-# therefore fed from the net above its tree buffer, one level earlier, and a buffer left without
-# load is removed.
-set macro_gates 0
+# The tree builder balances each macro's clock gate as a sink and puts a buffer of about 21 ps
+# behind it, so the macro clock pin switches about 14 ps after the registers' mean (run 017). The
+# SRAM views ask for 50 ps of hold at the write data, which took some 2,000 hold buffers. The
+# gate stands at its pin and drives it alone, so that buffer is taken out.
+set macro_buffers 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(BACKEND_MACRO_GATE)} {
     continue
   }
-  set clock_pin [$inst findITerm CLK]
-  set driver ""
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  set gate_net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+  if {[llength $loads] != 1} {
     continue
   }
-  set driver_net [[$driver findITerm Y] getNet]
-  set upper_net [[$driver findITerm A] getNet]
-  $clock_pin disconnect
-  $clock_pin connect $upper_net
-  incr macro_gates
-  if {[llength [$driver_net getITerms]] == 1} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $driver_net
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
   }
+  set buffer_net [[$buffer findITerm Y] getNet]
+  set pins {}
+  foreach iterm [$buffer_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $gate_net
+  }
+  odb::dbNet_destroy $buffer_net
+  incr macro_buffers
 }
-puts "cts: $macro_gates macro clock gates fed one tree level earlier"
-if {!$macro_gates} {
-  error "cts: no macro clock gate behind a tree buffer"
+puts "cts: $macro_buffers buffers behind macro clock gates taken out"
+if {!$macro_buffers} {
+  error "cts: no buffer behind a macro clock gate"
 }
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read
