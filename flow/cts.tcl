@@ -34,11 +34,14 @@ foreach bterm [$block getBTerms] {
 # behind it, so the macro clock pin switches about 14 ps after the registers' mean (run 017). The
 # SRAM views ask for 50 ps of hold at the write data, which took some 2,000 hold buffers. The
 # gate stands at its pin and drives it alone, so that buffer is taken out.
-set macro_buffers 0
+set macro_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(BACKEND_MACRO_GATE)} {
-    continue
+  if {[[$inst getMaster] getName] eq $::env(BACKEND_MACRO_GATE)} {
+    lappend macro_gates $inst
   }
+}
+set macro_buffers 0
+foreach inst $macro_gates {
   set gate_net [[$inst findITerm GCLK] getNet]
   set loads {}
   foreach iterm [$gate_net getITerms] {
