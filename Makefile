@@ -17,11 +17,14 @@ function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/lcp.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_BUILD)/function
 
-# unit tests of the clock unit, the decoder, the error log and the reference model
+# unit tests of the clock unit, the decoder, the error log and the reference model, and the
+# register clock gates' edges in the workload, with the gates as built and forced open
 units:
 	tests/clocks/run.sh
 	tests/units/run_decode.sh
 	BENCH_WORK=$(abspath $(CI_BUILD))/error_log tb/run_error_log.sh
+	BENCH_WORK=$(abspath $(CI_BUILD))/gating tests/gating/run.sh
+	BENCH_WORK=$(abspath $(CI_BUILD))/gating_open tests/gating/run_negative.sh
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # floorplan, scan and cell-mix targets of the placed design, reset values, scan shift
