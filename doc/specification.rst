@@ -596,8 +596,12 @@ slots' mirror bits) are registers outside the gated stages, so the decoder's
 outputs do not change.
 
 The DFI input registers, the syndrome lanes, the decoder's data stages and the
-host output registers take a new value in almost every cycle of a read stream
-and have no gate.
+host output register take a new value in almost every cycle of a sustained
+read stream and have no gate. Between isolated reads they keep their value in
+about half of the cycles (run 016), which a gate on the slot's valid bit would
+save, but release 2.1 leaves them ungated. The skid register loads only while
+the host stalls, which a gate could see only through ``host_rd_ready``, an
+input port, so it has none either.
 
 Resets
 ------
