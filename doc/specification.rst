@@ -818,6 +818,9 @@ build applies no patch.
    * - f369664
      - release 1.1's patch folded into the RTL and the testbench, for release 2.0
      - release 1.1 was signed off in run 012 and its function ships, so a re-spin starts from it rather than from release 1.0
+   * - e085dc4
+     - release 2.1: register clock gates on the groups of the section Register clock gating, with no change of function
+     - run 015's power by kind: flip-flops and the clock tree took 23.8 mW of the first phase's 125.7 mW and 26.4 mW of the held phase's 203.7 mW, with every flip-flop clocked in every cycle, and run 016 found 6,332 flip-flops in groups that keep their value through most edges
 
 Targets
 -------
