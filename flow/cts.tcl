@@ -76,50 +76,6 @@ if {!$macro_buffers} {
   error "cts: no buffer behind a macro clock gate"
 }
 
-# Gates whose sinks must switch before the tree's mean are fed from the net above their tree
-# buffer, one level earlier, and a buffer left without load is removed. The macro gates are
-# among them, because the SRAM views' 50 ps hold at the write data still took over 1,000 hold
-# buffers with the gate driving its pin alone (run 017). So are the write queue gates, which
-# capture the host's write data with a minimum input delay of 0, and the gate of the line that
-# the queue feeds.
-proc feed_one_level_earlier {gates} {
-  set moved 0
-  foreach gate $gates {
-    set clock_pin [$gate findITerm CLK]
-    set driver ""
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set driver_net [[$driver findITerm Y] getNet]
-    $clock_pin disconnect
-    $clock_pin connect [[$driver findITerm A] getNet]
-    incr moved
-    if {[llength [$driver_net getITerms]] == 1} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $driver_net
-    }
-  }
-  return $moved
-}
-
-set early_gates $macro_gates
-foreach inst [$block getInsts] {
-  if {[string match {u_write_path.g_queue*.u_gate.u_cell} [$inst getName]] ||
-      [$inst getName] eq "u_write_path.u_line_gate.u_cell"} {
-    lappend early_gates $inst
-  }
-}
-set moved [feed_one_level_earlier $early_gates]
-puts "cts: $moved of [llength $early_gates] clock gates fed one tree level earlier"
-if {$moved != [llength $early_gates]} {
-  error "cts: [expr {[llength $early_gates] - $moved}] gates have no tree buffer to pass"
-}
-
 # Port budgets count from the mean arrival of the built tree, so the constraints are read
 # again before any repair. The flow has dropped SDC_FILE by this step. The first set_mode
 # renames the default mode and clears its constraints.
