@@ -786,7 +786,21 @@ The inner corner is about 176 um from every outer corner, so the clock root
 sits there. One tree below the test mux serves core_clk in both rates and
 cfg_clk behind its clock gate, with the SRAM clock gates on the register tree.
 It is built of SLVT buffers, and its trunk is routed on M6 and M7 with double
-spacing. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6
+spacing.
+
+The 42 register clock gates stand in the register tree as sinks, each near
+its group, and the tree builder builds a subtree of up to three buffer levels
+below each and balances it against the ungated registers. A gate adds about 25
+ps at FF to its branch, which the builder balances against the rest of the
+tree. With the gates the
+core_clk insertion is 326.4 ps in ddr8000 and 326.5 ps in ddr6400 at SS
+(release 2.0: 312.4 ps), 204.2 and 204.6 ps at FF, the skew of registers and
+macros 30.6 ps, and the cfg_clk insertion 307.3 ps against its 420 ps (layout
+C of run 017). Each macro clock gate drives its pin alone, since the buffer
+that the builder puts behind it is taken out after the tree, which brings the
+macro clock to 11.6 ps after the registers' mean arrival. No clock arrival is
+moved on purpose. Feeding gates from the level above, which would bring their
+sinks before the mean, raised the insertion over 350 ps (run 017). Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6
 straps, and M7 straps that are the block's supply pins for the chip's M8 grid.
 For the static drop, the chip's M8 straps are taken as horizontal straps of
 2.0 um, alternating VDD and VSS every 10.8 um, which feed the block wherever
