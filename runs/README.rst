@@ -151,3 +151,21 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0
      - 0 (sign-off drc and routing)
      - 53,541 cells after synthesis; layout identical to run 014's second
+   * - 016 release 2.1: register groups and hold buffers of release 2.0 (measurement only)
+     - bd5da7e
+     - no layout
+     - as run 015
+     - 0
+     - as run 015
+     - as run 015
+     - as run 015
+     - 5,297 hold buffers, 460.1 um2
+   * - 017 release 2.1: five development layouts with the register gates, three hold attempts
+     - 4f05ac1, 0bb078d, 3ba81a6, 158bcb8
+     - GDS of four, tree of one; sign-off power, ir and logic checks on B
+     - +32.2 (C, flow's report)
+     - 0
+     - +10.5 at FF (C, flow's report)
+     - 0
+     - 0 router markers that count (A to E after the frozen outline)
+     - 52,928 cells after synthesis; C 5,339 hold buffers, 357.2 um2
