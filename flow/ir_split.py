@@ -19,10 +19,15 @@ from collections import defaultdict
 
 DEFAULT_SIGNOFF = "build/signoff/lcp"
 DEFAULT_CONFIG = "signoff/lcp.toml"
-KVL_TOLERANCE = 0.03
+# the check writes currents to four significant digits and voltages to 1 uV, so a sum of
+# its currents or of its I*R steps is good to 0.05%, a drop to 0.05% plus 1 uV, and twice
+# that is allowed
+KVL_TOLERANCE = 0.001
+VOLTAGE_STEP = 1e-6
 TERM_OHMS = 0.001
-MAX_NODE_SHIFT = 400
 PASS_DBU = 1000
+NODE_PITCH_TRACKS = 10
+NODE_PITCH_LIMIT = 10 * PASS_DBU
 
 
 class Fail(Exception):
@@ -54,10 +59,12 @@ def tcl_list(text):
 
 
 def read_check_script(path):
-    ohms = volts = None
+    ohms = volts = watts = None
     sources = []
     for line in open_text(path):
-        if line.startswith("set ::so::ohms "):
+        if line.startswith("set ::so::watts "):
+            watts = sum(float(v) for v in tcl_list(line)[1::2])
+        elif line.startswith("set ::so::ohms "):
             words = tcl_list(line)
             ohms = {words[i]: float(words[i + 1]) for i in range(0, len(words), 2)}
         elif line.startswith("set ::so::volts "):
@@ -65,9 +72,9 @@ def read_check_script(path):
         elif line.startswith("set ::so::sources "):
             for layer, box in re.findall(r'\[list "(\w+)" \[list ([^\]]*)\]\]', line):
                 sources.append((layer, tuple(int(v) for v in tcl_list(box))))
-    if ohms is None or volts is None or not sources:
-        raise Fail(f"{path} lacks ::so::ohms, ::so::volts or ::so::sources")
-    return ohms, volts, sources
+    if ohms is None or volts is None or watts is None or not sources:
+        raise Fail(f"{path} lacks ::so::ohms, ::so::volts, ::so::watts or ::so::sources")
+    return ohms, volts, watts, sources
 
 
 # layout
@@ -88,6 +95,7 @@ def via_cuts_from_rule(words):
                 fields[key] = (int(words[i + 2]), int(words[i + 3]))
                 i += 4
             elif key == "ENCLOSURE":
+                fields[key] = tuple(int(v) for v in words[i + 2:i + 6])
                 i += 6
             else:
                 raise Fail(f"unparsed via keyword {key}")
@@ -98,6 +106,8 @@ def via_cuts_from_rule(words):
     rows, cols = fields["ROWCOL"]
     span_x = cols * width + (cols - 1) * space_x
     span_y = rows * height + (rows - 1) * space_y
+    bottom_x, bottom_y, top_x, top_y = fields.get("ENCLOSURE", (0, 0, 0, 0))
+    extent = (span_x + 2 * max(bottom_x, top_x), span_y + 2 * max(bottom_y, top_y))
     cuts = []
     for r in range(rows):
         for c in range(cols):
@@ -105,7 +115,7 @@ def via_cuts_from_rule(words):
             y = -span_y / 2 + height / 2 + r * (height + space_y)
             cuts.append((x, y, width, height))
     layers = fields["LAYERS"]
-    return layers[1], cuts, (span_x, span_y)
+    return layers[1], cuts, extent
 
 
 def read_cut_classes(path):
@@ -122,6 +132,21 @@ def read_cut_classes(path):
     return classes
 
 
+def read_node_pitch(path):
+    """Node pitch of each metal in the solver: ten tracks, at most 10 um."""
+    pitch = {}
+    layer = None
+    for line in open_text(path):
+        words = line.split()
+        if words[:1] == ["LAYER"] and len(words) == 2:
+            layer = words[1]
+        elif words[:1] == ["PITCH"] and layer and re.fullmatch(r"M\d+", layer) and layer not in pitch:
+            pitch[layer] = min(NODE_PITCH_LIMIT, NODE_PITCH_TRACKS * round(float(words[1]) * PASS_DBU))
+    if not pitch:
+        raise Fail(f"{path}: no metal pitches")
+    return pitch
+
+
 def effective_cuts(classes, layer, width, height):
     for cut_width, cut_length, count in classes.get(layer, ()):
         if (width, height) in ((cut_width, cut_length), (cut_length, cut_width)):
@@ -131,6 +156,7 @@ def effective_cuts(classes, layer, width, height):
 
 def read_tech_vias(path):
     vias = {}
+    boxes = defaultdict(list)
     name = layer = None
     for line in open_text(path):
         words = line.split()
@@ -141,12 +167,19 @@ def read_tech_vias(path):
             vias[name] = (None, [])
         elif name and words[0] == "LAYER":
             layer = words[1]
-        elif name and words[0] == "RECT" and layer and layer.startswith("V"):
+        elif name and words[0] == "RECT" and layer:
             x0, y0, x1, y1 = (float(v) * PASS_DBU for v in words[1:5])
-            vias[name] = (layer, vias[name][1] + [((x0 + x1) / 2, (y0 + y1) / 2, round(x1 - x0), round(y1 - y0))])
+            boxes[name].append((x0, y0, x1, y1))
+            if layer.startswith("V"):
+                vias[name] = (layer, vias[name][1] + [((x0 + x1) / 2, (y0 + y1) / 2, round(x1 - x0), round(y1 - y0))])
         elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
             name = None
-    return {k: (v[0], v[1], (0, 0)) for k, v in vias.items() if v[0]}
+    return {k: (v[0], v[1], outline(boxes[k])) for k, v in vias.items() if v[0]}
+
+
+def outline(boxes):
+    return (round(max(b[2] for b in boxes) - min(b[0] for b in boxes)),
+            round(max(b[3] for b in boxes) - min(b[1] for b in boxes)))
 
 
 def read_def(path, net_name, tech_vias):
@@ -180,17 +213,19 @@ def read_def(path, net_name, tech_vias):
                     vias[name] = via_cuts_from_rule(words)
                 else:
                     cuts = []
+                    boxes = []
                     cut_layer = None
                     for layer, x0, y0, x1, y1 in re.findall(
                             r"RECT (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                             " ".join(words)):
+                        boxes.append((int(x0), int(y0), int(x1), int(y1)))
                         if layer.startswith("V"):
                             cut_layer = layer
                             cuts.append(((int(x0) + int(x1)) / 2, (int(y0) + int(y1)) / 2,
                                          int(x1) - int(x0), int(y1) - int(y0)))
                     if not cuts:
                         raise Fail(f"via {name} has no cuts")
-                    vias[name] = (cut_layer, cuts, (0, 0))
+                    vias[name] = (cut_layer, cuts, outline(boxes))
         elif section == "COMPONENTS":
             match = re.match(r"- (\S+) (\S+) .*\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", stripped)
             if match:
@@ -346,24 +381,30 @@ def read_voltages(path):
     return voltages
 
 
-def near(grid, cache, x, y):
-    cell = (int(x // 1000), int(y // 1000))
-    if cell not in cache:
-        cache[cell] = [p for i in (-1, 0, 1) for j in (-1, 0, 1)
-                       for p in grid.get((cell[0] + i, cell[1] + j), ())]
-    found = [((px - x) ** 2 + (py - y) ** 2, node) for px, py, node in cache[cell]]
-    return sorted(f for f in found if f[0] <= MAX_NODE_SHIFT ** 2)
+def merge_target(found, names, indices, reach, x, y):
+    """The kept node that the solver merged a node at (x, y) into, or None."""
+    def rank(node):
+        layer, nx, ny = names[node]
+        centered = any(2 * nx == r[0] + r[2] or 2 * ny == r[1] + r[3]
+                       for r in (indices[layer].at(nx, ny) if layer in indices else ()))
+        return ((nx, ny) != (x, y), not centered, nx, ny)
+
+    found = [n for n in found if abs(names[n][1] - x) <= reach and abs(names[n][2] - y) <= reach]
+    return min(found, key=rank, default=None)
 
 
-def assign_cuts(names, edges, placed_vias, vias, classes):
-    """Give each cut to the resistor between the nodes that took its two ends.
+def assign_cuts(names, edges, placed_vias, vias, classes, node_pitch, indices):
+    """Give each cut to the resistor that the solver merged it into.
 
-    The solver makes a node pair for every cut of a large array and then merges
-    nodes on each metal on its own, so one array can end as several resistors
-    whose ends do not line up.
+    The solver puts a node pair on every cut of a via that is at least as wide as
+    the node pitch of its metals, and one pair at the origin of a smaller via. On
+    each metal it then merges every node into the first kept node within half the
+    node pitch in x and in y, taking the nodes on a shape's center lines first and
+    the others after them, each group in order of x and then y.
     """
     pairs = defaultdict(dict)
     ends = defaultdict(lambda: (defaultdict(set), defaultdict(set)))
+    cell = max(1000, max(node_pitch.values()) // 2)
     for number, (a, b, _) in enumerate(edges):
         la, lb = names[a][0], names[b][0]
         if la != lb:
@@ -371,36 +412,47 @@ def assign_cuts(names, edges, placed_vias, vias, classes):
             layer = f"V{metal(names[low][0])}"
             pairs[layer][(low, high)] = number
             for side, node in ((0, low), (1, high)):
-                x, y = names[node][1], names[node][2]
-                ends[layer][side][(x // 1000, y // 1000)].add((x, y, node))
+                ends[layer][side][(names[node][1] // cell, names[node][2] // cell)].add(node)
+
+    def kept(grid, layer, x, y):
+        found = [n for i in (-1, 0, 1) for j in (-1, 0, 1) for n in grid.get((x // cell + i, y // cell + j), ())]
+        return merge_target(found, names, indices, node_pitch[layer] // 2, x, y)
+
     cuts = defaultdict(int)
     stray = 0
-    caches = defaultdict(lambda: ({}, {}))
     for name, x, y in placed_vias:
-        layer, offsets, _ = vias[name]
+        layer, offsets, extent = vias[name]
         if layer not in pairs:
             stray += len(offsets)
             continue
-        bottom_cache, top_cache = caches[layer]
-        for dx, dy, width, height in offsets:
-            lows = near(ends[layer][0], bottom_cache, x + dx, y + dy)
-            highs = near(ends[layer][1], top_cache, x + dx, y + dy)
-            options = sorted((dl + dh, pairs[layer][(low, high)]) for dl, low in lows[:4] for dh, high in highs[:4]
-                             if (low, high) in pairs[layer])
-            number = options[0][1] if options else None
-            if number is None:
-                stray += 1
+        level = int(layer[1:])
+        bottom, top = f"M{level}", f"M{level + 1}"
+        if bottom not in node_pitch or top not in node_pitch:
+            raise Fail(f"no pitch for {bottom} or {top}")
+        counts = [(round(x + dx), round(y + dy), effective_cuts(classes, layer, round(width), round(height)))
+                  for dx, dy, width, height in offsets]
+        if max(extent) < min(node_pitch[bottom], node_pitch[top]):
+            counts = [(x, y, sum(c for _, _, c in counts))]
+        for cx, cy, count in counts:
+            low = kept(ends[layer][0], bottom, cx, cy)
+            high = kept(ends[layer][1], top, cx, cy)
+            if (low, high) in pairs[layer]:
+                cuts[pairs[layer][(low, high)]] += count
             else:
-                cuts[number] += effective_cuts(classes, layer, round(width), round(height))
+                stray += 1
     return cuts, stray
 
 
-def rebuild_resistance(names, edges, wires, macro_rects, placed_vias, vias, ohms, classes):
+def shape_index(wires, macro_rects):
     indices = {layer: RectIndex(rects + macro_rects.get(layer, [])) for layer, rects in wires.items()}
     for layer, rects in macro_rects.items():
         if layer not in indices:
             indices[layer] = RectIndex(rects)
-    cuts, stray = assign_cuts(names, edges, placed_vias, vias, classes)
+    return indices
+
+
+def rebuild_resistance(names, edges, indices, placed_vias, vias, ohms, classes, node_pitch):
+    cuts, stray = assign_cuts(names, edges, placed_vias, vias, classes, node_pitch, indices)
     resistance = []
     missing = defaultdict(int)
     guessed = defaultdict(int)
@@ -443,7 +495,9 @@ def shortest_drops(count, adjacency, sources):
         d, node = heapq.heappop(heap)
         if d > drop[node]:
             continue
-        for other, weight, _, _ in adjacency[node]:
+        for other, weight, _, kind in adjacency[node]:
+            if kind == "term":
+                continue
             nd = d + weight
             if nd < drop[other]:
                 drop[other] = nd
@@ -600,6 +654,7 @@ def main():
         raise Fail(f"{args.config}: no [[macro]] entries or no power.macro_mw")
     tech_vias = read_tech_vias(args.tech_lef)
     classes = read_cut_classes(args.tech_lef)
+    node_pitch = read_node_pitch(args.tech_lef)
 
     # power by kind
     _, components, _, _, clock_drivers = read_def(def_path, (args.net or ["VDD"])[0], tech_vias)
@@ -636,7 +691,7 @@ def main():
     print()
 
     for net in args.net or ["VDD", "VSS"]:
-        ohms, volts, sources = read_check_script(os.path.join(run, f"ir/{net}.tcl"))
+        ohms, volts, watts, sources = read_check_script(os.path.join(run, f"ir/{net}.tcl"))
         log = open_text(os.path.join(run, f"ir/{net}.log")).read()
         total = re.search(r"Total power\s*:\s*(\S+) W", log)
         worst = re.search(r"Worstcase IR drop:\s*(\S+) V", log)
@@ -658,40 +713,33 @@ def main():
 
         index, names, edges = read_network(os.path.join(run, f"ir/{net}.current.csv"))
         voltages = read_voltages(os.path.join(run, f"ir/{net}.voltage.csv"))
-        resistance, stray, guessed = rebuild_resistance(names, edges, wires, macro_rects, placed_vias, vias, ohms, classes)
+        indices = shape_index(wires, macro_rects)
+        resistance, stray, guessed = rebuild_resistance(names, edges, indices, placed_vias, vias, ohms, classes, node_pitch)
 
         adjacency = [[] for _ in names]
         for (a, b, current), r in zip(edges, resistance):
             adjacency[a].append((b, current * r, current, "wire"))
             adjacency[b].append((a, current * r, current, "wire"))
 
-        # the solver ties every pin shape of an instance to one node over 1 mohm
-        layer_nodes = defaultdict(list)
-        for key, node in index.items():
-            layer_nodes[key[0]].append((key[1], key[2], node))
-        node_grid = {layer: defaultdict(list) for layer in layer_nodes}
-        for layer, points in layer_nodes.items():
-            for x, y, node in points:
-                node_grid[layer][(x // 2000, y // 2000)].append((x, y, node))
-        terminal = {}
+        node_grid = defaultdict(lambda: defaultdict(list))
+        for (layer, x, y), node in index.items():
+            node_grid[layer][(x // 2000, y // 2000)].append((x, y, node))
+
+        def kept_node(layer, x, y):
+            reach = node_pitch.get(layer, 0) // 2
+            span = reach // 2000 + 1
+            found = [n for i in range(-span, span + 1) for j in range(-span, span + 1)
+                     for _, _, n in node_grid[layer].get((x // 2000 + i, y // 2000 + j), ())]
+            return merge_target(found, names, indices, reach, x, y)
+
+        # the solver puts a node at the center of every pin shape and merges it into the grid
+        pin_nodes = {}
         for name, pins in macro_pins.items():
-            hub = len(names)
-            names.append(("hub", name))
-            adjacency.append([])
-            for layer, (x0, y0, x1, y1) in pins:
-                inside = [n for i in range(int(x0 // 2000), int(x1 // 2000) + 1)
-                          for j in range(int(y0 // 2000), int(y1 // 2000) + 1)
-                          for x, y, n in node_grid[layer].get((i, j), ()) if x0 <= x <= x1 and y0 <= y <= y1]
-                if not inside:
-                    continue
-                cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
-                node = min(inside, key=lambda n: abs(names[n][1] - cx) + abs(names[n][2] - cy))
-                flow = sum(c for _, _, c, _ in adjacency[node])
-                adjacency[hub].append((node, 0.0, flow, "term"))
-                adjacency[node].append((hub, 0.0, flow, "term"))
-            if not adjacency[hub]:
+            nodes = {kept_node(layer, round(x0 + x1) // 2, round(y0 + y1) // 2) for layer, (x0, y0, x1, y1) in pins}
+            nodes.discard(None)
+            if not nodes:
                 raise Fail(f"{net}: no network node on the pins of {name}")
-            terminal[name] = hub
+            pin_nodes[name] = nodes
 
         source_nodes = set()
         feed_points = []
@@ -706,6 +754,29 @@ def main():
             raise Fail(f"{net}: no network node inside the feed points")
         drop = shortest_drops(len(names), adjacency, source_nodes)
 
+        # feed current against the load
+        fed = sum(c if drop[other] > drop[node] else -c
+                  for node in source_nodes for other, _, c, _ in adjacency[node] if other not in source_nodes)
+        drawn = watts / volts
+        print(f"{net}: feed points deliver {fed * 1e3:.3f} mA, the instances draw {drawn * 1e3:.3f} mA")
+        if abs(fed - drawn) > KVL_TOLERANCE * drawn:
+            raise Fail(f"{net}: feed current {fed * 1e3:.3f} mA against {drawn * 1e3:.3f} mA of load")
+
+        # pin shapes join the instance terminal over 1 mohm each
+        terminal = {}
+        for name, nodes in pin_nodes.items():
+            hub = len(names)
+            names.append(("hub", name))
+            adjacency.append([])
+            drop.append(math.inf)
+            for node in nodes:
+                current = abs(sum(c if drop[other] < drop[node] else -c
+                                  for other, _, c, kind in adjacency[node] if kind == "wire"))
+                adjacency[hub].append((node, current * TERM_OHMS, current, "term"))
+                adjacency[node].append((hub, current * TERM_OHMS, current, "term"))
+                drop[hub] = min(drop[hub], drop[node] + current * TERM_OHMS)
+            terminal[name] = hub
+
         def reported(name):
             if name not in voltages:
                 raise Fail(f"{net}: {name} is not in {net}.voltage.csv")
@@ -713,17 +784,10 @@ def main():
             return volts - v if net != "VSS" else v
 
         def cell_node(name):
-            layer, x, y, _ = voltages[name]
-            best = None
-            for i in (-1, 0, 1):
-                for j in (-1, 0, 1):
-                    for px, py, node in node_grid[layer].get((x // 2000 + i, y // 2000 + j), ()):
-                        distance = abs(px - x) + abs(py - y)
-                        if distance <= MAX_NODE_SHIFT and (best is None or distance < best[0]):
-                            best = (distance, node)
-            if best is None:
+            node = kept_node(*voltages[name][:3])
+            if node is None:
                 raise Fail(f"{net}: no network node near the terminal of {name}")
-            return best[1]
+            return node
 
         # model check over every terminal
         errors = []
@@ -788,7 +852,7 @@ def main():
             rows.append(("path sum", f"{total_path * 1e3:.2f}", "100.0", ""))
             rows.append(("check", f"{expected * 1e3:.2f}", f"{100 * agreement:+.2f}", ""))
             print(format_table(("part", "mV", "%", "um"), rows))
-            if abs(agreement) > KVL_TOLERANCE:
+            if abs(total_path - expected) > KVL_TOLERANCE * expected + 2 * VOLTAGE_STEP:
                 raise Fail(f"{net} {name}: path sum {total_path * 1e3:.2f} mV against {expected * 1e3:.2f} mV")
 
             # idle-clock estimate
