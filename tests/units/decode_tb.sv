@@ -279,6 +279,7 @@ module decode_tb;
   ) dut (
     .clk                 (clk),
     .rst                 (rst),
+    .test_enable         (1'b0),
     .slot_valid          (slot_valid),
     .slot_mirror         (slot_mirror),
     .slot_channel        (slot_channel),
@@ -859,6 +860,7 @@ module decode_tb;
   lcp_write_path write_path (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (1'b0),
     .host_wr_valid (host_wr_valid),
     .host_wr_ready (host_wr_ready),
     .host_wr_data  (host_wr_data),

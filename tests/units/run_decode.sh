@@ -14,6 +14,8 @@ if [[ ! -x ${simulate[0]} ]]; then
 fi
 
 sources=(
+  tests/clocks/kit_cells.sv
+  rtl/lcp_icg.sv
   rtl/lcp_gf_pkg.sv
   rtl/lcp_syndrome_lane.sv
   rtl/lcp_correction_unit.sv
