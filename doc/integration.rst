@@ -6,6 +6,46 @@ memory controller. Six copies serve the six channel pairs. This note says what
 chip integration receives, how the block is placed and connected, and what it
 assumes of its neighbours and of the chip's supply grid.
 
+Release 2.1
+-----------
+
+Release 2.1 has release 2.0's function, with register clock gates in the RTL
+(*Gibbsite-LCP releases*, section Release 2.1). For the chip it is a new block
+again: its netlist, clock tree, hold buffers and parasitics change, so the
+chip's timing is run again with its views. Its abstract (``lcp.lef``) is byte
+for byte release 2.0's, so the outline, every pin and every supply strap stay
+where they were, and its modes, clocks and exceptions are unchanged.
+
+Against release 2.0's views of run 015, the worst slack of each port group at
+each mode and corner moved by -101.5 to +14.5 ps in setup and by -10.1 to
++25.6 ps in hold, and every one stays positive. The largest setup change is on
+``axi_`` (177.8 to 76.3 ps at ddr8000 and the slow corner), whose cause was
+not examined. The worst in setup is
+41.5 ps (``sch_`` at ddr8000 and the slow corner) and the worst in hold 9.7 ps
+(``axi_`` at ddr8000 and the fast corner). These figures come from the views of
+run 018 (``build/handoff/reports/read_*.txt``).
+
+Power for the chip's budget, each phase of the workload on release 2.1's
+routed layout (run 018):
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - release 2.0
+     - release 2.1
+   * - first: lockstep reads in tag order and isolated reads
+     - 125.7 mW
+     - 116.0 mW
+   * - reordered: lockstep reads shuffled in windows of 16
+     - 161.9 mW
+     - 152.2 mW
+   * - held: every line through the reorder macros
+     - 203.7 mW
+     - 193.0 mW
+
+The static drop at the held phase is 2.09% on VDD (14.65 mV) and 1.95% on VSS (13.63 mV) (Supply and static drop, below).
+
 Release 2.0
 -----------
 
@@ -34,7 +74,7 @@ each mode and corner moved by -22.9 to +32.4 ps in setup and by -5.3 to
 corner) against 11.8 ps (``axi_``). These figures come from the views of
 run 015 (``build/handoff/reports/read_*.txt``).
 
-Release 2.0 is signed off (run 015) and replaces release 1.1. Its workload
+Release 2.0 is signed off (run 015) and replaced release 1.1. Its workload
 power is 203.7 mW and its static drop 2.09% on VDD and 1.95% on VSS, both
 taken from the workload's held phase (Supply and static drop, below).
 

@@ -1,8 +1,51 @@
 Gibbsite-LCP releases
 =====================
 
-Release 2.0 is the shipping block, signed off from a clean checkout in run
-015. Release 1.1 shipped before it.
+Release 2.1 is the shipping block, signed off from a clean checkout in run
+018. Release 2.0 shipped before it, and release 1.1 before that.
+
+Release 2.1
+-----------
+
+Release 2.1 has release 2.0's function and testbench. The RTL adds 42 register
+clock gates (*Gibbsite-LCP specification*, section Register clock gating), and
+the flow keeps the outline at its RTL-freeze size, lets the hold repair use
+the kit's delay cells, repairs hold after the tree to 5 ps as the ECO does,
+and takes out the buffer that the tree builder puts behind each macro clock
+gate. The hand-off views keep release 2.0's outline, pins and ports.
+
+Release 2.1 is built and signed off by ``make signoff`` on main, from a clean
+checkout with ``build/`` empty. Its clean run at commit 68b83ba (run 018) gave
+SIGNOFF PASS, 28 checks passed, with frozen, antenna, rebuilt, levels, faults and record not applicable. Its own checks passed except the unit tests, whose decoder
+test script lacked the gate wrapper in its source list; after the fix of that
+script (commit 3dc9538) every own check passed on the same build (run 018).
+
+.. code-block:: sh
+
+   git checkout 68b83ba
+   make signoff SIGNOFF_ARGS=--record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - workload power, first, reordered and held phase
+     - 125.7, 161.9 and 203.7 mW
+     - 116.0, 152.2 and 193.0 mW
+   * - flip-flops and clock tree, the same phases
+     - 23.8, 26.5 and 26.4 mW
+     - 15.5, 18.5 and 17.4 mW
+   * - hold buffers
+     - 5,297, 460.1 um2
+     - 5,339, 357.2 um2
+   * - setup at SS, hold at FF (sign-off)
+     - +50.4 ps, +11.8 ps
+     - +55.4 ps, +10.2 ps
+
+The goal of at most half of release 2.0's hold buffers is missed after three
+attempts (run 017) and stands open in the README.
 
 Release 2.0
 -----------
@@ -17,10 +60,11 @@ the power and drop from it (203.7 mW). The grid adds M5 straps over the ten
 return buffer macros, which brought the drop at that power from 3.21% to
 2.09% on VDD (run 014).
 
-Release 2.0 is built and signed off by ``make signoff`` on main, from a
-clean checkout with ``build/`` empty. Its clean run at commit d6582c5 (run
+Release 2.0 was built and signed off by ``make signoff`` on main until
+release 2.1, and rebuilds from its commit, from a clean checkout with
+``build/`` empty. Its clean run at commit d6582c5 (run
 015) gave SIGNOFF PASS, 28 checks passed, with frozen, antenna, rebuilt, levels, faults and record not applicable, with every own check of the routed layout
-passing. Release 2.0 replaces release 1.1 as the shipping release.
+passing. Release 2.0 replaced release 1.1 as the shipping release.
 
 .. code-block:: sh
 
@@ -30,7 +74,7 @@ passing. Release 2.0 replaces release 1.1 as the shipping release.
 Rebuilding releases 1.0 to 1.2
 ------------------------------
 
-Main builds and signs off release 2.0 alone. Releases 1.0, 1.1 and 1.2 are
+Main builds and signs off release 2.1 alone. Releases 1.0, 1.1 and 1.2 are
 built from commit 21f7721, whose make files, configurations and patch build
 all three. The sign-off configurations are ``signoff/lcp.toml`` (release 1.0),
 ``signoff/lcp_eco1.toml`` (release 1.1) and ``signoff/lcp_eco2.toml`` (release

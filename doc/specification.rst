@@ -795,8 +795,8 @@ ps at FF to its branch, which the builder balances against the rest of the
 tree. With the gates the
 core_clk insertion is 326.4 ps in ddr8000 and 326.5 ps in ddr6400 at SS
 (release 2.0: 312.4 ps), 204.2 and 204.6 ps at FF, the skew of registers and
-macros 30.6 ps, and the cfg_clk insertion 307.3 ps against its 420 ps (layout
-C of run 017). Each macro clock gate drives its pin alone, since the buffer
+macros 30.6 ps, and the cfg_clk insertion 307.3 ps against its 420 ps (run 018,
+whose layout is layout C of run 017). Each macro clock gate drives its pin alone, since the buffer
 that the builder puts behind it is taken out after the tree, which brings the
 macro clock to 11.6 ps after the registers' mean arrival. No clock arrival is
 moved on purpose. Feeding gates from the level above, which would bring their

@@ -169,3 +169,12 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0
      - 0 router markers that count (A to E after the frozen outline)
      - 52,928 cells after synthesis; C 5,339 hold buffers, 357.2 um2
+   * - 018 release 2.1: clean-checkout make signoff
+     - 68b83ba
+     - GDS, hand-off views, whole sign-off and the own checks (unit tests again at 3dc9538)
+     - +55.4 (sign-off)
+     - 0
+     - +10.2 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 52,928 cells after synthesis; 9,884.3 um2 of standard cells; layout identical to run 017's C
