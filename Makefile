@@ -1,6 +1,16 @@
 SHELL := bash
 .DEFAULT_GOAL := all
 
+# Report targets read a build as it stands. Called alone, they leave the keys of the build stages
+# untouched, so that a report asked from another checkout never rebuilds a layout under a run.
+REPORT_GOALS = hold-buffers clock-tree clock-tree-final backend-reports backend-pictures input-hold \
+  final-checks units handoff-check handoff-notes-negative pin-edges-negative power-sources
+ifneq ($(MAKECMDGOALS),)
+ifeq ($(filter-out $(REPORT_GOALS),$(MAKECMDGOALS)),)
+export STAMP_KEEP = synth floorplan layout export cts grt route ideal eco finish def
+endif
+endif
+
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
