@@ -114,6 +114,9 @@ package lcp_tb_board;
     bit                record_releases;
     int                released_arrival [$];
     int                released_corrected [$];
+    int                timed_group;
+    int                timed_arrival [$];
+    int                timed_shown [$];
 
     // host write side
     line_t             offer_lines [$];
@@ -169,6 +172,7 @@ package lcp_tb_board;
       latency_max = 0;
       latency_samples = 0;
       record_releases = 0;
+      timed_group = -1;
       offering = 0;
       offer_percent = 100;
       write_port_live = 0;
@@ -576,6 +580,10 @@ package lcp_tb_board;
         tag_shown[line.tag] = e;
         if (reads.exists(line.read_id))
           tag_arrival[line.tag] = reads[line.read_id].arrival[line.index];
+        if (line.group == timed_group && reads.exists(line.read_id)) begin
+          timed_arrival.push_back(reads[line.read_id].arrival[line.index]);
+          timed_shown.push_back(e);
+        end
         if (line.last && reads.exists(line.read_id)) begin
           int latency;
           latency = e - reads[line.read_id].last_beat;

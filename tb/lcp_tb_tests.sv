@@ -439,6 +439,9 @@ package lcp_tb_tests;
       return request;
     endfunction
 
+    // reorder buffer write edge E9, counted from the line's last beat
+    localparam int REORDER_EDGE = 9;
+
     task test_workload();
       request_t request;
       request_t window [$];
@@ -457,6 +460,7 @@ package lcp_tb_tests;
       int stored;
       int least_written;
       int least_read;
+      int through_macros;
       int macro_writes [8];
       int macro_reads [8];
       start_run();
@@ -571,6 +575,7 @@ package lcp_tb_tests;
         macro_reads[m] = lcp_log::reorder_reads[m];
       end
       codeword = 0;
+      board.timed_group = 3;
       for (int i = 0; i < 1000; i++)
         issue(workload_read(3, error_offset, codeword));
       waited = 0;
@@ -594,8 +599,23 @@ package lcp_tb_tests;
 
       // the line shown at the stall, the one in the skid register and the one in the bypass
       // register are the only lines after the stall that the macros do not hold
+      stored = board.lines_taken - taken_before - 3;
+
+      // A line written after the stall's edge finds the head one line back, so it goes into the
+      // macros and shows 12 cycles after its last beat, not 11. Lines written up to that edge
+      // can be late only because the stall held them in the host output stage.
+      through_macros = 0;
+      foreach (board.timed_arrival[i])
+        if (board.timed_arrival[i] + REORDER_EDGE > stall_edge && board.timed_shown[i] - board.timed_arrival[i] == 12)
+          through_macros++;
+      $display("bench: held workload, %0d lines after the stall, %0d of them through the reorder macros by their latency",
+               stored, through_macros);
+      if (through_macros < stored)
+        fail("held workload", $sformatf("%0d lines after the stall, but only %0d shown 12 cycles after their last beat",
+                                        stored, through_macros));
+
+      // the macros' port edges, where their monitors are compiled in
       if (lcp_log::reorder_macros != 0) begin
-        stored = board.lines_taken - taken_before - 3;
         least_written = stored + 1;
         least_read = stored + 1;
         for (int m = 0; m < 8; m++) begin
@@ -603,6 +623,11 @@ package lcp_tb_tests;
             least_written = lcp_log::reorder_writes[m] - macro_writes[m];
           if (lcp_log::reorder_reads[m] - macro_reads[m] < least_read)
             least_read = lcp_log::reorder_reads[m] - macro_reads[m];
+          if (lcp_log::reorder_writes[m] - macro_writes[m] != through_macros ||
+              lcp_log::reorder_reads[m] - macro_reads[m] != through_macros)
+            fail("held workload", $sformatf("reorder macro %0d took %0d writes and %0d reads, %0d lines by their latency",
+                                            m, lcp_log::reorder_writes[m] - macro_writes[m],
+                                            lcp_log::reorder_reads[m] - macro_reads[m], through_macros));
         end
         $display("bench: held workload, %0d lines after the stall, least writes %0d and reads %0d of a reorder macro",
                  stored, least_written, least_read);
