@@ -27,14 +27,17 @@ function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/lcp.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_BUILD)/function
 
-# unit tests of the clock unit, the decoder, the error log and the reference model, and the
-# register clock gates' edges in the workload, with the gates as built and forced open
+# unit tests of the clock unit, the decoder, the error log and the reference model, the register
+# clock gates' edges in the workload, with the gates as built, all forced open and one held open,
+# and the held phase's count of lines through the reorder macros without its host stall
 units:
 	tests/clocks/run.sh
 	tests/units/run_decode.sh
 	BENCH_WORK=$(abspath $(CI_BUILD))/error_log tb/run_error_log.sh
 	BENCH_WORK=$(abspath $(CI_BUILD))/gating tests/gating/run.sh
 	BENCH_WORK=$(abspath $(CI_BUILD))/gating_open tests/gating/run_negative.sh
+	BENCH_WORK=$(abspath $(CI_BUILD))/gating_one tests/gating/run_negative_gate.sh
+	BENCH_WORK=$(abspath $(CI_BUILD))/held_negative tb/run_held_negative.sh
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # floorplan, scan and cell-mix targets of the placed design, reset values, scan shift

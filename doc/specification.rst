@@ -548,38 +548,54 @@ correction units and the channel lanes.
      - flip-flops
      - gates
      - enable of gate k
+     - share of edges passed in the workload, at most
    * - write queue entries (``u_write_path``)
      - 2,048
      - 4
      - the queue's registered room flag (fewer than four lines queued) and the write pointer at entry k
+     - 0.26, the four gates summed
    * - copied write line (``u_write_path.line``)
      - 512
      - 1
      - the line's load: a write accepted at the last edge, or the second line of a lockstep write
+     - 0.01
    * - DFI write data (``dfi0_wrdata``, ``dfi1_wrdata``)
      - 640
      - 1
      - a register set at each edge that sees a write pending or under way, or the core reset
+     - 0.01
    * - request queues (``u_request``, both channels)
      - 1,472
      - 16
      - a push into the channel's queue while its write pointer is in block k of four entries
+     - 0.13
    * - reorder bypass halves (``bypass_low``, ``bypass_high``)
      - 512
      - 2
      - a half-line written into that half of the bypass register
+     - 0.60
    * - reorder line status
      - 256
      - 8
      - a line from the decoder with its tag in block k of 16 lines
+     - 0.13
    * - correction unit stages E5, E6 and E7, each unit
      - 596
      - 6
      - the unit serves a codeword in the stage before
+     - 0.15 for unit 0, 0.02 for unit 1
    * - channel lane stages E4 to E7, all four lanes
      - 296
      - 4
      - a mirrored slot, valid or not, in the stage before
+     - 0.15
+
+The last column bounds the share of a gate's clock edges that it passes in the
+testbench's workload run, counted from the first release of the core reset
+(for the write queue entries, the edges of the four gates together over their
+clock edges). The workload only reads (1,000 reads, 36 alone and 2,000 more,
+one codeword in 32 with an error, about 8,700 cycles), and each bound is the
+share that the gate's enable allows under this traffic, with a margin.
 
 The DFI write data registers are the only group whose enable is not a copy of
 its registers' load: they followed the encoders in every cycle, and the

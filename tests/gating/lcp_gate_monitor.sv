@@ -11,7 +11,8 @@ package lcp_gate_check;
   // The workload reads only: 1,000 reads, 36 alone, then 2,000 more, about 6,060 lines in
   // about 8,700 cycles after the core reset, one codeword in 32 with an error. In a pattern
   // '#' stands for one digit and '*' for any run of characters. A summed bound applies to the
-  // group's open edges over its clock edges, any other to each gate.
+  // group's open edges over its clock edges, any other to each gate. The bounds are those of
+  // the Gibbsite-LCP specification, section Register clock gating.
   localparam int GROUPS = 9;
   // a variable, because Verilator 5.046 crashes on a parameter array of structs holding strings
   group_t group_table[GROUPS] = '{
