@@ -14,6 +14,7 @@ endif
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
+include tools/proofs.mk
 
 SIGNOFF ?= signoff
 CI_BUILD = build/ci
@@ -28,8 +29,9 @@ function:
 	$(SIGNOFF) run signoff/lcp.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_BUILD)/function
 
 # unit tests of the clock unit, the decoder, the error log and the reference model, the register
-# clock gates' edges in the workload, with the gates as built, all forced open and one held open,
-# and the held phase's count of lines through the reorder macros without its host stall
+# clock gates' edges in the workload, with the gates as built, all forced open, one held open and
+# every latch held open, and the held phase's count of lines through the reorder macros without
+# its host stall
 units:
 	tests/clocks/run.sh
 	tests/units/run_decode.sh
@@ -37,6 +39,7 @@ units:
 	BENCH_WORK=$(abspath $(CI_BUILD))/gating tests/gating/run.sh
 	BENCH_WORK=$(abspath $(CI_BUILD))/gating_open tests/gating/run_negative.sh
 	BENCH_WORK=$(abspath $(CI_BUILD))/gating_one tests/gating/run_negative_gate.sh
+	BENCH_WORK=$(abspath $(CI_BUILD))/gating_latch tests/gating/run_negative_latch.sh
 	BENCH_WORK=$(abspath $(CI_BUILD))/held_negative tb/run_held_negative.sh
 	$(PYTHON) -m pytest -q model/test_model.py
 

@@ -35,6 +35,7 @@ package lcp_gate_check;
   string paths[$];
   int    clk_edges[$];
   int    gated_edges[$];
+  int    stray_edges[$];
   bit    reported = 0;
 
   function automatic bit fits(string text, string pattern);
@@ -76,6 +77,7 @@ package lcp_gate_check;
     paths.push_back(path);
     clk_edges.push_back(0);
     gated_edges.push_back(0);
+    stray_edges.push_back(0);
     return paths.size() - 1;
   endfunction
 
@@ -133,6 +135,9 @@ package lcp_gate_check;
         gates++;
         if (clk_edges[order[i]] < LEAST_CLK_EDGES || gated_edges[order[i]] > clk_edges[order[i]])
           faults.push_back($sformatf("%s: %0d gated of %0d clk edges", path, gated_edges[order[i]], clk_edges[order[i]]));
+        if (stray_edges[order[i]] != 0)
+          faults.push_back($sformatf("%s: %0d cycles in which the gated edges differ from the enable", path,
+                                     stray_edges[order[i]]));
         clk_sum += clk_edges[order[i]];
         gated_sum += gated_edges[order[i]];
         if (clk_edges[order[i]] > 0 && real'(gated_edges[order[i]]) / clk_edges[order[i]] > share)
@@ -167,13 +172,17 @@ endpackage
 
 module lcp_gate_monitor (
   input logic clk,
-  input logic gated_clk
+  input logic gated_clk,
+  input logic enable,
+  input logic test_enable
 );
 
   string path;
   int    index = -1;
   bit    counting = 0;
   bit    [1:0] core_released = 2'b00;
+  bit    expected = 0;
+  int    passed = 0;
 
   // Trim the monitor and the cell from the instance name, and the backslashes and spaces of
   // the escaped names that a flattened netlist gives its cells.
@@ -200,6 +209,10 @@ module lcp_gate_monitor (
     // wrapper's gate open would make every edge a macro access.
     if (lcp_gate_check::is_register_gate(lcp_gate_check::relative(path)) && $test$plusargs("gates_open"))
       force ICGx2_ASAP7_75t_L.ENA = 1'b1;
+
+    // a broken gate, whose latch holds it open whatever its enable
+    if (lcp_gate_check::is_register_gate(lcp_gate_check::relative(path)) && $test$plusargs("gate_latches_open"))
+      force ICGx2_ASAP7_75t_L.int_fwire_IQ = 1'b1;
   end
 
   // Counting starts at the first release of the synchronized core reset. The monitor follows
@@ -213,8 +226,21 @@ module lcp_gate_monitor (
   end
 
   always @(posedge gated_clk)
-    if (counting && gated_clk === 1'b1)
+    if (counting && gated_clk === 1'b1) begin
       lcp_gate_check::gated_edges[index]++;
+      passed++;
+    end
+
+  // The equivalence proofs take each gate as its registers' load enable, so in every cycle the
+  // gate must pass one edge when the clock edge saw the enable or the test enable high, else none.
+  always @(posedge clk)
+    expected = enable === 1'b1 || test_enable === 1'b1;
+
+  always @(negedge clk) begin
+    if (counting && passed != int'(expected))
+      lcp_gate_check::stray_edges[index]++;
+    passed = 0;
+  end
 
   final
     if (!lcp_gate_check::reported)
@@ -225,6 +251,8 @@ endmodule
 // The monitor is bound into the kit cell rather than lcp_icg, because the flattened design
 // that the mutant runs simulate keeps only the cells.
 bind ICGx2_ASAP7_75t_L lcp_gate_monitor u_gate_monitor (
-  .clk       (CLK),
-  .gated_clk (GCLK)
+  .clk         (CLK),
+  .gated_clk   (GCLK),
+  .enable      (ENA),
+  .test_enable (SE)
 );

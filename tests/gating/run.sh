@@ -1,10 +1,14 @@
 #!/usr/bin/env bash
-# usage: tests/gating/run.sh [--gates-open] [SEED]
+# usage: tests/gating/run.sh [--gates-open | --latches-open] [SEED]
 set -uo pipefail
 
 open=0
+latches_open=0
 if [[ ${1:-} == --gates-open ]]; then
   open=1
+  shift
+elif [[ ${1:-} == --latches-open ]]; then
+  latches_open=1
   shift
 fi
 seed="${1:-1}"
@@ -36,6 +40,9 @@ log="$work/workload.$seed.log"
 if ((open)); then
   extra=(+gates_open)
   log="$work/workload_open.$seed.log"
+elif ((latches_open)); then
+  extra=(+gate_latches_open)
+  log="$work/workload_latches_open.$seed.log"
 fi
 start=$(date +%s)
 "${simulate[@]}" --file-list tb/files.f "$work/cells_l.v" tests/gating/lcp_gate_monitor.sv --top lcp_tb \
