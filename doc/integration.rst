@@ -10,8 +10,10 @@ Release 2.1
 -----------
 
 Release 2.1 has release 2.0's function, with register clock gates in the RTL
-(*Gibbsite-LCP releases*, section Release 2.1). For the chip it is a new block
-again: its netlist, clock tree, hold buffers and parasitics change, so the
+(*Gibbsite-LCP releases*, section Release 2.1), proved equal to release 2.0's
+RTL unit by unit (run 019). It is signed off by run 018 and fails sign-off's
+release bar for mutants alone (run 019), which changes nothing in the views.
+For the chip it is a new block again: its netlist, clock tree, hold buffers and parasitics change, so the
 chip's timing is run again with its views. Its abstract (``lcp.lef``) is byte
 for byte release 2.0's, so the outline, every pin and every supply strap stay
 where they were, and its modes, clocks and exceptions are unchanged.
@@ -19,8 +21,11 @@ where they were, and its modes, clocks and exceptions are unchanged.
 Against release 2.0's views of run 015, the worst slack of each port group at
 each mode and corner moved by -101.5 to +14.5 ps in setup and by -10.1 to
 +25.6 ps in hold, and every one stays positive. The largest setup change is on
-``axi_`` (177.8 to 76.3 ps at ddr8000 and the slow corner), whose cause was
-not examined. The worst in setup is
+``axi_`` (177.8 to 76.3 ps at ddr8000 and the slow corner). Its worst path is
+the ``axi_phase`` output on core_clk, whose port buffer became a delay cell in
+the tree step's setup repair and whose driver also feeds the cfg_clk gate,
+which that step moved further away (run 019). The views read the layout as it
+is, and no constraint changed. The worst in setup is
 41.5 ps (``sch_`` at ddr8000 and the slow corner) and the worst in hold 9.7 ps
 (``axi_`` at ddr8000 and the fast corner). These figures come from the views of
 run 018 (``build/handoff/reports/read_*.txt``).

@@ -2,12 +2,13 @@ Gibbsite-LCP releases
 =====================
 
 Release 2.1 is the shipping block, signed off from a clean checkout in run
-018. Release 2.0 shipped before it, and release 1.1 before that.
+018. At sign-off's release bars it fails the mutants check alone (run 019).
+Release 2.0 shipped before it, and release 1.1 before that.
 
 Release 2.1
 -----------
 
-Release 2.1 has release 2.0's function and testbench. The RTL adds 42 register
+Release 2.1 has release 2.0's function. The RTL adds 42 register
 clock gates (*Gibbsite-LCP specification*, section Register clock gating), and
 the flow keeps the outline at its RTL-freeze size, lets the hold repair use
 the kit's delay cells, repairs hold after the tree to 5 ps as the ECO does,
@@ -46,6 +47,31 @@ script (commit 3dc9538) every own check passed on the same build (run 018).
 
 The goal of at most half of release 2.0's hold buffers is missed after three
 attempts (run 017) and stands open in the README.
+
+Release 2.1 at the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 was also run at sign-off's release bars, from a clean checkout of
+commit 9e9681d with ``build/`` empty (run 019). Its ``rtl/`` is release 2.1's,
+and its testbench counts in sign-off's own run the held phase's lines that pass
+the reorder macros. The final DEF, netlist and SPEF are byte for byte run 018's.
+
+.. code-block:: sh
+
+   git checkout 9e9681d
+   make signoff SIGNOFF_ARGS=--release
+
+It gave SIGNOFF FAIL on the mutants check alone, with 28 checks passed, the
+record check comparing every figure with run 018's, and every own check of the
+routed layout passing. A release counts the design's bench alone, which caught
+25 of the 30 drawn mutants against the 26 that 85% needs. Two survivors hold a
+register clock gate open and change no output. The gate monitor that catches
+them counts edges inside the design, which sign-off does not allow in the
+design's bench, so it stays an extra bench that counts outside a release, and
+sign-off's analysis that would set such mutants aside does not run on this
+design. The three other survivors are proved to change no output that the
+interface specifies (``make proofs-mutants``). The miss is listed in
+``signoff/pending`` as a row of the command, and release 2.1 ships on run 018.
 
 Release 2.0
 -----------
@@ -102,6 +128,12 @@ rather than printing it.
    * - release
      - last whole sign-off
      - verdict
+   * - 2.1, release bars
+     - run 019, clean checkout of 9e9681d, ``--release``
+     - SIGNOFF FAIL on the mutants check alone (25 of 30 caught by the design's bench, 83.3% against 85%), 28 checks passed, every own check passed; figures and layout as run 018
+   * - 2.1
+     - run 018, clean checkout of 68b83ba
+     - SIGNOFF PASS, 28 checks (setup +55.4 ps, hold +10.2 ps, 193.0 mW, drop 2.09% VDD and 1.95% VSS); record written, not compared
    * - 2.0
      - run 015, clean checkout of d6582c5
      - SIGNOFF PASS, 28 checks (setup +50.4 ps, hold +11.8 ps, 203.7 mW, drop 2.09% VDD and 1.95% VSS); record written, not compared

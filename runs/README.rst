@@ -178,3 +178,12 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0
      - 0 (sign-off drc and routing)
      - 52,928 cells after synthesis; 9,884.3 um2 of standard cells; layout identical to run 017's C
+   * - 019 release 2.1: clean-checkout make signoff at the release bars
+     - 9e9681d
+     - GDS, hand-off views, whole sign-off with ``--release`` (failed on mutants alone, 25 of 30) and every own check passing
+     - +55.4 (sign-off)
+     - 0
+     - +10.2 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 52,928 cells after synthesis; 9,884.3 um2 of standard cells; layout identical to run 018's

@@ -13,15 +13,25 @@ ddr8000 (1.0 GHz), ddr6400 (800 MHz) and scan shift.
 ![release 2.1, routed, run 018, commit 68b83ba](runs/pictures/018-release-2-1-routed.png)
 
 Release 2.1 is the shipping layout. It is signed off by a clean-checkout
-`make signoff` of commit 68b83ba (run 018): SIGNOFF PASS, 28 checks passed, with frozen, antenna, rebuilt, levels, faults and record not applicable. Every own check of
-the routed layout passed in that run except the unit tests, whose decoder test
-script lacked the gate wrapper in its source list. The script was fixed in
-commit 3dc9538, and every own check then passed again on the same build. Release 2.1 has release 2.0's function with 42
+`make signoff` of commit 68b83ba (run 018): SIGNOFF PASS, 28 checks passed,
+with frozen, antenna, rebuilt, levels, faults and record not applicable. At
+the release bars it is not signed off. A clean-checkout `make signoff` with
+`--release` of commit 9e9681d (run 019), with release 2.1's RTL and the same
+layout byte for byte, gave SIGNOFF FAIL on the mutants check alone (25 of 30
+mutants caught, 83.3% against 85%), with the other 28 checks and every own check
+of the routed layout passing. Two of the five surviving mutants hold a register
+clock gate open and change no output. The monitor that catches them must look
+inside the design, which sign-off forbids in the design's bench, and sign-off's
+analysis that would set such mutants aside does not run on a design of this
+size. The miss stands as a row of the command in `signoff/pending`, and the
+three other survivors are proved to change no output that the interface
+specifies. Release 2.1 has release 2.0's function with 42
 register clock gates in the RTL (*Gibbsite-LCP specification*, section
 Register clock gating), which take a third off the flip-flops' and clock
-tree's power in every workload phase. Its hold repair may use the kit's delay
-cells, and the buffer that the tree builder puts behind each macro clock gate
-is taken out. The goal of halving release 2.0's hold buffers was missed after
+tree's power in every workload phase, and its RTL is proved equal to release
+2.0's unit by unit (run 019). Its hold repair may use the kit's delay cells,
+and the buffer that the tree builder puts behind each macro clock gate is
+taken out. The goal of halving release 2.0's hold buffers was missed after
 three attempts (run 017): release 2.1 has 5,339 of them against 5,297, in 22%
 less area.
 
@@ -32,7 +42,8 @@ Releases 1.0, 1.1 and 1.2 rebuild and sign off from commit 21f7721. Release
 phase's power (run 013).
 
 The table gives the targets for release 2.0 (run 015, commit d6582c5) and
-release 2.1 (run 018, commit 68b83ba).
+release 2.1 (run 018, commit 68b83ba). Run 019 (commit 9e9681d) gave the same
+figures for release 2.1.
 
 | target | limit | release 2.0 | release 2.1 | source |
 |---|---|---|---|---|
@@ -70,33 +81,40 @@ commit 9d0c9c3, with four changes since (clock gates on every macro port, the
 error log change of release 1.1, that change folded into trunk, and the
 register clock gates of release 2.1), all in the specification's freeze
 table; the self-checking testbench with its three workload phases, coverage,
-mutants and a random-start loop of every reset run, locked at release 2.0; the
-own test of the register gates (`tests/gating`), also an extra bench of
-sign-off's mutants check; the flow from RTL to GDS with an ECO stage on the
-routed wires; release 2.1 signed off from a clean checkout with every own
-check passing (run 018); release 2.0 signed off (run 015) and rebuildable from
-commit d6582c5; releases 1.0 and 1.1 signed off, rebuildable from commit
-21f7721; `flow/ir_split.py`'s path sums equal to the drop check's.
+mutants and a random-start loop of every reset run, whose held phase counts
+the lines through the reorder macros from the pins in sign-off's own run; the
+own test of the register gates (`tests/gating`), with its bounds in the
+specification, a check of every gate's edges against its enable and three
+negative cases, also an extra bench of sign-off's mutants check; proofs of
+release 2.1's RTL against release 2.0's and of the three older survivors
+(`make proofs-release20`, `make proofs-mutants`, run 019); the flow from RTL to
+GDS with an ECO stage on the routed wires; release 2.1 signed off from a clean
+checkout (run 018), and every own check passing in one clean run (run 019);
+release 2.0 signed off (run 015) and rebuildable from commit d6582c5; releases
+1.0 and 1.1 signed off, rebuildable from commit 21f7721; `flow/ir_split.py`'s
+path sums equal to the drop check's; report targets that leave a build's stage
+keys alone.
 
-Open: release 2.1's hold buffer goal (at most 2,648 cells and 230.1 um2) is
+Open: release 2.1 fails sign-off's release bar for mutants, 25 of 30 caught
+by the design's bench (83.3% against 85%, run 019), because two drawn mutants
+hold a register clock gate open, which changes no output, and the design's
+bench may not look inside the design (`signoff/pending`, a row of the
+command). Release 2.1's hold buffer goal (at most 2,648 cells and 230.1 um2) is
 missed after three attempts, at 5,339 cells and 357.2 um2, limited by the DFI
 inputs' constraints, the gated write queue's late subtree and the macro clock
-after the mean (run 017). Equality of release 2.1's RTL with release 2.0's
-rests on the locked testbench, on proofs of `lcp_request` and `lcp_reorder`,
-and on the own gating test; the proofs of `lcp_write_path`, `lcp_decode` and
-the whole block ended with no answer (run 018). Three mutants of logic older
-than the gates survive sign-off's draw (run 017). Sign-off's mutants check
-passes with the gating test as an extra bench (27 of 30), but a `--release`
-run counts the locked testbench alone, which catches 25 of 30 (83.3% against
-85%), because two drawn mutants are gate enables that change no output. Release 1.2's drop (3.19%)
-stays its open row at commit 21f7721. In sign-off's own bench run the held
-phase's reorder macro count is not made, because the counting monitors are
-bound in the project's bench files only. The chip's cfg_clk constraint was
+after the mean (run 017). The tree step's setup repair takes the kit's delay
+cells for port buffers, which cost the `axi_` group 101.5 ps of its setup
+slack in release 2.1's views (now 76.3 ps), and is left for a later release
+(*Implementation flow*, section Back end). The proofs against release 2.0
+assume that each gated register loads exactly when its gate's enable is high,
+which the gating test checks in the workload only. Release 1.2's drop (3.19%)
+stays its open row at commit 21f7721. The chip's cfg_clk constraint was
 tested with this project's timer only. Sign-off's rtl check rests on random
-cycles for the encoder and syndrome XOR trees (319 of 41,936 compare points rest on 20,000 random cycles, run 018). The abstract's
-L outline needs an OVERLAP layer that the kit's technology LEF does not
-define. The macro power and the drop rest on the kit's typical-only views. The
-design is one flat level, so there is no hierarchy to time flat.
+cycles for the encoder and syndrome XOR trees (319 of 41,936 compare points
+rest on 20,000 random cycles, runs 018 and 019). The abstract's L outline
+needs an OVERLAP layer that the kit's technology LEF does not define. The
+macro power and the drop rest on the kit's typical-only views. The design is
+one flat level, so there is no hierarchy to time flat.
 
 ## Use
 
@@ -115,14 +133,18 @@ hand-off views included. `make signoff` rebuilds them, runs the whole
 sign-off of `signoff/lcp.toml` and the project's own checks of the routed
 layout (floorplan and scan targets, SLVT share, reset values, scan shift, the
 feed points, the random-start loop of every reset run, the rate switch on the
-routed netlist, the unit tests and both negative view checks), side by side
+routed netlist, the unit tests with the gating test's and the held phase's
+negative cases, and both negative view checks), side by side
 only when the free memory holds both (*Implementation flow*, section Sign-off
-run). `make -n signoff` prints the steps only. `make model` runs the ordering models (outside CI). Stages are redone
+run). `make -n signoff` prints the steps only. `make model` runs the ordering models, and
+`make proofs-release20` and `make proofs-mutants` the equivalence proofs of
+release 2.1 (all outside CI). Stages are redone
 only when the content of their inputs changes.
 
 The project needs the installed sign-off command `signoff`, which judges it,
 OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, KLayout,
-Python 3.11 with numpy and pytest, and rumur for `make model`. The tools that
+Python 3.11 with numpy and pytest, rumur for `make model`, and Yosys with
+SymbiYosys and ABC for the proofs. The tools that
 synthesize, place and route, simulate and check equivalence, and the step
 each one runs, are listed in [tools/README.rst](tools/README.rst).
 
