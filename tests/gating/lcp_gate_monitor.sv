@@ -209,10 +209,6 @@ module lcp_gate_monitor (
     // wrapper's gate open would make every edge a macro access.
     if (lcp_gate_check::is_register_gate(lcp_gate_check::relative(path)) && $test$plusargs("gates_open"))
       force ICGx2_ASAP7_75t_L.ENA = 1'b1;
-
-    // a broken gate, whose latch holds it open whatever its enable
-    if (lcp_gate_check::is_register_gate(lcp_gate_check::relative(path)) && $test$plusargs("gate_latches_open"))
-      force ICGx2_ASAP7_75t_L.int_fwire_IQ = 1'b1;
   end
 
   // Counting starts at the first release of the synchronized core reset. The monitor follows

@@ -40,12 +40,14 @@ log="$work/workload.$seed.log"
 if ((open)); then
   extra=(+gates_open)
   log="$work/workload_open.$seed.log"
-elif ((latches_open)); then
-  extra=(+gate_latches_open)
+fi
+fault=()
+if ((latches_open)); then
+  fault=(tests/cases/lcp_gate_latch_fault.sv)
   log="$work/workload_latches_open.$seed.log"
 fi
 start=$(date +%s)
-"${simulate[@]}" --file-list tb/files.f "$work/cells_l.v" tests/gating/lcp_gate_monitor.sv --top lcp_tb \
+"${simulate[@]}" --file-list tb/files.f "$work/cells_l.v" tests/gating/lcp_gate_monitor.sv "${fault[@]}" --top lcp_tb \
   --seed "$seed" --threads "${BENCH_THREADS:-2}" +test=workload "+seed=$seed" +period_ns=1.0 "${extra[@]}" \
   > "$log" 2>&1
 status=$?
