@@ -150,9 +150,11 @@ the top differs only by the units' test enables::
 The proofs assume that a gated register loads at exactly the clock edges that
 see its gate's enable or test enable high, that ``scan_en`` is low, that both
 releases start in the same state, and they compare the DFI write data from the
-second edge after the core reset first rises. The gate monitor now checks the
-first assumption at every register gate in the workload, and it failed on 41
-of the 42 gates with every gate's latch held open.
+second edge after the core reset first rises. Since commit fc3c27c, after this
+run, the gate monitor checks the first assumption at every register gate in the
+workload run on the RTL, and it failed on 41 of the 42 gates with every gate's
+latch held open (``tests/gating/run_negative_latch.sh``; the 42nd, write queue
+entry 0, has its enable high at every edge of the read-only workload).
 
 ``make proofs-mutants`` proves mutants 4 and 10 equal to the design from reset
 (1 s and 8 s; the equivalence checker also proved mutant 4 and gave no answer
