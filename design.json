@@ -30,7 +30,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_a", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_a", "period_ns": 0.952, "target_ns": 0.952},
     {"port": "clk_b", "period_ns": 1.25, "target_ns": 1.25},
     {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],

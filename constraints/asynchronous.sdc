@@ -2,8 +2,9 @@ set reset_ports [get_ports {clk_rst_n core_rst_n cfg_rst_n}]
 
 # resets
 # The reset pins are asynchronous and each passes a two-flop synchronizer on its own clock.
-# The bound keeps their flight within one core_clk cycle at the fast rate.
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+# The bound keeps their flight within one core_clk cycle of the fastest grade, 952 ps.
+set fastest_period 952
+set_max_delay $fastest_period -ignore_clock_latency -from $reset_ports
 # the synchronizers resolve the release, so no hold or removal check applies
 set_false_path -hold -from $reset_ports
 
@@ -19,16 +20,16 @@ set_max_delay $cfg_period -ignore_clock_latency -from $reset_ports -to $cfg_gate
 
 # clock mux synchronizers
 # clk_a and clk_b are asynchronous. Their crossings are bounded rather than cut, so that
-# each keeps a delay limit of one clk_a period.
+# each keeps a delay limit of one clk_a period of the fastest grade.
 set mux_first_stages [get_pins {u_clocks.u_sync_a.first_stage*/D u_clocks.u_sync_b.first_stage*/D}]
 # each side samples the other side's enable and the rate select on its own falling edge
-set_max_delay 1000 -ignore_clock_latency -to $mux_first_stages
+set_max_delay $fastest_period -ignore_clock_latency -to $mux_first_stages
 # a synchronizer input has no hold requirement against a foreign clock
 set_false_path -hold -to $mux_first_stages
 
 # rate acknowledge
 set ack_first_stage [get_pins u_clocks.u_sync_ack.first_stage*/D]
 # sch_rate_ack follows clk_b's enable through a core_clk synchronizer
-set_max_delay 1000 -ignore_clock_latency -to $ack_first_stage
+set_max_delay $fastest_period -ignore_clock_latency -to $ack_first_stage
 # a synchronizer input has no hold requirement against a foreign clock
 set_false_path -hold -to $ack_first_stage

@@ -1,4 +1,9 @@
 switch -- $lcp_mode {
+    ddr8400 {
+        set core_source clk_a
+        set core_period 952
+        set core_setup_uncertainty 30
+    }
     ddr8000 {
         set core_source clk_a
         set core_period 1000
@@ -14,7 +19,7 @@ switch -- $lcp_mode {
         set core_setup_uncertainty 35
     }
     default {
-        error "lcp_mode is $lcp_mode, not one of ddr8000, ddr6400 and scan_shift"
+        error "lcp_mode is $lcp_mode, not one of ddr8400, ddr8000, ddr6400 and scan_shift"
     }
 }
 
@@ -24,7 +29,12 @@ set clk_b_gate u_clocks.u_gate_b.u_cell
 set cfg_gate u_clocks.u_cfg_gate.u_cell
 
 # pll clocks
-create_clock -name clk_a -period 1000 [get_ports clk_a]
+# clk_a runs at 1.05 GHz in the ddr8400 grade and at 1.0 GHz otherwise
+set clk_a_period 1000
+if {$lcp_mode eq "ddr8400"} {
+    set clk_a_period 952
+}
+create_clock -name clk_a -period $clk_a_period [get_ports clk_a]
 create_clock -name clk_b -period 1250 [get_ports clk_b]
 
 # scan clock
@@ -46,7 +56,7 @@ if {$lcp_mode eq "scan_shift"} {
 }
 
 # rate in force
-if {$lcp_mode eq "ddr8000"} {
+if {$lcp_mode in {ddr8400 ddr8000}} {
     # clk_b's gate enable is low while clk_a is in force, so only clk_a reaches the mux output
     set_case_analysis 0 [get_pins $clk_b_gate/ENA]
 }

@@ -15,7 +15,14 @@ top_layer = "M7"
 [power]
 macro_mw = { fakeregfile_64x64 = 3.0, fakeregfile_128x64 = 4.0, fakeram7_256x32 = 2.0 }
 
-# clocks by mode; the first entry that matches binds
+# clocks by mode, where the first entry that matches binds
+# ddr8400 is the faster speed grade, DDR5-8400 behind the DFI 1:4 PHY, with clk_a at 1.05 GHz (952 ps)
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["ddr8400"]
+period_ns = 1.904
+uncertainty_ns = [0.008, 0.030]
+
 [[timing.clock]]
 name = ["cfg_clk"]
 modes = ["ddr8000"]
@@ -30,7 +37,7 @@ uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
 name = ["clk_b"]
-modes = ["ddr8000", "scan_shift"]
+modes = ["ddr8400", "ddr8000", "scan_shift"]
 period_ns = 1.25
 uncertainty_ns = [0.008, 0.035]
 optional = true
@@ -44,10 +51,16 @@ optional = true
 
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["ddr8000", "ddr6400"]
+modes = ["ddr8400", "ddr8000", "ddr6400"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 optional = true
+
+[[timing.clock]]
+name = ["*"]
+modes = ["ddr8400"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = ["*"]
@@ -70,31 +83,31 @@ uncertainty_ns = [0.008, 0.035]
 # port budgets: the outside share of the port clock's period, scaled with the rate
 [[timing.port]]
 name = ["dfi0_*", "dfi1_*"]
-modes = ["ddr8000", "ddr6400"]
+modes = ["ddr8400", "ddr8000", "ddr6400"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
 [[timing.port]]
 name = ["sch_*"]
-modes = ["ddr8000", "ddr6400"]
+modes = ["ddr8400", "ddr8000", "ddr6400"]
 input_pct = [0, 35]
 output_pct = [0, 35]
 
 [[timing.port]]
 name = ["host_*"]
-modes = ["ddr8000", "ddr6400"]
+modes = ["ddr8400", "ddr8000", "ddr6400"]
 input_pct = [0, 55]
 output_pct = [0, 55]
 
 [[timing.port]]
 name = ["axi_*"]
-modes = ["ddr8000", "ddr6400"]
+modes = ["ddr8400", "ddr8000", "ddr6400"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
 name = ["*"]
-modes = ["ddr8000", "ddr6400"]
+modes = ["ddr8400", "ddr8000", "ddr6400"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
