@@ -4,7 +4,8 @@ SHELL := bash
 # Report targets read a build as it stands. Called alone, they leave the keys of the build stages
 # untouched, so that a report asked from another checkout never rebuilds a layout under a run.
 REPORT_GOALS = hold-buffers clock-tree clock-tree-final backend-reports backend-pictures input-hold \
-  final-checks units handoff-check handoff-notes-negative pin-edges-negative power-sources
+  final-checks units handoff-check handoff-notes-negative pin-edges-negative power-sources \
+  timing-groups
 ifneq ($(MAKECMDGOALS),)
 ifeq ($(filter-out $(REPORT_GOALS),$(MAKECMDGOALS)),)
 export STAMP_KEEP = synth floorplan layout export cts grt route ideal eco finish def

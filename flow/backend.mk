@@ -38,7 +38,8 @@ BACKEND_KEY_ECO := $(call stage_key,$(BACKEND_KEYS)/eco.key,,flow/eco.tcl flow/e
 BACKEND_KEY_FINISH := $(call stage_key,$(BACKEND_KEYS)/finish.key,,$(BACKEND_KEY_ECO))
 BACKEND_KEY_DEF := $(call stage_key,$(BACKEND_KEYS)/def.key,,flow/backend_def.tcl)
 
-.PHONY: backend cts grt route eco finish gds clock-tree clock-tree-final backend-reports backend-pictures input-hold
+.PHONY: backend cts grt route eco finish gds clock-tree clock-tree-final backend-reports backend-pictures input-hold \
+  timing-groups
 
 backend: finish gds backend-reports backend-pictures clock-tree-final input-hold
 
@@ -116,7 +117,7 @@ $(BACKEND_BUILD)/%.def: $(BACKEND_RESULTS)/%.odb $(BACKEND_KEY_DEF)
 	  $(BACKEND_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/backend_def.tcl RUN_LOG_NAME_STEM=def_$* > /dev/null
 
 # clock tree figures in both rates at both corners
-CLOCK_MODES = ddr8000 ddr6400
+CLOCK_MODES = ddr8400 ddr8000 ddr6400
 CLOCK_CORNERS = slow fast
 CLOCK_LEFS = $(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
 CLOCK_LIBS_slow = $(FLOW_SLOW_CELL_LIBS) $(FLOW_MACRO_LIBS)
@@ -153,7 +154,7 @@ $(BACKEND_REPORTS)/final/check.txt: $(BACKEND_RESULTS)/6_final.def $(BACKEND_KEY
 	$(call clock_figures,$(BACKEND_REPORTS)/final,$(abspath $<),$(BACKEND_RESULTS)/6_final.spef)
 
 # routed timing of every mode at both corners, one session each, on the final extraction
-BACKEND_MODES = ddr8000 ddr6400 scan_shift
+BACKEND_MODES = ddr8400 ddr8000 ddr6400 scan_shift
 BACKEND_TIMING = $(BACKEND_REPORTS)/timing
 BACKEND_KEY_TIMING := $(call stage_key,$(BACKEND_KEYS)/timing.key,$(BACKEND_MODES) $(CLOCK_CORNERS),\
   flow/backend_timing.tcl $(FLOW_CONSTRAINTS))
@@ -176,9 +177,33 @@ $(BACKEND_TIMING)/summary.txt: $(BACKEND_RESULTS)/6_final.def $(BACKEND_KEY_TIMI
 	mv $@.tmp $@
 	cat $@
 
+# the same timing split by path group, with the flow's extraction or with the SPEF of each corner
+# named in GROUPS_SPEF_slow and GROUPS_SPEF_fast
+BACKEND_GROUPS ?= $(BACKEND_REPORTS)/groups
+BACKEND_KEY_GROUPS := $(call stage_key,$(BACKEND_KEYS)/groups.key,$(BACKEND_MODES) $(CLOCK_CORNERS),\
+  flow/timing_groups.tcl $(FLOW_CONSTRAINTS))
+
+timing-groups: $(BACKEND_GROUPS)/summary.txt
+
+$(BACKEND_GROUPS)/summary.txt: $(BACKEND_RESULTS)/6_final.def $(BACKEND_KEY_GROUPS)
+	mkdir -p $(BACKEND_GROUPS)
+	rm -f $(BACKEND_GROUPS)/groups_*.txt $@
+	@$(foreach mode,$(BACKEND_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+	  BACKEND_MODE=$(mode) BACKEND_CORNER=$(corner) BACKEND_MODE_SDC=$(abspath $(dir $(FLOW_SDC))$(mode).sdc) \
+	  GROUPS_SPEF=$(GROUPS_SPEF_$(corner)) GROUPS_OUT=$(abspath $(BACKEND_GROUPS))/groups_$(mode)_$(corner).txt \
+	  $(BACKEND_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing_groups.tcl RUN_LOG_NAME_STEM=groups_$(mode)_$(corner) \
+	  > $(BACKEND_GROUPS)/groups_$(mode)_$(corner).log 2>&1 & )) wait
+	@for mode in $(BACKEND_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  file=$(BACKEND_GROUPS)/groups_$${mode}_$${corner}.txt; \
+	  test -s $$file || { echo "no group timing for $$mode at $$corner"; exit 1; }; \
+	  cat $$file; \
+	done; done > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
 # Hold from the inputs at the fast corner, with the PHY's driver and with an ideal one, for each
 # rate in a session of its own
-BACKEND_INPUT_RATES = ddr8000 ddr6400
+BACKEND_INPUT_RATES = ddr8400 ddr8000 ddr6400
 BACKEND_INPUTS = $(BACKEND_REPORTS)/inputs
 BACKEND_KEY_INPUTS := $(call stage_key,$(BACKEND_KEYS)/inputs.key,$(BACKEND_INPUT_RATES),\
   flow/eco_inputs.tcl $(FLOW_CONSTRAINTS))

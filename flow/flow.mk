@@ -106,7 +106,8 @@ FLOW_DEF = $(FLOW_BUILD)/placed.def
 FLOW_PLACED_NETLIST = $(FLOW_BUILD)/placed.v
 FLOW_EQUIV_NETLIST = $(FLOW_BUILD)/placed_functional.v
 FLOW_REPORTS = $(FLOW_BUILD)/reports
-FLOW_MODES = ddr8000 ddr6400
+FLOW_MODES = ddr8400 ddr8000 ddr6400
+FLOW_MODE_SDC_ddr8400 ?= constraints/ddr8400.sdc
 FLOW_MODE_SDC_ddr8000 ?= constraints/ddr8000.sdc
 FLOW_MODE_SDC_ddr6400 ?= constraints/ddr6400.sdc
 

@@ -48,8 +48,8 @@ HANDOFF_LIB_NOTE = $(strip $(if $(HANDOFF_ESTIMATE_$(2)),\
 
 # modes, and the mode and corner of each timing model
 # Shift is timed by the chip for the scan chains that pass through the block, at the slow corner.
-HANDOFF_MODES = ddr8000 ddr6400 scan_shift
-HANDOFF_MODELS = ddr8000:slow ddr8000:typical ddr8000:fast ddr6400:slow ddr6400:typical ddr6400:fast scan_shift:slow
+HANDOFF_MODES = ddr8400 ddr8000 ddr6400 scan_shift
+HANDOFF_MODELS = ddr8400:slow ddr8400:typical ddr8400:fast ddr8000:slow ddr8000:typical ddr8000:fast ddr6400:slow ddr6400:typical ddr6400:fast scan_shift:slow
 HANDOFF_CONSTRAINTS = constraints
 HANDOFF_GROUPS = dfi0_ dfi1_ sch_ host_ axi_ scan_
 HANDOFF_TIMED_GROUPS = axi_
@@ -177,7 +177,7 @@ $(HANDOFF_REPORTS)/model_%.txt: $(HANDOFF)/lcp_%.lib $(HANDOFF_WORK)/pins_%.sdc 
 
 # One model timed without the notes' cfg_clk. The check must then fail on that model's axi_
 # group alone, by more than the tolerance, and a crash or a pass fails this target.
-HANDOFF_NEGATIVE = ddr8000:slow
+HANDOFF_NEGATIVE = ddr8400:slow
 HANDOFF_NEGATIVE_NAME = $(subst :,_,$(HANDOFF_NEGATIVE))
 HANDOFF_NEGATIVE_DIR = $(HANDOFF_WORK)/without_notes
 HANDOFF_NEGATIVE_REPORT = $(HANDOFF_NEGATIVE_DIR)/model_$(HANDOFF_NEGATIVE_NAME).txt
