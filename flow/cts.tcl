@@ -91,12 +91,15 @@ report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min
 
+# setup repair on the built tree
+# It runs while the delay cells are still barred. With them free it resized port and rebuffer
+# cells that met timing down to HB1xp67, which cost the axi_ outputs 101.5 ps (release 2.1).
+repair_timing_helper -setup
+
 # The hold repair may use the kit's delay cells, which give about twice a buffer's delay for the
 # same area. The platform keeps them from every other step.
 unset_dont_use $::env(BACKEND_HOLD_CELLS)
-
-# setup and hold repair on the built tree
-repair_timing_helper
+repair_timing_helper -hold
 
 # Hold is repaired again with an ideal driver at the inputs, in modes whose constraints are
 # copies without set_driving_cell. The PHY's driver is not the block's to choose.
@@ -111,6 +114,7 @@ foreach entry $::env(BACKEND_IDEAL_SCENES) {
 estimate_parasitics -placement
 repair_timing_helper -hold
 set_mode $flow_mode
+set_dont_use $::env(BACKEND_HOLD_CELLS)
 
 detailed_placement
 check_placement -verbose
