@@ -191,10 +191,10 @@ folder is committed.
      - ``lcp.lef``
      - SIZE is the bounding box, two OVERLAP rectangles give the L, and obstructions on M1 to M7 cover the L alone, so the notch is open on every layer. Each signal pin keeps a corridor open from the pin to its edge. The VDD and VSS straps on M7 are the supply pins.
    * - timing models
-     - ``lcp_ddr8000_{slow,typical,fast}.lib``, ``lcp_ddr6400_{slow,typical,fast}.lib``, ``lcp_scan_shift_slow.lib``
+     - ``lcp_ddr8400_{slow,typical,fast}.lib``, ``lcp_ddr8000_{slow,typical,fast}.lib``, ``lcp_ddr6400_{slow,typical,fast}.lib``, ``lcp_scan_shift_slow.lib``
      - one for each functional mode at each corner, and shift at the slow corner, each written in a session with that corner alone and without the ports' driving cells
    * - constraints
-     - ``lcp_ddr8000.sdc``, ``lcp_ddr6400.sdc``, ``lcp_scan_shift.sdc``
+     - ``lcp_ddr8400.sdc``, ``lcp_ddr8000.sdc``, ``lcp_ddr6400.sdc``, ``lcp_scan_shift.sdc``
      - one file for each mode that reads no other file, with the clock mux output and the cfg_clk clock gate as generated clocks, the mode's case analysis, the port budgets and every exception with its reason
    * - netlist
      - ``lcp.v``
@@ -213,7 +213,7 @@ timed as one instance, ``u_lcp``, with the mode's constraints stated at its
 pins and with the cfg_clk block of its mode read from this document (below).
 The ``axi_`` group also fails when either side has no setup or no hold
 figure, and cfg_clk must have the block's period in the context.
-``make handoff-notes-negative`` times the ddr8000 model at the slow corner
+``make handoff-notes-negative`` times the ddr8400 model at the slow corner
 without the block, and passes only when the check then fails on the ``axi_``
 group alone.
 
@@ -241,7 +241,7 @@ cfg_clk at the chip
 ~~~~~~~~~~~~~~~~~~~
 
 The models relate every ``axi_`` arc to the root clock pin (``clk_a`` in
-ddr8000, ``clk_b`` in ddr6400), as if the AXI registers ran at the root's
+ddr8400 and ddr8000, ``clk_b`` in ddr6400), as if the AXI registers ran at the root's
 rate, and they cannot carry the division. The model writer puts out no
 generated clock for cfg_clk, and both the flow's timer and OpenSTA ignore a
 ``generated_clock`` group that is added to the Liberty by hand. The chip
@@ -249,6 +249,12 @@ therefore makes cfg_clk as a generated clock on the instance's root clock
 pin, before the port delays that name it. Each block below is written for an
 instance named ``u_lcp`` and opens with the name of its mode, by which the
 view check finds it.
+
+.. code-block:: tcl
+
+   # ddr8400, cfg_clk at 1.904 ns
+   create_generated_clock -name cfg_clk -source [get_pins u_lcp/clk_a] -master_clock clk_a \
+       -edges {1 2 5} [get_pins u_lcp/clk_a]
 
 .. code-block:: tcl
 
@@ -267,15 +273,16 @@ instance is timed against cfg_clk, and no false path between the ``axi_``
 ports and the root clock is needed. cfg_clk rises with every second rising
 edge of the root clock and falls with its next falling edge, so the other
 ports keep the root clock's relations and the block's slack. The model's
-minimum period check at the pin is then made against the 2.0 or 2.5 ns of
-cfg_clk. The block's own timing at the root's period covers the paths behind
+minimum period check at the pin is then made against the 1.904, 2.0 or 2.5 ns
+of cfg_clk. The block's own timing at the root's period covers the paths behind
 it. Each copy of the block needs a cfg_clk of its own name, which its
 ``axi_`` port delays name.
 
 Clocks and the rate switch
 --------------------------
 
-``clk_a`` (1.0 GHz) and ``clk_b`` (800 MHz) come straight from the two PLLs
+``clk_a`` (1.05 GHz for DDR5-8400 or 1.0 GHz for DDR5-8000) and ``clk_b``
+(800 MHz) come straight from the two PLLs
 and must reach the block's pins with no further gating. Both run at all times
 in functional modes. The block makes ``core_clk`` in its own glitch-free mux
 and ``cfg_clk`` (core_clk divided by two) by a clock gate below it. One tree
@@ -304,18 +311,23 @@ meet the rest.
 
    * - ports
      - outside share of the period
+     - at 1.05 GHz
      - at 1.0 GHz
    * - ``dfi0_``, ``dfi1_``
      - 40%
+     - 380.8 ps
      - 400 ps
    * - ``sch_``
      - 35%
+     - 333.2 ps
      - 350 ps
    * - ``host_``
      - 55%
+     - 523.6 ps
      - 550 ps
    * - ``axi_``
      - 50% of cfg_clk
+     - 952 ps
      - 1.0 ns
 
 Port delays count from the mean clock arrival at the block's registers, so a

@@ -23,7 +23,7 @@ Clocks, resets and test
      - in
      - 1
      -
-     - 1.0 GHz PLL clock (DDR5-8000)
+     - 1.05 GHz PLL clock (DDR5-8400) or 1.0 GHz (DDR5-8000)
    * - ``clk_b``
      - in
      - 1

@@ -5,7 +5,7 @@ Gibbsite-LCP is the ECC data path of one lockstep pair of DDR5 RDIMM channels.
 It takes read bursts from two DFI 1:4 PHYs, aligns the two halves of a lockstep
 burst, decodes and corrects them, and returns 64-byte lines to the host in tag
 order. Writes from the host are encoded and driven to both PHYs. The block is
-one flat level with the top module ``lcp``, implemented in ASAP7 for 1.0 GHz at
+one flat level with the top module ``lcp``, implemented in ASAP7 for 1.05 GHz at
 the slow corner (SS, 0.63 V, 100 C). No partition is hardened, so sign-off
 times the whole block at once and there is no hierarchy to time flat.
 
@@ -474,8 +474,8 @@ Clocks and modes
      - source
      - period
    * - ``clk_a``
-     - pin, from the DDR5-8000 PLL
-     - 1.0 ns
+     - pin, from the DDR5-8400 or DDR5-8000 PLL
+     - 0.952 ns or 1.0 ns
    * - ``clk_b``
      - pin, from the DDR5-6400 PLL, asynchronous to clk_a
      - 1.25 ns
@@ -484,14 +484,17 @@ Clocks and modes
      - clk_a's or clk_b's
    * - ``cfg_clk``
      - generated at the divider's clock gate, core_clk divided by 2
-     - 2.0 ns or 2.5 ns
+     - 1.904 ns, 2.0 ns or 2.5 ns
    * - ``scan_clk``
      - pin, shift only
      - 10 ns
 
-The sign-off modes are ``ddr8000`` (the main mode, mux on clk_a), ``ddr6400``
-(mux on clk_b) and ``scan_shift`` (``scan_mode`` and ``scan_en`` high, every
-tree fed from scan_clk).
+The sign-off modes are ``ddr8400`` (the main mode, mux on clk_a at 0.952 ns),
+``ddr8000`` (mux on clk_a at 1.0 ns), ``ddr6400`` (mux on clk_b) and
+``scan_shift`` (``scan_mode`` and ``scan_en`` high, every tree fed from
+scan_clk). One routed layout serves all four. A part of the DDR5-8400 grade
+runs DDR5-8000 and DDR5-6400 DIMMs as well, with the PLL giving clk_a at the
+rate of the DIMMs fitted.
 
 Clock mux and rate switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -520,6 +523,92 @@ cfg_clk is core_clk through a clock gate whose enable toggles every core_clk
 cycle, so both trees share one root and their edges align. ``axi_phase`` is
 high in the core_clk cycle that ends with a cfg_clk rising edge. In scan mode
 the gate's test enable is held high.
+
+Speed grades
+~~~~~~~~~~~~
+
+The DFI clock of a 1:4 PHY is a quarter of the DRAM clock, which is half the
+data rate. DDR5-8400 therefore gives a 1.05 GHz DFI clock, DDR5-8000 1.0 GHz
+and DDR5-6400 800 MHz. The ddr8400 period is taken as 952 ps, 0.4 ps under
+the exact 952.4 ps. The setup uncertainty stays at 30 ps and the hold
+uncertainty at 8 ps, because the PLL and the tree are the same.
+
+Every port budget keeps its share of the port clock's period, so at 952 ps
+the outside delays are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside share
+     - ddr8400
+     - ddr8000
+     - ddr6400
+   * - ``dfi0_``, ``dfi1_``
+     - core_clk
+     - 40%
+     - 380.8 ps
+     - 400 ps
+     - 500 ps
+   * - ``sch_``
+     - core_clk
+     - 35%
+     - 333.2 ps
+     - 350 ps
+     - 437.5 ps
+   * - ``host_``
+     - core_clk
+     - 55%
+     - 523.6 ps
+     - 550 ps
+     - 687.5 ps
+   * - ``axi_`` (AXI4-Lite)
+     - cfg_clk
+     - 50%
+     - 952 ps
+     - 1000 ps
+     - 1250 ps
+   * - ``axi_phase``
+     - core_clk
+     - 50%
+     - 476 ps
+     - 500 ps
+     - 625 ps
+
+The path from ``sch_req_write``, ``sch_req_mirror`` and ``sch_req_chan`` to
+``sch_req_ready`` passes no register, so its input and output budgets share
+one period. At 952 ps that leaves 285.6 ps, less the 30 ps uncertainty, for
+the logic inside, against 300 ps at 1.0 GHz.
+
+The glitch-free mux passes each input clock's phases whole, so its shortest
+core_clk phase is half the shorter input period less the duty distortion of
+the mux and the tree. Run 018's switch simulation on the routed netlist gave
+485.6 ps at SS and 494.7 ps at FF with clk_a at 1.0 ns, a distortion of 14.4
+and 5.3 ps. At 952 ps the same distortion leaves 461.6 and 470.7 ps against
+the rule of 450 ps, so the distortion may grow to 26 ps before the rule
+fails. The switch simulation covers ddr8400 to ddr6400 and back as well as
+ddr8000 to ddr6400 and back.
+
+cfg_clk is high for one core_clk high phase and low for one and a half
+core_clk periods. At 952 ps that is 476 ps high (461.6 ps with the distortion
+above) and 1428 ps low, in a period of 1.904 ns. The AXI4-Lite budget of half
+the cfg_clk period (952 ps) and the ``axi_phase`` budget scale with it.
+
+Latency and throughput are fixed in cycles and do not change. A read with no
+contention shows its last line in cycle 11 (10.5 ns at 952 ps), a
+failed-device read in cycle 13 (12.4 ns), and one 128-byte read per two
+cycles is sustained, which is 67.2 GB/s at 1.05 GHz. The reset lengths are
+also counted in cycles of their own clocks, so at 1.05 GHz ``clk_rst_n``
+lasts at least 15.2 ns, ``core_rst_n`` 68.5 ns and ``cfg_rst_n`` 7.6 ns.
+
+The switching power of cells and macro clock pins scales with the clock,
+while the macro power that the drop analysis adds (64 mW for the 19 macros)
+and the leakage do not. From release 2.1's held phase at 1.0 GHz (192.95 mW,
+run 018), the held phase at 952 ps is expected near 64.0 + 128.95 x 1.05 =
+199.5 mW. The static drop, 2.09% on VDD and 1.95% on VSS at 1.0 GHz, is
+expected near 2.16% and 2.02% by the same ratio, against the limit of 3% per
+rail.
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -860,16 +949,16 @@ Targets
 
    * - target
      - limit
-   * - setup and hold, both rates, at SS; hold also at FF
-     - no negative slack, with 30 ps setup uncertainty at 1.0 GHz, 35 ps at 800 MHz and 8 ps hold
-   * - core_clk insertion from the PLL pins, mux included, both rates
+   * - setup and hold, every rate, at SS; hold also at FF
+     - no negative slack in every rate, with 30 ps setup uncertainty at 1.05 and 1.0 GHz, 35 ps at 800 MHz and 8 ps hold
+   * - core_clk insertion from the PLL pins, mux included, every rate
      - at most 350 ps
-   * - core_clk skew, both rates
+   * - core_clk skew, every rate
      - at most 80 ps
    * - cfg_clk insertion
      - at most 420 ps
    * - port registers from the mean clock arrival
-     - 25 ps planned, against sign-off's bar of 50 ps
+     - 25 ps planned, against sign-off's bar of 5% of the period (47.6 ps at 1.05 GHz)
    * - read latency with no contention
      - at most 13 cycles
    * - sustained lockstep reads

@@ -10,8 +10,10 @@ UNCHECKED = re.compile(r"u_clocks\.|(^|\.)u_sram\.")
 # the sustained phases alone take 6,000 cycles
 LEAST_CLK_EDGES = 5000
 
-# The workload reads only: 1,000 reads, 36 alone, then 2,000 more, about 6,060 lines in
-# about 8,700 cycles after the core reset, one codeword in 32 with an error.
+# The bounds are the last column of the table of gated groups in Gibbsite-LCP specification,
+# section Register clock gating. The workload reads only: 1,000 reads, 36 alone, then 2,000
+# more, about 6,060 lines in about 8,700 cycles after the core reset, one codeword in 32 with
+# an error.
 # group, instance pattern, gates, bound, bound applies to (each gate or the group's sum), reason
 GROUPS = [
     ("write queue entries", r"u_write_path\.g_queue\[\d\]\.u_gate", 4, 0.26, "group",
