@@ -10,7 +10,8 @@ clock gates that were added after the RTL freeze, and rows E1 to E12 from a revi
 the error log change of release 1.1, whose reader had only the requirements and the
 changed part of the interface and specification. Rows C1 to C5 come from a review of the
 register clock gates of release 2.1, whose reader had only the specification, the interface
-and the gating plan. The last column names the testbench run
+and the gating plan. Rows D1 to D10 come from a review of the ddr8400 speed grade of release
+2.2, whose reader had only the specification with its section Speed grades and the interface. The last column names the testbench run
 (``+test=NAME``) or the flow run that shows the case.
 
 .. list-table::
@@ -222,3 +223,53 @@ and the gating plan. The last column names the testbench run
      - minor
      - The plan now says every register gate is open in scan shift.
      - scan shift simulation ``tests/scan``
+   * - D1
+     - The reset lengths were given in ns at 952 ps and rounded down (68.5 ns is 71.95 cycles). One part also runs ddr6400, where 68.5 ns is 54.8 cycles of clk_b, so a read accepted just before the reset could still return after it.
+     - moderate
+     - The lengths stay in cycles. A timer in ns takes the slowest clock that can be in force: 16 ns, 90 ns and 10 ns (section Speed grades).
+     - testbench runs ``reset_core``, ``reset_cfg`` and ``reset_power`` at 952 ps, which hold each reset for its length in cycles; random-start loop of ``tb/run_random_starts.sh``
+   * - D2
+     - At 952 ps the mux leaves 461.6 ps against the 450 ps rule with ideal clocks, so a PLL duty error over 1.2% breaks the rule, and the documents gave no allowance or measurement points.
+     - moderate
+     - The allowance of 11.6 ps for the PLL's duty error and half-period jitter and the measurement points are stated (section Speed grades), and the integration notes give them to the chip.
+     - own test ``tests/switch``, both grades at SS and FF
+   * - D3
+     - The budgets scale every outside delay with the period. If the PHY, scheduler and host keep their 1.0 GHz delays in ps, all 48 ps fall inside, and the combinational request-to-ready path has 222 ps left instead of 255.6 ps.
+     - moderate
+     - None in the block. The budgets are the specification's shares of the period. The section Speed grades and the integration notes state that the neighbours must close their sides at 952 ps.
+     - sign-off's sdc and slack checks in every mode
+   * - D4
+     - One PLL now gives clk_a at 952 ps or 1.0 ns. A retune while clk_a is selected passes its relock waveform to core_clk unfiltered.
+     - moderate
+     - clk_a changes rate only while clk_b is in force or under ``clk_rst_n``. DDR5-6400 always runs on clk_b (section Clock mux and rate switch).
+     - no test of a retune, because the PLL is outside the block; the switch simulation covers both switches of the sequence
+   * - D5
+     - "Traffic drained" was not defined. A rate select raised one cycle after a write is accepted stretches a cycle of that write's burst on the DFI.
+     - moderate
+     - Drained is defined (every read shown at the host, the last write at least five cycles back, no AXI4-Lite transaction open), the select is held until ``sch_rate_ack`` equals it, and the acknowledge is a two-stage core_clk synchronizer (section Clock mux and rate switch).
+     - testbench run ``rate``; unit test ``tests/clocks``
+   * - D6
+     - The power estimate read 199.5 mW where 64.0 + 128.95 x 1.05 is 199.40, and it did not say whether the 192.95 mW held the 64 mW.
+     - minor
+     - The estimate uses 1000/952 (199.45 mW), says that the 64 mW is included and that leakage is scaled too, so the figure is an upper estimate.
+     - sign-off's power and ir checks on release 2.2's layout
+   * - D7
+     - "Implemented for 1.05 GHz" rested on run 018's figures at 1.0 GHz alone.
+     - minor
+     - The release 2.2 layout is repaired and signed off at 952 ps, and its figures replace run 018's in the README and the release notes.
+     - release 2.2's clean-checkout sign-off run
+   * - D8
+     - ``clk_rst_n`` asserted while clk_b is in force resets the mux flip-flops at once and can cut a core_clk phase to 100 ps, against "no phase under 450 ps".
+     - minor
+     - The rule is stated for rate switches, and exempts the assertion of ``clk_rst_n``, in which every register is being reset (section Clock mux and rate switch). This holds since release 1.0.
+     - none, by reasoning
+   * - D9
+     - A core reset asserted 300 ps before an edge cannot take ``sch_req_ready`` low within the scheduler's 333.2 ps budget, so the scheduler can see a transfer that the block then drops.
+     - minor
+     - The section Resets now says that a reset asserted closer to an edge than the outside budget plus the gating delay can cut a transfer at that edge, which is lost like any transfer cut by the reset.
+     - the constraints' bound from the reset pins to the gated outputs, timed by sign-off's slack check
+   * - D10
+     - The documents left open how the paths into the mux's falling-edge synchronizers are timed, the hold budgets, whether the divider runs under a core or cfg reset, what a core reset does to the walk, and whether the 64-cycle return window holds at 952 ps.
+     - minor
+     - Each is now stated: the synchronizer inputs are bounded to 952 ps as asynchronous, the hold budgets are zero outside, the divider keeps toggling, the walk is untouched by ``core_rst_n``, and the window is in cycles at every rate (sections Clock mux and rate switch, Speed grades and Resets).
+     - constraints ``constraints/asynchronous.sdc``; testbench runs ``reset_core`` and ``rate``

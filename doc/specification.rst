@@ -509,12 +509,32 @@ before the new one starts, and no core_clk phase is shorter than a phase of
 either input clock.
 
 ``sch_rate_sel`` selects clk_b when high. The scheduler changes it only with
-traffic drained and keeps requests off until ``sch_rate_ack`` equals the new
-``sch_rate_sel``. ``sch_rate_ack`` is high while clk_b is in force. The switch is
-done within 8 cycles of the new clock, counted from the core_clk edge that
-samples the new ``sch_rate_sel`` to the first core_clk edge from the new clock.
-No core_clk phase is shorter than 450 ps. The region table, the error log and
-every other register keep their contents across a switch.
+traffic drained, holds it until ``sch_rate_ack`` equals it, and offers no
+request until then. Traffic is drained when every accepted read has shown its
+last line at the host and the host output is empty, the last write was
+accepted at least five cycles before (its burst ends in cycle t+W+1), and no
+AXI4-Lite transaction is open. ``sch_rate_ack`` is the output of a core_clk
+synchronizer of clk_b's enable, so it is high while clk_b is in force and
+changes two core_clk edges after the enable. The switch is done within 8
+cycles of the new clock, counted from the core_clk edge that samples the new
+``sch_rate_sel`` to the first core_clk edge from the new clock. No core_clk
+phase of a rate switch is shorter than 450 ps. The region table, the error
+log and every other register keep their contents across a switch.
+
+The mux's first stages take ``rate_select``, a core_clk register, and the
+other side's enable. Both cross into the falling-edge clock of that side, so
+the constraints bound these paths to one clk_a period of the fastest grade
+(952 ps) as asynchronous, and no half-cycle check applies. A missed sample
+delays the switch by one more cycle of that side's clock, which the 8 cycles
+allow.
+
+clk_a changes rate (between 952 ps and 1.0 ns, for the DIMMs fitted) only
+while clk_b is in force or under ``clk_rst_n``, because the mux passes
+clk_a's waveform unfiltered while clk_a is selected. A DDR5-8400 part moved to
+DDR5-8000 DIMMs therefore switches to clk_b, retunes the PLL, and switches
+back. DDR5-6400 always runs on clk_b. The 450 ps rule does not apply while
+``clk_rst_n`` asserts, because the mux flip-flops reset asynchronously and can
+cut the phase in force while every register is being reset.
 
 cfg_clk and axi_phase
 ~~~~~~~~~~~~~~~~~~~~~
@@ -579,7 +599,10 @@ the outside delays are:
 The path from ``sch_req_write``, ``sch_req_mirror`` and ``sch_req_chan`` to
 ``sch_req_ready`` passes no register, so its input and output budgets share
 one period. At 952 ps that leaves 285.6 ps, less the 30 ps uncertainty, for
-the logic inside, against 300 ps at 1.0 GHz.
+the logic inside, against 300 ps at 1.0 GHz. The scaled budgets hold only if
+the PHY, the scheduler and the host close their own sides at 952 ps. The
+outside delays are not fixed in ps. The hold budget of every port group is
+zero outside, at every rate.
 
 The glitch-free mux passes each input clock's phases whole, so its shortest
 core_clk phase is half the shorter input period less the duty distortion of
@@ -587,8 +610,12 @@ the mux and the tree. Run 018's switch simulation on the routed netlist gave
 485.6 ps at SS and 494.7 ps at FF with clk_a at 1.0 ns, a distortion of 14.4
 and 5.3 ps. At 952 ps the same distortion leaves 461.6 and 470.7 ps against
 the rule of 450 ps, so the distortion may grow to 26 ps before the rule
-fails. The switch simulation covers ddr8400 to ddr6400 and back as well as
-ddr8000 to ddr6400 and back.
+fails. These figures take ideal input clocks with a 50% duty cycle. The PLL's
+own duty error and half-period jitter at clk_a come on top, so at 1.05 GHz
+they must stay within 11.6 ps together (1.2% of the period), against 35.6 ps
+at 1.0 GHz. Phases are measured at the mux output and at a register clock pin
+at the far end of the tree. The switch simulation covers ddr8400 to ddr6400
+and back as well as ddr8000 to ddr6400 and back.
 
 cfg_clk is high for one core_clk high phase and low for one and a half
 core_clk periods. At 952 ps that is 476 ps high (461.6 ps with the distortion
@@ -598,17 +625,24 @@ the cfg_clk period (952 ps) and the ``axi_phase`` budget scale with it.
 Latency and throughput are fixed in cycles and do not change. A read with no
 contention shows its last line in cycle 11 (10.5 ns at 952 ps), a
 failed-device read in cycle 13 (12.4 ns), and one 128-byte read per two
-cycles is sustained, which is 67.2 GB/s at 1.05 GHz. The reset lengths are
-also counted in cycles of their own clocks, so at 1.05 GHz ``clk_rst_n``
-lasts at least 15.2 ns, ``core_rst_n`` 68.5 ns and ``cfg_rst_n`` 7.6 ns.
+cycles is sustained, which is 67.2 GB/s at 1.05 GHz. The PHY's return window
+of 8 to 64 core_clk cycles (section Read timing towards the PHY) is counted in
+cycles at every rate, so the scheduler must keep a DDR5-8400 read's return
+within 64 cycles of 952 ps.
+
+The reset lengths are counted in cycles of their own clocks. A reset timer
+that counts in ns must take the slowest clock that can be in force, because
+one part runs every rate. ``clk_rst_n`` then lasts at least 16 ns (16 cycles
+of clk_a at 1.0 ns), ``core_rst_n`` 90 ns (72 cycles of clk_b) and
+``cfg_rst_n`` 10 ns (4 cycles of cfg_clk at 2.5 ns).
 
 The switching power of cells and macro clock pins scales with the clock,
 while the macro power that the drop analysis adds (64 mW for the 19 macros)
-and the leakage do not. From release 2.1's held phase at 1.0 GHz (192.95 mW,
-run 018), the held phase at 952 ps is expected near 64.0 + 128.95 x 1.05 =
-199.5 mW. The static drop, 2.09% on VDD and 1.95% on VSS at 1.0 GHz, is
-expected near 2.16% and 2.02% by the same ratio, against the limit of 3% per
-rail.
+does not. Release 2.1's held phase at 1.0 GHz was 192.95 mW (run 018), the
+64 mW included. Scaling the other 128.95 mW by 1000/952, leakage included,
+gives an upper estimate of 64.0 + 128.95 x 1.0504 = 199.45 mW at 952 ps. The
+static drop, 2.09% on VDD and 1.95% on VSS at 1.0 GHz, is expected near 2.16%
+and 2.02% by the same ratio, against the limit of 3% per rail.
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -751,7 +785,13 @@ transfer, even for the rest of the cycle in which reset asserts, while the
 logic behind it is in reset, its synchronizer is releasing, or the walk is
 running. A transfer offered in that cycle may still be acted on inside; every
 such effect is cleared by the synchronized reset before it reaches a port or
-the kept state.
+the kept state. The gated output falls within one period of the reset pin
+(the constraints bound that path to the port clock's period). A reset that
+asserts closer to an edge than the port's outside budget plus that delay can
+therefore leave the partner seeing a transfer at that edge, which is lost like
+any transfer cut by the reset. The divider keeps toggling under ``core_rst_n``
+and ``cfg_rst_n`` alone, and ``core_rst_n`` neither stops nor restarts the
+region table's walk.
 
 The minimum length of ``core_rst_n`` covers the 64 cycles from a read's
 acceptance to its last ``rddata_valid``, the synchronizer's two cycles, and a
