@@ -6,9 +6,7 @@ module lcp_switch_tb #(
   timeunit 1ps;
   timeprecision 1fs;
 
-  localparam realtime PERIOD_A = 1000.0;
   localparam realtime PERIOD_B = 1250.0;
-  localparam realtime SUPER_PERIOD = 5000.0;
   localparam realtime START_A = 1000.0;
   localparam int CLK_RST_CYCLES = 20;
   localparam realtime SAMPLE_LEAD = 100.0;
@@ -116,6 +114,17 @@ module lcp_switch_tb #(
     end
   endfunction
 
+  // clk_a period of the speed grade, 1000 ps unless +period_a_ps gives another (952 in ddr8400)
+  function automatic realtime period_a_setting();
+    int period_ps;
+    if ($value$plusargs("period_a_ps=%d", period_ps)) begin
+      return period_ps;
+    end
+    return 1000.0;
+  endfunction
+
+  realtime period_a = period_a_setting();
+
   // pll clocks, clk_b started the offset after clk_a
   realtime offset = 0.0;
   int unsigned seed = 1;
@@ -127,9 +136,9 @@ module lcp_switch_tb #(
     forever begin
       clk_a = 1'b1;
       edges_a++;
-      #(PERIOD_A / 2.0);
+      #(period_a / 2.0);
       clk_a = 1'b0;
-      #(PERIOD_A / 2.0);
+      #(period_a / 2.0);
     end
   end
 
@@ -552,8 +561,11 @@ module lcp_switch_tb #(
            && expected_lines.size() == 0 && axi_state == 0;
   endfunction
 
-  // one switch, requested at the same point of the 5 ns pattern of the two clocks, so that
-  // the offset alone sets their phases.
+  // One switch, requested on every fifth clk_a or fourth clk_b edge. At 1000 ps that is one
+  // point of the 5 ns pattern of the two clocks, so that the offset alone sets their phases.
+  // At 952 ps the clocks share no short period, and the offset sets their phases only while
+  // every offset's request falls on the same edge of the old clock. The switch lines give the
+  // request times to confirm it.
   real switch_cycles[2];
   real ack_cycles[2];
 
@@ -562,7 +574,7 @@ module lcp_switch_tb #(
     realtime period_new;
     realtime deadline;
     direction = to_b ? 1 : 2;
-    period_new = to_b ? PERIOD_B : PERIOD_A;
+    period_new = to_b ? PERIOD_B : period_a;
     step = to_b ? "switch clk_a to clk_b" : "switch clk_b to clk_a";
     check(drained(), "traffic not drained before the switch");
     check(sampled_ack === !to_b, "sch_rate_ack wrong before the switch");
@@ -683,10 +695,10 @@ module lcp_switch_tb #(
 
     // power-on reset, released between edges, then the region table walk
     step = "power-on reset";
-    #(START_A + CLK_RST_CYCLES * PERIOD_A + PERIOD_A / 4.0);
+    #(START_A + CLK_RST_CYCLES * period_a + period_a / 4.0);
     clk_rst_n = 1'b1;
     armed = 1'b1;
-    #(40.0 * PERIOD_A);
+    #(40.0 * period_a);
     output_checks = 1'b1;
     check(core_insertion > 0.0 && cfg_insertion > 0.0, "no clock edge reached a leaf after reset");
     if (core_insertion <= 0.0 || cfg_insertion <= 0.0) begin

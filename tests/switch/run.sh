@@ -6,10 +6,24 @@ layout=build/backend/orfs/results/asap7/lcp/base
 netlist=${1:-$layout/6_final.v}
 spef=${2:-$layout/6_final.spef}
 out=${SWITCH_OUT:-build/checks/switch}
-offsets=${SWITCH_OFFSETS:-0 200 450 700 950 1100}
 limits=${SWITCH_LIMITS:-}
 pin=${SWITCH_CPUS:+taskset -c $SWITCH_CPUS}
-sdc=constraints/ddr8000.sdc
+
+# speed grades: clk_a period in ps and clk_b start offsets
+# The ddr8400 offsets are those of ddr8000 scaled to 952 ps, so that clk_b starts at the same
+# fractions of a clk_a cycle and the last offset again wraps past a whole cycle.
+grades=${SWITCH_GRADES:-ddr8400 ddr8000}
+declare -A period_a=([ddr8400]=952 [ddr8000]=1000)
+declare -A grade_offsets=([ddr8400]="0 190 428 666 904 1047" [ddr8000]="0 200 450 700 950 1100")
+if [[ -n ${SWITCH_OFFSETS:-} ]]; then
+  for grade in $grades; do
+    grade_offsets[$grade]=$SWITCH_OFFSETS
+  done
+fi
+
+# Delay and simulation runs go two at a time by default. Each takes up to 0.8 GiB, and two
+# stay within the memory that sign-off leaves the own checks (CHECKS_MEMORY_GIB).
+parallel=${SWITCH_JOBS:-2}
 
 # the testbench starts clk_a at 1 ns (START_A) and clk_b later
 clock_start_fs=${SWITCH_CLOCK_START_FS:-1000000}
@@ -30,9 +44,13 @@ kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 command -v sta > /dev/null || fail "no sta for the delays"
 [[ -f $netlist ]] || fail "no netlist $netlist"
 [[ -f $spef ]] || fail "no parasitics $spef"
-[[ -f $sdc ]] || fail "no constraints $sdc"
+[[ $parallel =~ ^[1-8]$ ]] || fail "SWITCH_JOBS is $parallel, not 1 to 8"
+for grade in $grades; do
+  [[ -n ${period_a[$grade]:-} ]] || fail "no speed grade $grade"
+  [[ -f constraints/$grade.sdc ]] || fail "no constraints constraints/$grade.sdc"
+done
 mkdir -p "$out"
-rm -f "$out"/*.log "$out"/*.txt "$out"/*.err "$out"/*.sdf
+rm -f "$out"/*.log "$out"/*.txt "$out"/*.err "$out"/*.sdf "$out"/*.status
 
 # probe points of the routed netlist, with the clock pin of the host_rd_valid register as the leaf
 cat > "$out/probes.sv" <<'EOF'
@@ -82,6 +100,40 @@ corner_libs() {
   done
 }
 
+for corner in SS FF; do
+  for lib in $(corner_libs "$corner"); do
+    [[ -f $lib ]] || fail "no Liberty view $lib"
+  done
+done
+
+# starts a command in the background once fewer than $parallel are running
+launch() {
+  while (($(jobs -rp | wc -l) >= parallel)); do
+    wait -n
+  done
+  "$@" &
+}
+
+write_sdf() {
+  local grade=$1 corner=$2
+  local scene=${grade}_${corner,,}
+  SWITCH_LIBS=$(corner_libs "$corner" | tr '\n' ' ') SWITCH_NETLIST=$netlist SWITCH_SPEF=$spef \
+    SWITCH_SDC=constraints/$grade.sdc SWITCH_SDF=$out/$scene.sdf \
+    timeout 900 $pin sta -no_init -no_splash -exit -threads 1 tests/switch/sdf.tcl > "$out/sdf_$scene.log" 2>&1
+  echo $? > "$out/sdf_$scene.status"
+}
+
+simulate_run() {
+  local run=$1 sdf=$2 delays=$3 period=$4 offset=$5
+  timeout 600 $pin $simulate --top lcp_switch_tb --seed "$((offset + 1))" --threads 1 $limits \
+    --sdf "lcp_switch_tb.dut=$sdf" --sdf-delays "$delays" \
+    --sdf-macros fakeregfile_64x64,fakeregfile_128x64,fakeram7_256x32 --timing-report "$out/${run}_checks.txt" \
+    "$out"/cells/*.v "${macro_models[@]}" "$netlist" "$out/probes.sv" \
+    tests/switch/lcp_switch_probe.sv tests/switch/lcp_switch_tb.sv \
+    +period_a_ps="$period" +offset_ps="$offset" +seed="$((offset + 1))" > "$out/$run.log" 2>&1
+  echo $? > "$out/$run.status"
+}
+
 passed=0
 failed=0
 results=$out/results.txt
@@ -96,44 +148,51 @@ value() {
   awk -v key="$1" '$1 == key { print $2; exit }' "$summary"
 }
 
-for corner in SS FF; do
-  name=${corner,,}
-  sdf=$out/$name.sdf
-  libs=$(corner_libs "$corner" | tr '\n' ' ')
-  for lib in $libs; do
-    [[ -f $lib ]] || fail "no Liberty view $lib"
+# delays from the parasitics with each grade's constraints, or from an earlier run's SDF
+if [[ -z ${SWITCH_SDF:-} ]]; then
+  for grade in $grades; do
+    for corner in SS FF; do
+      launch write_sdf "$grade" "$corner"
+    done
   done
+  wait
+fi
 
-  # delays from the parasitics, or from an earlier run's SDF
-  if [[ -n ${SWITCH_SDF:-} ]]; then
-    cp "$SWITCH_SDF/$name.sdf" "$sdf" || { miss "$name: no SDF in $SWITCH_SDF"; continue; }
-  else
-    SWITCH_LIBS=$libs SWITCH_NETLIST=$netlist SWITCH_SPEF=$spef SWITCH_SDC=$sdc SWITCH_SDF=$sdf \
-      timeout 900 $pin sta -no_init -no_splash -exit -threads 1 tests/switch/sdf.tcl > "$out/sdf_$name.log" 2>&1
-    status=$?
-    if [[ $status -ne 0 || ! -s $sdf ]]; then
-      tail -n 20 "$out/sdf_$name.log"
-      miss "$name: no SDF written"
+scenes=()
+for grade in $grades; do
+  for corner in SS FF; do
+    scene=${grade}_${corner,,}
+    sdf=$out/$scene.sdf
+    if [[ -n ${SWITCH_SDF:-} ]]; then
+      cp "$SWITCH_SDF/$scene.sdf" "$sdf" || { miss "$scene: no SDF in $SWITCH_SDF"; continue; }
+    elif [[ $(cat "$out/sdf_$scene.status" 2> /dev/null) != 0 || ! -s $sdf ]]; then
+      tail -n 20 "$out/sdf_$scene.log"
+      miss "$scene: no SDF written"
       continue
     fi
-  fi
-  echo "$name: SDF of $(grep -c '(CELLTYPE ' "$sdf") cells"
+    echo "$scene: SDF of $(grep -c '(CELLTYPE ' "$sdf") cells"
+    scenes+=("$scene")
+  done
+done
 
-  # the slow corner takes the larger delay of each arc, the fast corner the smaller
+# the slow corner takes the larger delay of each arc, the fast corner the smaller
+for scene in "${scenes[@]}"; do
+  grade=${scene%_*}
   delays=max
-  [[ $corner == FF ]] && delays=min
+  [[ $scene == *_ff ]] && delays=min
+  for offset in ${grade_offsets[$grade]}; do
+    launch simulate_run "${scene}_$offset" "$out/$scene.sdf" "$delays" "${period_a[$grade]}" "$offset"
+  done
+done
+wait
 
-  for offset in $offsets; do
-    run=${name}_$offset
+for scene in "${scenes[@]}"; do
+  grade=${scene%_*}
+  for offset in ${grade_offsets[$grade]}; do
+    run=${scene}_$offset
     log=$out/$run.log
     report=$out/${run}_checks.txt
-    timeout 600 $pin $simulate --top lcp_switch_tb --seed "$((offset + 1))" --threads 1 $limits \
-      --sdf "lcp_switch_tb.dut=$sdf" --sdf-delays $delays \
-      --sdf-macros fakeregfile_64x64,fakeregfile_128x64,fakeram7_256x32 --timing-report "$report" \
-      "$out"/cells/*.v "${macro_models[@]}" "$netlist" "$out/probes.sv" \
-      tests/switch/lcp_switch_probe.sv tests/switch/lcp_switch_tb.sv \
-      +offset_ps="$offset" +seed="$((offset + 1))" > "$log" 2>&1
-    status=$?
+    status=$(cat "$out/$run.status" 2> /dev/null)
     grep -E '^(FAIL|switch) ' "$log" | sed "s/^/$run: /"
 
     # the annotation must cover every timed cell and every macro of the netlist
@@ -169,9 +228,9 @@ for corner in SS FF; do
       miss "$run: timing violations outside the synchronizers"
     fi
 
-    if [[ $status -ne 0 ]] || ! grep -q '^SWITCH PASS$' "$log"; then
+    if [[ $status != 0 ]] || ! grep -q '^SWITCH PASS$' "$log"; then
       tail -n 5 "$log"
-      miss "$run: the simulation failed (exit $status)"
+      miss "$run: the simulation failed (exit ${status:-unknown})"
       continue
     fi
     count=$(grep -cE '^RESULT (steady|a_to_b|b_to_a) [a-z_]+ ' "$log")
@@ -179,15 +238,15 @@ for corner in SS FF; do
       miss "$run: $count of 16 results"
       continue
     fi
-    sed -n "s/^RESULT /$name $offset /p" "$log" >> "$results"
+    sed -n "s/^RESULT /$grade ${scene##*_} $offset /p" "$log" >> "$results"
     passed=$((passed + 1))
   done
 done
 
-# worst case over the offsets, for each corner and direction
+# worst case over the offsets, for each grade, corner and direction
 awk '
-  $4 ~ /^min_phase_/ { key = $1 "_" $3 "_" $4; if (!(key in worst) || $5 < worst[key]) worst[key] = $5 }
-  $4 ~ /_cycles$/ { key = $1 "_" $3 "_" $4; if (!(key in worst) || $5 > worst[key]) worst[key] = $5 }
+  $5 ~ /^min_phase_/ { key = $1 "_" $2 "_" $4 "_" $5; if (!(key in worst) || $6 < worst[key]) worst[key] = $6 }
+  $5 ~ /_cycles$/ { key = $1 "_" $2 "_" $4 "_" $5; if (!(key in worst) || $6 > worst[key]) worst[key] = $6 }
   END { for (key in worst) printf "FIGURE switch_%s %s\n", key, worst[key] }
 ' "$results" | sort
 

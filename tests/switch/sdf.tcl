@@ -8,7 +8,8 @@ link_design lcp
 read_spef $::env(SWITCH_SPEF)
 read_sdc $::env(SWITCH_SDC)
 
-# ddr8000 holds the clk_b gate enable low, which would leave that side of the mux untimed
+# the clk_a modes (ddr8400, ddr8000) hold the clk_b gate enable low, which would leave that
+# side of the mux untimed
 unset_case_analysis [get_pins u_clocks.u_gate_b.u_cell/ENA]
 
 write_sdf -divider . -digits 4 -no_timestamp $::env(SWITCH_SDF)
