@@ -18,7 +18,10 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts.tcl
 
 # repair after the tree runs in the hook, once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN = 10
+# Setup is repaired to zero, as in the ECO. At 952 ps each 5 ps of margin here cost about 30 um2
+# of rebuffer cells, which took the final layout over 56% of the L's core, while the flow's and
+# sign-off's setup agreed within 3 ps (run 021).
+export SETUP_SLACK_MARGIN = 0
 # Hold after the tree is repaired to 5 ps, the margin of the ECO on extracted wires. A margin of
 # 15 ps padded every path below it, most of them into the gated register groups (run 017).
 export HOLD_SLACK_MARGIN = 5
