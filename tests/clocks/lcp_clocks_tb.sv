@@ -1,9 +1,10 @@
-module lcp_clocks_tb;
+module lcp_clocks_tb #(
+  parameter real PERIOD_A = 1000.0
+);
 
   timeunit 1ps;
   timeprecision 1fs;
 
-  localparam realtime PERIOD_A = 1000.0;
   localparam realtime PERIOD_B = 1250.0;
   localparam realtime PERIOD_SCAN = 10000.0;
   localparam realtime MIN_PHASE = 450.0;

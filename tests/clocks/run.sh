@@ -13,24 +13,34 @@ if [[ ! -x $simulate ]]; then
   exit 1
 fi
 
-$simulate --top lcp_clocks_tb \
-  tests/clocks/kit_cells.sv \
-  rtl/lcp_sync.sv \
-  rtl/lcp_icg.sv \
-  rtl/lcp_clock_or.sv \
-  rtl/lcp_clock_mux2.sv \
-  rtl/lcp_clocks.sv \
-  tests/clocks/lcp_clocks_tb.sv > "$out/run.log" 2>&1
-status=$?
+# clk_a of the ddr8000 and the ddr8400 grade
+failed=0
+passed=0
+for period in 1000.0 952.0; do
+  log=$out/run_${period%.*}.log
+  $simulate --top lcp_clocks_tb --param PERIOD_A=$period \
+    tests/clocks/kit_cells.sv \
+    rtl/lcp_sync.sv \
+    rtl/lcp_icg.sv \
+    rtl/lcp_clock_or.sv \
+    rtl/lcp_clock_mux2.sv \
+    rtl/lcp_clocks.sv \
+    tests/clocks/lcp_clocks_tb.sv > "$log" 2>&1
+  status=$?
 
-grep -v '^pass ' "$out/run.log"
-summary=$(tail -n 1 "$out/run.log")
-if [[ $status -eq 0 && $summary =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
-  exit 0
-fi
+  echo "clk_a at $period ps"
+  grep -v '^pass ' "$log"
+  summary=$(tail -n 1 "$log")
+  if [[ $status -eq 0 && $summary =~ ^([0-9]+)\ passed,\ 0\ failed$ ]]; then
+    passed=$((passed + BASH_REMATCH[1]))
+  elif [[ $summary =~ ^([0-9]+)\ passed,\ ([1-9][0-9]*)\ failed$ ]]; then
+    passed=$((passed + BASH_REMATCH[1]))
+    failed=$((failed + BASH_REMATCH[2]))
+  else
+    # a run that ends without its result line, or fails with none counted, counts as one failure
+    failed=$((failed + 1))
+  fi
+done
 
-# a run that ends without its result line, or fails with none counted, counts as one failure
-if [[ ! $summary =~ ^[0-9]+\ passed,\ [1-9][0-9]*\ failed$ ]]; then
-  echo "0 passed, 1 failed"
-fi
-exit 1
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
