@@ -697,6 +697,7 @@ module lcp_switch_tb #(
     step = "power-on reset";
     #(START_A + CLK_RST_CYCLES * period_a + period_a / 4.0);
     clk_rst_n = 1'b1;
+    $display("switch clk_rst_n released at %0.3f ps", $realtime);
     armed = 1'b1;
     #(40.0 * period_a);
     output_checks = 1'b1;

@@ -220,8 +220,22 @@ for scene in "${scenes[@]}"; do
     # come from the other clock or from a reset pin. Checks whose events both lie before the
     # first PLL clock edge are left out: there the netlist settles from its initial values
     # under the power-on reset, and no clock has switched yet.
-    others=$(awk -F '\t' -v start="$clock_start_fs" 'NR > 1 && $2 !~ /u_clocks\.u_sync_[a-z_]+\.first_stage/ \
-      && ($5 >= start || $6 >= start) { print "violation", $2, $4, "at", $1, "fs" }' "$report")
+    # Checks at the AXI slave's registers are also left out until the cfg reset has been
+    # released after clk_rst_n. Until then the divider's enable is held high, so cfg_clk runs
+    # at the core_clk rate while its paths are timed at the divided period, and every cfg
+    # register is in reset or holds data that is written before it is read. The cfg reset
+    # follows the power-on synchronizer (two core_clk edges) and its own (two cfg_clk edges),
+    # which eight clk_a periods cover.
+    release_ps=$(sed -n 's/^switch clk_rst_n released at \([0-9.]*\) ps$/\1/p' "$log" | head -n 1)
+    if [[ -z $release_ps ]]; then
+      miss "$run: no clk_rst_n release in the log"
+      continue
+    fi
+    cfg_start_fs=$(awk -v release="$release_ps" -v period="${period_a[$grade]}" \
+      'BEGIN { printf "%d", (release + 8 * period) * 1000 }')
+    others=$(awk -F '\t' -v start="$clock_start_fs" -v cfg_start="$cfg_start_fs" \
+      'NR > 1 && $2 !~ /u_clocks\.u_sync_[a-z_]+\.first_stage/ && ($5 >= start || $6 >= start) \
+      && !($2 ~ /\.u_axi\./ && $5 < cfg_start && $6 < cfg_start) { print "violation", $2, $4, "at", $1, "fs" }' "$report")
     echo "$run: $(value violations) timing violations"
     if [[ -n $others ]]; then
       echo "$others" | head -n 10
