@@ -544,6 +544,15 @@ cycle, so both trees share one root and their edges align. ``axi_phase`` is
 high in the core_clk cycle that ends with a cfg_clk rising edge. In scan mode
 the gate's test enable is held high.
 
+Under the power-on reset the enable is held high, so cfg_clk runs at the
+core_clk rate and the cfg reset synchronizer is clocked before division
+starts. The constraints time cfg_clk paths at the divided period only, so in
+that state a cfg register can capture a wrong value. This is harmless because
+the cfg reset is held until two cfg_clk edges after division has restarted,
+and every cfg register is then in reset or holds data that is written before
+it is read. The rate switch simulation leaves out the timing checks of the
+AXI slave's registers until then.
+
 Speed grades
 ~~~~~~~~~~~~
 
