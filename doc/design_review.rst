@@ -231,7 +231,7 @@ and the gating plan. Rows D1 to D10 come from a review of the ddr8400 speed grad
    * - D2
      - At 952 ps the mux leaves 461.6 ps against the 450 ps rule with ideal clocks, so a PLL duty error over 1.2% breaks the rule, and the documents gave no allowance or measurement points.
      - moderate
-     - The allowance of 11.6 ps for the PLL's duty error and half-period jitter and the measurement points are stated (section Speed grades), and the integration notes give them to the chip.
+     - The allowance for the PLL's duty error and half-period jitter and the measurement points are stated (section Speed grades), and the integration notes give them to the chip. On release 2.2's layout the allowance is 2.9 ps at 1.05 GHz, from a shortest phase of 452.9 ps at SS.
      - own test ``tests/switch``, both grades at SS and FF
    * - D3
      - The budgets scale every outside delay with the period. If the PHY, scheduler and host keep their 1.0 GHz delays in ps, all 48 ps fall inside, and the combinational request-to-ready path has 222 ps left instead of 255.6 ps.

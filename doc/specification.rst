@@ -620,8 +620,10 @@ the mux and the tree. Run 018's switch simulation on the routed netlist gave
 and 5.3 ps. At 952 ps the same distortion leaves 461.6 and 470.7 ps against
 the rule of 450 ps, so the distortion may grow to 26 ps before the rule
 fails. These figures take ideal input clocks with a 50% duty cycle. The PLL's
-own duty error and half-period jitter at clk_a come on top, so at 1.05 GHz
-they must stay within 11.6 ps together (1.2% of the period), against 35.6 ps
+own duty error and half-period jitter at clk_a come on top. Release 2.2's
+layout shortens the high phase by 23.1 ps at SS at the far leaf, so its
+switch simulation gave 452.9 ps at 952 ps (run 022), and the duty error and
+jitter of clk_a at 1.05 GHz must stay within 2.9 ps together, against 26.9 ps
 at 1.0 GHz. Phases are measured at the mux output and at a register clock pin
 at the far end of the tree. The switch simulation covers ddr8400 to ddr6400
 and back as well as ddr8000 to ddr6400 and back.
