@@ -24,6 +24,10 @@ Sign-off
     PASS  electrical   25 of 25 items passed, 934 s
     PASS  slack        84 of 84 items passed, 940 s
     PASS  corners      17 of 17 items passed, 940 s
+    PASS  exceptions   3 of 3 items passed, 5597 s
+    PASS  clocks       32 of 32 items passed, 5598 s
+    PASS  constrained  33 of 33 items passed, 5598 s
+    PASS  sdc          40 of 40 items passed, 5606 s
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +63,8 @@ Release 2.1's layout therefore already meets every slack item of sign-off at
 (``make clock-tree-final``) passed 30 of 30 in the three functional modes:
 insertion 326.4 ps, skew 30.6 ps, cfg_clk 307.3 ps, port registers within
 10.7 ps of the mean, against 5% of each mode's period (47.6 ps at ddr8400).
-The sdc, constrained, exceptions and clocks checks of this sign-off run had
-not ended when the release 2.2 layout was started, and their results are not
-used here.
+The sdc, constrained, exceptions and clocks checks of this sign-off run ended
+after the first release 2.2 layout had been started, and all four passed.
 
 Worst path of each group at ddr8400
 -----------------------------------
