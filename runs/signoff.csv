@@ -3,24 +3,24 @@ lcp,bench_cycles,8822
 lcp,bench_cycles_per_read,2
 lcp,bench_cycles_per_read_held,2
 lcp,bench_cycles_per_read_reordered,2
-lcp,bench_held_end_ns,8790.5
-lcp,bench_held_start_ns,6751.6
+lcp,bench_held_end_ns,8368.56
+lcp,bench_held_start_ns,6427.53
 lcp,bench_read_latency,13
-lcp,bench_reorder_end_ns,6750.5
-lcp,bench_reorder_start_ns,4712.6
-lcp,cell_area_um2,9884.29
+lcp,bench_reorder_end_ns,6426.48
+lcp,bench_reorder_start_ns,4486.4
+lcp,cell_area_um2,10023
 lcp,core_area_um2,36544
 lcp,die_area_um2,38698.4
-lcp,excepted_endpoints,163
+lcp,excepted_endpoints,217
 lcp,exceptions,15
-lcp,hold_slack_ns,0.010181
-lcp,max_delays_ns,16.75
-lcp,period_ns,1
-lcp,power_mw,192.953
-lcp,setup_slack_ns,0.055418
-lcp,synth_cells,52909
-lcp,timed_endpoints,84268
-lcp,wire_length_um,684131
+lcp,hold_slack_ns,0.011006
+lcp,max_delays_ns,19.606
+lcp,period_ns,0.952
+lcp,power_mw,199.874
+lcp,setup_slack_ns,0.040967
+lcp,synth_cells,53007
+lcp,timed_endpoints,112357
+lcp,wire_length_um,677733
 lcp_eco1,bench_cycles,6782
 lcp_eco1,bench_cycles_per_read,2
 lcp_eco1,bench_cycles_per_read_reordered,2
