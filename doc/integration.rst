@@ -6,6 +6,62 @@ memory controller. Six copies serve the six channel pairs. This note says what
 chip integration receives, how the block is placed and connected, and what it
 assumes of its neighbours and of the chip's supply grid.
 
+Release 2.2
+-----------
+
+Release 2.2 adds the DDR5-8400 grade: ``clk_a`` at 1.05 GHz (952 ps) in the
+new main mode ddr8400, with ddr8000, ddr6400 and scan shift on the same
+layout (*Gibbsite-LCP specification*, section Speed grades). The function,
+the RTL, the outline, the pin table and the supply straps are release 2.1's.
+The block is synthesized, placed and routed again against 952 ps, so its
+netlist, clock tree and parasitics change, and the chip's timing is run again
+with its views, which add timing models and a constraint file for ddr8400.
+
+A part of this grade runs DDR5-8000 and DDR5-6400 DIMMs as well. The PLL may
+change clk_a's rate only while clk_b is in force or under ``clk_rst_n``
+(*Gibbsite-LCP specification*, section Clock mux and rate switch). The port
+budgets scale with the period, so the PHY, the scheduler and the host must
+close their own sides at 952 ps (380.8, 333.2 and 523.6 ps outside). The
+shortest core_clk phase in the switch simulation at 952 ps is 452.9 ps at SS
+at the far leaf, so the PLL's duty error and half-period jitter at clk_a must
+stay within 2.9 ps together at 1.05 GHz (26.9 ps at 1.0 GHz) to keep every
+phase at 450 ps or more.
+
+Against release 2.1's views, the worst slack of each port group in the modes
+that both have moved by -14.3 to +115.9 ps in setup and by -6.6 to +9.0 ps in
+hold, and every one stays positive. The largest gain is on ``axi_``, whose
+port buffers are no longer delay cells. In ddr8400 the worst in setup is 32.7
+ps (``host_`` at the slow corner) and the worst in hold 9.5 ps (``sch_`` at
+the fast corner). These figures come from the views of run 022
+(``build/handoff/reports/read_*.txt``).
+
+Power for the chip's budget, each phase of the workload on release 2.2's
+routed layout (run 022, with each phase's window and rate in a run of
+``signoff run --only power`` of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ddr8400
+     - ddr8000
+     - release 2.1, ddr8000
+   * - first: lockstep reads in tag order and isolated reads
+     - 119.1 mW
+     - 116.6 mW
+     - 116.0 mW
+   * - reordered: lockstep reads shuffled in windows of 16
+     - 157.2 mW
+     - 152.8 mW
+     - 152.2 mW
+   * - held: every line through the reorder macros
+     - 199.9 mW
+     - 193.5 mW
+     - 193.0 mW
+
+The static drop at ddr8400's held phase is 2.15% on VDD and 2.00% on VSS (Supply
+and static drop, below).
+
 Release 2.1
 -----------
 

@@ -1,9 +1,79 @@
 Gibbsite-LCP releases
 =====================
 
-Release 2.1 is the shipping block, signed off from a clean checkout in run
-018. At sign-off's release bars it fails the mutants check alone (run 019).
-Release 2.0 shipped before it, and release 1.1 before that.
+Release 2.2 is the shipping block, signed off from a clean checkout in run
+022. Release 2.1 shipped before it, release 2.0 before that, and release 1.1
+before release 2.0. At sign-off's release bars releases 2.1 and 2.2 fail the
+mutants check alone, on the same five survivors (runs 019 and 022).
+
+Release 2.2
+-----------
+
+Release 2.2 adds the DDR5-8400 grade (*Gibbsite-LCP specification*, section
+Speed grades): the main mode ddr8400 with ``clk_a`` at 952 ps and cfg_clk at
+1.904 ns, beside ddr8000, ddr6400 and scan shift on one layout. The RTL and
+the testbench are release 2.1's, unchanged. The flow synthesizes, places and
+repairs against 952 ps, repairs setup after the tree before the kit's delay
+cells are freed for hold, so that no port buffer is a delay cell, and repairs
+that setup to zero margin (run 021). The outline, the pins and the supply
+straps are release 2.1's.
+
+Release 2.2 is built and signed off by ``make signoff`` on main, from a clean
+checkout with ``build/`` empty. Its clean run at commit d304e03 (run 022)
+gave SIGNOFF PASS, 28 checks passed, with frozen, antenna, rebuilt, levels, faults and record not applicable, and every own check of the routed layout passing. It took 124 min.
+
+.. code-block:: sh
+
+   git checkout d304e03
+   make signoff SIGNOFF_ARGS=--record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (run 018)
+     - release 2.2 (run 022)
+   * - setup at SS: ddr8400, ddr8000, ddr6400, scan shift
+     - +12.7 ps at ddr8400 on its layout (run 020), +55.4, +122.5, +62.8 ps
+     - +41.0, +65.0, +113.9, +65.0 ps
+   * - hold at FF and SS, every mode
+     - +10.2 ps, +28.5 ps
+     - +11.0 ps, +28.9 ps
+   * - workload power at ddr8400: first, reordered, held phase
+     - not made
+     - 119.1, 157.2 and 199.9 mW
+   * - workload power at ddr8000, the same phases
+     - 116.0, 152.2 and 193.0 mW
+     - 116.6, 152.8 and 193.5 mW
+   * - static drop at the held phase, VDD and VSS
+     - 2.09% and 1.95%
+     - 2.15% and 2.00% at ddr8400
+   * - rate switch, shortest core_clk phase at SS and FF, longest switch
+     - 484.3 and 495.6 ps (clk_a at 1.0 ns), 4.3 cycles
+     - 452.9 and 469.0 ps (clk_a at 952 ps), 476.9 and 493.0 ps (1.0 ns), 4.4 cycles
+   * - hold buffers
+     - 5,339, 357.2 um2
+     - 5,518, 378.9 um2
+
+Release 2.2 at the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off refuses ``--only`` with ``--release`` ("a release runs every
+check"), so the mutants check was run alone without it on run 022's checkout
+(``signoff run --only mutants``, 579 s). It passed with the gate monitor as
+extra bench, and gave 83.3% (25 of 30) for the design's bench alone, which is
+what binds at a release, with survivors 3, 4 and 10 left after the monitor,
+as in run 019. The RTL is release 2.1's, so the draw and its cause are those
+of run 019, and the ``tool:`` row in ``tb/pending`` stays.
+
+Releases 2.1 and older from their commits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release rebuilt from its own commit is judged against the locked limits and
+testbench of release 2.2. Its lock check therefore fails: at 68b83ba it names
+``signoff/lcp.limits.toml``, which lacks the ddr8400 entries, and four files
+of ``tb/`` (checked by ``signoff lock``). Every other check is that commit's
+own, as in its sign-off run.
 
 Release 2.1
 -----------
@@ -15,8 +85,8 @@ the kit's delay cells, repairs hold after the tree to 5 ps as the ECO does,
 and takes out the buffer that the tree builder puts behind each macro clock
 gate. The hand-off views keep release 2.0's outline, pins and ports.
 
-Release 2.1 is built and signed off by ``make signoff`` on main, from a clean
-checkout with ``build/`` empty. Its clean run at commit 68b83ba (run 018) gave
+Release 2.1 was built and signed off by ``make signoff`` on main until
+release 2.2, from a clean checkout with ``build/`` empty. Its clean run at commit 68b83ba (run 018) gave
 SIGNOFF PASS, 28 checks passed, with frozen, antenna, rebuilt, levels, faults and record not applicable. Its own checks passed except the unit tests, whose decoder
 test script lacked the gate wrapper in its source list; after the fix of that
 script (commit 3dc9538) every own check passed on the same build (run 018).
@@ -100,7 +170,7 @@ passing. Release 2.0 replaced release 1.1 as the shipping release.
 Rebuilding releases 1.0 to 1.2
 ------------------------------
 
-Main builds and signs off release 2.1 alone. Releases 1.0, 1.1 and 1.2 are
+Main builds and signs off release 2.2 alone. Releases 1.0, 1.1 and 1.2 are
 built from commit 21f7721, whose make files, configurations and patch build
 all three. The sign-off configurations are ``signoff/lcp.toml`` (release 1.0),
 ``signoff/lcp_eco1.toml`` (release 1.1) and ``signoff/lcp_eco2.toml`` (release
@@ -128,6 +198,12 @@ rather than printing it.
    * - release
      - last whole sign-off
      - verdict
+   * - 2.2
+     - run 022, clean checkout of d304e03
+     - SIGNOFF PASS, 28 checks in four modes (setup +41.0 ps at ddr8400, hold +11.0 ps, 199.9 mW, drop 2.15% VDD and 2.00% VSS), every own check passed; record written, not compared
+   * - 2.2, mutants at the release bar
+     - ``signoff run --only mutants`` on run 022's checkout, without ``--release``, which refuses ``--only``
+     - 25 of 30 by the design's bench alone (83.3% against 85%), the survivors of run 019
    * - 2.1, release bars
      - run 019, clean checkout of 9e9681d, ``--release``
      - SIGNOFF FAIL on the mutants check alone (25 of 30 caught by the design's bench, 83.3% against 85%), 28 checks passed, every own check passed; figures and layout as run 018

@@ -939,7 +939,7 @@ pin edge facing the logic that uses it, and the channels between facing pin
 edges carry wires only. *Implementation flow* gives every place and margin.
 
 The inner corner is about 176 um from every outer corner, so the clock root
-sits there. One tree below the test mux serves core_clk in both rates and
+sits there. One tree below the test mux serves core_clk in every rate and
 cfg_clk behind its clock gate, with the SRAM clock gates on the register tree.
 It is built of SLVT buffers, and its trunk is routed on M6 and M7 with double
 spacing.
@@ -948,11 +948,11 @@ The 42 register clock gates stand in the register tree as sinks, each near
 its group, and the tree builder builds a subtree of up to three buffer levels
 below each and balances it against the ungated registers. A gate adds about 25
 ps at FF to its branch, which the builder balances against the rest of the
-tree. With the gates the
-core_clk insertion is 326.4 ps in ddr8000 and 326.5 ps in ddr6400 at SS
-(release 2.0: 312.4 ps), 204.2 and 204.6 ps at FF, the skew of registers and
-macros 30.6 ps, and the cfg_clk insertion 307.3 ps against its 420 ps (run 018,
-whose layout is layout C of run 017). Each macro clock gate drives its pin alone, since the buffer
+tree. On release 2.2's layout the core_clk insertion is 330.4 ps from clk_a
+(ddr8400 and ddr8000) and 331.1 ps from clk_b (ddr6400) at SS, 210.7 and
+210.8 ps at FF, the skew of registers and macros 28.1 ps, and the cfg_clk
+insertion 317.1 ps against its 420 ps (run 022). Release 2.1 had 326.4 ps,
+30.6 ps and 307.3 ps (run 018). Each macro clock gate drives its pin alone, since the buffer
 that the builder puts behind it is taken out after the tree, which brings the
 macro clock to 11.6 ps after the registers' mean arrival. No clock arrival is
 moved on purpose. Feeding gates from the level above, which would bring their

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Slack figures
-are at the slow corner in mode ddr8000 unless a record says otherwise.
+are at the slow corner in mode ddr8000 up to run 019, and in mode ddr8400 from
+run 020, unless a record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +188,30 @@ are at the slow corner in mode ddr8000 unless a record says otherwise.
      - 0
      - 0 (sign-off drc and routing)
      - 52,928 cells after synthesis; 9,884.3 um2 of standard cells; layout identical to run 018's
+   * - 020 release 2.2: release 2.1's layout timed at ddr8400
+     - a270544
+     - timing of run 019's build, no new layout
+     - +12.7 (sign-off)
+     - 0
+     - +10.2 at FF (sign-off)
+     - 0
+     - as run 019
+     - as run 019
+   * - 021 release 2.2: layouts A, B and C at 952 ps
+     - be7908a, 82fdd14
+     - GDS of three; sign-off timing of A and C
+     - +41.0 (C, sign-off); +29.9 (C, flow's report)
+     - 0
+     - +11.0 at FF (C, sign-off)
+     - 0
+     - 0 router markers that count
+     - C 15,025.7 um2 of cells, taps and macros, 55.9% of the L's core; A 56.1% and B 56.04% outside the band
+   * - 022 release 2.2: clean-checkout make signoff
+     - d304e03
+     - GDS, hand-off views, whole sign-off and every own check
+     - +41.0 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 53,007 cells after synthesis; 10,023.0 um2 of standard cells; layout identical to run 021's C
