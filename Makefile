@@ -54,7 +54,7 @@ checks: place
 # The landing checks run side by side. Each step is pinned to cores of its own, with as many
 # threads, and writes its log to build/ci/logs. The function run takes four cores, for sign-off's
 # -j 4, and the unit tests four more. The flow takes seven through placement, then five for the
-# early run, whose nine timing runs fit there in two rounds, and two for the proof and the checks
+# early run, whose twelve timing runs (four modes at three corners) fit there in three rounds, and two for the proof and the checks
 # of the placed design. A step runs whatever the others gave. After a failed placement the early
 # run ends before the next step starts, because both would rebuild the layout.
 CI_LOGS = $(CI_BUILD)/logs

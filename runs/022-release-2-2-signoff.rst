@@ -162,6 +162,14 @@ Goals of release 2.2
    * - drop at most 3% per rail
      - 2.15% and 2.00%, met
 
+CI
+--
+
+A local ``.ci/run`` on a clean clone of c871ff1 with an empty HOME passed:
+``make ci`` took 681 s, of which sign-off's early run of the placed layout
+took 575 s for twelve timing runs (four modes at three corners) and the
+function step 516 s.
+
 Not run
 -------
 
