@@ -344,7 +344,7 @@ in functional modes. The block makes ``core_clk`` in its own glitch-free mux
 and ``cfg_clk`` (core_clk divided by two) by a clock gate below it. One tree
 below the test mux serves both, and the chip must not balance them against
 other clocks. Insertion from the PLL pins, mux included, is at most 350 ps for
-core_clk and 420 ps for cfg_clk in both rates.
+core_clk and 420 ps for cfg_clk in every rate.
 
 The rate is switched during retraining with traffic drained. The scheduler
 sets ``sch_rate_sel`` (0 for clk_a, 1 for clk_b) and offers no request until
