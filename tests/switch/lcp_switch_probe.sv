@@ -10,6 +10,8 @@ module lcp_switch_probe (
   realtime last_edge = -1.0;
   realtime shortest[3] = '{1.0e9, 1.0e9, 1.0e9};
   realtime shortest_at[3] = '{0.0, 0.0, 0.0};
+  realtime shortest_high[3] = '{1.0e9, 1.0e9, 1.0e9};
+  realtime shortest_low[3] = '{1.0e9, 1.0e9, 1.0e9};
   int phases[3] = '{0, 0, 0};
   int unknowns = 0;
   realtime first_unknown = -1.0;
@@ -37,6 +39,14 @@ module lcp_switch_probe (
           if (phase < shortest[window]) begin
             shortest[window] = phase;
             shortest_at[window] = now;
+          end
+
+          // a falling edge closes a high phase
+          if (clock === 1'b0 && phase < shortest_high[window]) begin
+            shortest_high[window] = phase;
+          end
+          if (clock === 1'b1 && phase < shortest_low[window]) begin
+            shortest_low[window] = phase;
           end
         end
         last_edge = now;

@@ -641,6 +641,10 @@ module lcp_switch_tb #(
       $display("RESULT %s min_phase_mux_ps %0.1f", direction_name(w), probe_mux.shortest[w]);
       $display("RESULT %s min_phase_root_ps %0.1f", direction_name(w), probe_root.shortest[w]);
       $display("RESULT %s min_phase_leaf_ps %0.1f", direction_name(w), probe_leaf.shortest[w]);
+      $display("RESULT %s min_high_root_ps %0.1f", direction_name(w), probe_root.shortest_high[w]);
+      $display("RESULT %s min_low_root_ps %0.1f", direction_name(w), probe_root.shortest_low[w]);
+      $display("RESULT %s min_high_leaf_ps %0.1f", direction_name(w), probe_leaf.shortest_high[w]);
+      $display("RESULT %s min_low_leaf_ps %0.1f", direction_name(w), probe_leaf.shortest_low[w]);
     end
     for (int d = 0; d < 2; d++) begin
       $display("RESULT %s switch_cycles %0.3f", direction_name(d + 1), switch_cycles[d]);

@@ -248,8 +248,8 @@ for scene in "${scenes[@]}"; do
       continue
     fi
     count=$(grep -cE '^RESULT (steady|a_to_b|b_to_a) [a-z_]+ ' "$log")
-    if [[ $count -ne 16 ]]; then
-      miss "$run: $count of 16 results"
+    if [[ $count -ne 28 ]]; then
+      miss "$run: $count of 28 results"
       continue
     fi
     sed -n "s/^RESULT /$grade ${scene##*_} $offset /p" "$log" >> "$results"
@@ -259,7 +259,7 @@ done
 
 # worst case over the offsets, for each grade, corner and direction
 awk '
-  $5 ~ /^min_phase_/ { key = $1 "_" $2 "_" $4 "_" $5; if (!(key in worst) || $6 < worst[key]) worst[key] = $6 }
+  $5 ~ /^min_(phase|high|low)_/ { key = $1 "_" $2 "_" $4 "_" $5; if (!(key in worst) || $6 < worst[key]) worst[key] = $6 }
   $5 ~ /_cycles$/ { key = $1 "_" $2 "_" $4 "_" $5; if (!(key in worst) || $6 > worst[key]) worst[key] = $6 }
   END { for (key in worst) printf "FIGURE switch_%s %s\n", key, worst[key] }
 ' "$results" | sort
