@@ -27,7 +27,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan: outline, macros and pins come from flow/floorplan.py
 include $(FLOW_BUILD)/floorplan/floorplan.mk
 export FOOTPRINT_TCL = $(FLOW_BUILD)/floorplan/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan_post.tcl
 export TAPCELL_TCL = $(FLOW_ROOT)/flow/tapcell.tcl
 export MACRO_ROWS_HALO_X = 4
 export MACRO_ROWS_HALO_Y = 2

@@ -23,9 +23,21 @@ foreach bterm [$block getBTerms] {
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set name "[string map {[ _ ] {}} [$bterm getName]]_input"
+
+  # the clock mux cells are kept as built, and a buffer ahead of their inputs leaves them so
+  set kept {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      lappend kept [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
   set buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads \
     -location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]] \
     -buffer_name $name -net_name ${name}_net]
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
   set_dont_touch $buffer
   puts "cts: input [$bterm getName] buffered"
 }
@@ -94,7 +106,12 @@ report_worst_slack -min
 # setup repair on the built tree
 # It runs while the delay cells are still barred. With them free it resized port and rebuffer
 # cells that met timing down to HB1xp67, which cost the axi_ outputs 101.5 ps (release 2.1).
-repair_timing_helper -setup
+repair_timing_helper -setup {*}$::env(BACKEND_SETUP_REPAIR_ARGS)
+
+# Spare setup slack is given back as area and leakage before hold is repaired.
+if {$::env(BACKEND_RECOVER_POWER) > 0} {
+  repair_timing -recover_power $::env(BACKEND_RECOVER_POWER) -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
 
 # The hold repair may use the kit's delay cells, which give about twice a buffer's delay for the
 # same area. The platform keeps them from every other step.

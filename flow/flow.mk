@@ -79,7 +79,7 @@ FLOW_ORFS_WORK = $(FLOW_ABS)/orfs
 FLOW_ORFS_RESULTS = $(FLOW_ORFS_WORK)/results/asap7/lcp/base
 FLOW_ORFS_LOGS = $(FLOW_ORFS_WORK)/logs/asap7/lcp/base
 FLOW_ORFS_REPORTS = $(FLOW_ORFS_WORK)/reports/asap7/lcp/base
-FLOW_HOOKS = flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+FLOW_HOOKS = flow/tapcell.tcl flow/pdn.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 FLOW_KEY_LAYOUT := $(call stage_key,$(FLOW_KEYS)/layout.key,$(FLOW_SDC) $(FLOW_DONT_USE),\
   flow/config.mk flow/flow.mk $(FLOW_HOOKS) tools/tools.mk $(FLOW_SDC_FILES) $(FLOW_KEY_FLOORPLAN))
 FLOW_ORFS_MAKE = $(FLOW_PIN) $(ORFS) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS_WORK) \

@@ -17,25 +17,32 @@ module ICGx2_ASAP7_75t_L (
 
 endmodule
 
-module OR2x2_ASAP7_75t_L (
+module NOR2x2_ASAP7_75t_SL (
   input  logic A,
   input  logic B,
   output logic Y
 );
 
-  assign Y = A | B;
+  assign Y = ~(A | B);
 
 endmodule
 
-module AO22x2_ASAP7_75t_L (
-  input  logic A1,
-  input  logic A2,
-  input  logic B1,
-  input  logic B2,
+module NAND2x2_ASAP7_75t_SL (
+  input  logic A,
+  input  logic B,
   output logic Y
 );
 
-  assign Y = (A1 & A2) | (B1 & B2);
+  assign Y = ~(A & B);
+
+endmodule
+
+module INVx6_ASAP7_75t_SL (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
 
 endmodule
 
