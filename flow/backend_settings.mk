@@ -5,14 +5,17 @@ include $(FLOW_ROOT)/flow/config.mk
 export BACKEND_PDN_TCL = $(PDN_TCL)
 
 # clock tree
-# The tree is built from SLVT BUFx12 alone, so that every level has the same cell and the
-# insertion stays inside the budget. The skew bound keeps the builder from spending skew on
-# data paths, which would move the port registers off the mean arrival.
-export BACKEND_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
+# The tree is built from SLVT BUFx12f above the leaves and BUFx6f at the leaves. BUFx12 delayed
+# the falling edge 2.5 ps more than the rising one at each level, which took 15 ps off the low
+# phase at SS, and these cells under 1 ps (run 023). BUFx6f at the leaves took the area of the
+# tree and its hold buffers back under release 2.2's (run 024). The skew bound keeps the builder
+# from spending skew on data paths, which would move the port registers off the mean arrival.
+export BACKEND_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export BACKEND_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
 export BACKEND_MACRO_GATE = ICGx4_ASAP7_75t_SL
 export BACKEND_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export CTS_ARGS = -buf_list $(BACKEND_CLOCK_BUFFER) -root_buf $(BACKEND_CLOCK_BUFFER) \
-  -sink_clustering_buffer $(BACKEND_CLOCK_BUFFER) -max_skew 30 -max_slew 60 -apply_ndr none
+  -sink_clustering_buffer $(BACKEND_LEAF_BUFFER) -max_skew 30 -max_slew 60 -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts.tcl
 

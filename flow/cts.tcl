@@ -106,12 +106,7 @@ report_worst_slack -min
 # setup repair on the built tree
 # It runs while the delay cells are still barred. With them free it resized port and rebuffer
 # cells that met timing down to HB1xp67, which cost the axi_ outputs 101.5 ps (release 2.1).
-repair_timing_helper -setup {*}$::env(BACKEND_SETUP_REPAIR_ARGS)
-
-# Spare setup slack is given back as area and leakage before hold is repaired.
-if {$::env(BACKEND_RECOVER_POWER) > 0} {
-  repair_timing -recover_power $::env(BACKEND_RECOVER_POWER) -setup_margin $::env(SETUP_SLACK_MARGIN)
-}
+repair_timing_helper -setup
 
 # The hold repair may use the kit's delay cells, which give about twice a buffer's delay for the
 # same area. The platform keeps them from every other step.
