@@ -5,7 +5,7 @@ SHELL := bash
 # untouched, so that a report asked from another checkout never rebuilds a layout under a run.
 REPORT_GOALS = hold-buffers clock-tree clock-tree-final backend-reports backend-pictures input-hold \
   final-checks units handoff-check handoff-notes-negative pin-edges-negative power-sources \
-  timing-groups
+  timing-groups clock-phase clock-phase-negative
 ifneq ($(MAKECMDGOALS),)
 ifeq ($(filter-out $(REPORT_GOALS),$(MAKECMDGOALS)),)
 export STAMP_KEEP = synth floorplan layout export cts grt route ideal eco finish def
@@ -100,7 +100,8 @@ model:
 vectors:
 	$(PYTHON) model/gen_vectors.py
 
-# the project's own checks of the routed layout: clock tree, floorplan, SLVT share, reset values, scan shift
+# the project's own checks of the routed layout: clock tree, floorplan, SLVT share, reset values, scan
+# shift, and the shortest clock phase with its negative
 FINAL_DEF = $(BACKEND_RESULTS)/6_final.def
 FINAL_NETLIST = $(BACKEND_RESULTS)/6_final.v
 
@@ -110,6 +111,8 @@ final-checks: backend
 	tests/xprop/run.sh $(FINAL_NETLIST)
 	tests/scan/run.sh $(FINAL_NETLIST)
 	tests/clocks/run.sh
+	$(MAKE) --no-print-directory clock-phase
+	$(MAKE) --no-print-directory clock-phase-negative
 
 # Checks that judge the routed design beside sign-off, each ending nonzero on a miss. All of
 # them run, and so does sign-off, which starts first. Every view is built before either starts,

@@ -39,7 +39,7 @@ BACKEND_KEY_FINISH := $(call stage_key,$(BACKEND_KEYS)/finish.key,,$(BACKEND_KEY
 BACKEND_KEY_DEF := $(call stage_key,$(BACKEND_KEYS)/def.key,,flow/backend_def.tcl)
 
 .PHONY: backend cts grt route eco finish gds clock-tree clock-tree-final backend-reports backend-pictures input-hold \
-  timing-groups
+  timing-groups clock-phase clock-phase-negative
 
 backend: finish gds backend-reports backend-pictures clock-tree-final input-hold
 
@@ -152,6 +152,40 @@ clock-tree-final: $(BACKEND_REPORTS)/final/check.txt
 
 $(BACKEND_REPORTS)/final/check.txt: $(BACKEND_RESULTS)/6_final.def $(BACKEND_KEY_CLOCKS)
 	$(call clock_figures,$(BACKEND_REPORTS)/final,$(abspath $<),$(BACKEND_RESULTS)/6_final.spef)
+
+# shortest core_clk high and low phase at every clock pin, in each functional mode at both
+# corners, held to 450 ps plus the allowance that the integration notes give the chip
+PHASE_NOTES ?= doc/integration.rst
+PHASE_REPORTS = $(BACKEND_REPORTS)/phase
+BACKEND_KEY_PHASE := $(call stage_key,$(BACKEND_KEYS)/phase.key,$(CLOCK_MODES) $(CLOCK_CORNERS),\
+  flow/clock_phase.tcl $(FLOW_CONSTRAINTS))
+
+# one mode at one corner: $(1) mode, $(2) corner, $(3) folder
+phase_run = CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_LIBS="$(CLOCK_LIBS_$(2))" CLOCK_DEF=$(abspath $(BACKEND_RESULTS)/6_final.def) \
+  CLOCK_SPEF=$(abspath $(BACKEND_RESULTS)/6_final.spef) CLOCK_RC=$(ASAP7)/setRC.tcl CLOCK_MODE=$(1) CLOCK_CORNER=$(2) \
+  CLOCK_SDC=constraints/$(1).sdc CLOCK_OUT=$(3)/phase_$(1)_$(2).txt \
+  $(BACKEND_PIN) $(OPENROAD) -no_init -no_splash -exit flow/clock_phase.tcl > $(3)/phase_$(1)_$(2).log 2>&1
+
+$(PHASE_REPORTS)/figures.txt: $(BACKEND_RESULTS)/6_final.def $(BACKEND_KEY_PHASE)
+	mkdir -p $(PHASE_REPORTS)
+	rm -f $(PHASE_REPORTS)/phase_*.txt $@
+	@$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(call phase_run,$(mode),$(corner),$(PHASE_REPORTS)) & )) wait
+	grep -h '^shortest_\|^mode\|^corner' $(PHASE_REPORTS)/phase_*.txt > $@.tmp
+	mv $@.tmp $@
+
+clock-phase: $(PHASE_REPORTS)/figures.txt
+	$(PYTHON) flow/phase_check.py --dir $(PHASE_REPORTS) --modes $(CLOCK_MODES) --corners $(CLOCK_CORNERS) \
+	  --notes $(PHASE_NOTES)
+
+# The same check with each allowance of the notes raised 5 ps beyond what the layout gives. It
+# must fail in every mode.
+PHASE_NEGATIVE = $(BACKEND_ABS)/phase_negative
+clock-phase-negative: $(PHASE_REPORTS)/figures.txt
+	mkdir -p $(PHASE_NEGATIVE)
+	$(PYTHON) flow/phase_check.py --dir $(PHASE_REPORTS) --modes $(CLOCK_MODES) --corners $(CLOCK_CORNERS) \
+	  --notes $(PHASE_NOTES) --raise 5 > $(PHASE_NEGATIVE)/check.txt; test $$? -eq 1
+	cat $(PHASE_NEGATIVE)/check.txt
+	test $$(grep -c '^FAIL ' $(PHASE_NEGATIVE)/check.txt) -ge $(words $(CLOCK_MODES))
 
 # routed timing of every mode at both corners, one session each, on the final extraction
 BACKEND_MODES = ddr8400 ddr8000 ddr6400 scan_shift
