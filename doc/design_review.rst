@@ -11,7 +11,9 @@ the error log change of release 1.1, whose reader had only the requirements and 
 changed part of the interface and specification. Rows C1 to C5 come from a review of the
 register clock gates of release 2.1, whose reader had only the specification, the interface
 and the gating plan. Rows D1 to D10 come from a review of the ddr8400 speed grade of release
-2.2, whose reader had only the specification with its section Speed grades and the interface. The last column names the testbench run
+2.2, whose reader had only the specification with its section Speed grades and the interface.
+Rows F1 to F4 come from a review of release 2.3's clock mux and tree cells, whose reader had only
+the specification's clocking sections, the interface and the change. The last column names the testbench run
 (``+test=NAME``) or the flow run that shows the case.
 
 .. list-table::
@@ -273,3 +275,23 @@ and the gating plan. Rows D1 to D10 come from a review of the ddr8400 speed grad
      - minor
      - Each is now stated: the synchronizer inputs are bounded to 952 ps as asynchronous, the hold budgets are zero outside, the divider keeps toggling, the walk is untouched by ``core_rst_n``, and the window is in cycles at every rate (sections Clock mux and rate switch, Speed grades and Resets).
      - constraints ``constraints/asynchronous.sdc``; testbench runs ``reset_core`` and ``rate``
+   * - F1
+     - Release 2.2's documents said that the mux and tree shorten the high phase (452.9 ps at SS), while the timer put the short phase low (444.2 ps). The change moves every falling edge earlier against the rising one, so if the high phase were the short one it would fall to about 430 ps.
+     - serious
+     - The switch simulation now reports the shortest high and low phase at the tree root and at the leaf. On release 2.2's netlist it gives 452.9 ps low and 499.1 ps high at SS at the leaf, so the timer was right, and section Speed grades is corrected (run 023).
+     - rate switch simulation (``tests/switch``); ``make clock-phase``
+   * - F2
+     - Repair may resize the new mux cells, as it took release 2.2's OR2x2 (LVT) to OR2x6 (SLVT), and one swap moves the mux's balance by up to 2.3 ps.
+     - moderate
+     - The six wrapper cells and the nets between them are kept as built from the floorplan on, and an input buffer ahead of them leaves them so.
+     - the stage lines of ``make clock-phase``, which name each cell on the path
+   * - F3
+     - The NAND2 cells of the test mux combine a clock with ``scan_mode``, so the timer infers clock gating checks on them wherever ``scan_mode`` is not held by case analysis.
+     - minor
+     - None needed: every mode's constraints hold ``scan_mode`` by case analysis, which removes the checks.
+     - sign-off's timing checks in all four modes
+   * - F4
+     - The comment in ``lcp_clock_or`` gave a wrong cause for the balance of the NOR2 and inverter.
+     - minor
+     - The comment now states the measured effect.
+     - none, by reading

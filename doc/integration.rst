@@ -6,6 +6,46 @@ memory controller. Six copies serve the six channel pairs. This note says what
 chip integration receives, how the block is placed and connected, and what it
 assumes of its neighbours and of the chip's supply grid.
 
+Release 2.3
+-----------
+
+Release 2.3 removes most of core_clk's duty distortion at its cause, in the
+clock mux's cells and the tree's buffer cell (*Gibbsite-LCP specification*,
+section Speed grades). The function, the outline, the pin table and the supply
+straps are release 2.2's. The netlist, the clock tree and the parasitics
+change, so the chip's timing is run again with the new views.
+
+The table gives the shortest core_clk phase, high or low, over every register
+and macro clock pin, from the timer with the release's extracted wires and
+ideal 50% input clocks, and the allowance that this leaves the chip's PLL for
+duty error and half-period jitter together against the 450 ps rule. The
+allowance holds at every register and macro clock pin. ``make clock-phase``
+fails on any layout that does not give it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - input clock period
+     - shortest phase, SS
+     - shortest phase, FF
+     - allowance for duty error and jitter
+   * - ``ddr8400``
+     - 952.0 ps
+     - 468.6 ps
+     - 473.4 ps
+     - 18.6 ps
+   * - ``ddr8000``
+     - 1000.0 ps
+     - 492.6 ps
+     - 497.4 ps
+     - 42.6 ps
+   * - ``ddr6400``
+     - 1250.0 ps
+     - 618.4 ps
+     - 621.5 ps
+     - 168.4 ps
+
 Release 2.2
 -----------
 

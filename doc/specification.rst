@@ -615,22 +615,32 @@ zero outside, at every rate.
 
 The glitch-free mux passes each input clock's phases whole, so its shortest
 core_clk phase is half the shorter input period less the duty distortion of
-the mux and the tree. Run 018's switch simulation on the routed netlist gave
-485.6 ps at SS and 494.7 ps at FF with clk_a at 1.0 ns, a distortion of 14.4
-and 5.3 ps. At 952 ps the same distortion leaves 461.6 and 470.7 ps against
-the rule of 450 ps, so the distortion may grow to 26 ps before the rule
-fails. These figures take ideal input clocks with a 50% duty cycle. The PLL's
-own duty error and half-period jitter at clk_a come on top. Release 2.2's
-layout shortens the high phase by 23.1 ps at SS at the far leaf, so its
-switch simulation gave 452.9 ps at 952 ps (run 022), and the duty error and
-jitter of clk_a at 1.05 GHz must stay within 2.9 ps together, against 26.9 ps
-at 1.0 GHz. Phases are measured at the mux output and at a register clock pin
-at the far end of the tree. The switch simulation covers ddr8400 to ddr6400
-and back as well as ddr8000 to ddr6400 and back.
+the mux and the tree. These figures take ideal input clocks with a 50% duty
+cycle, and the PLL's own duty error and half-period jitter at clk_a come on
+top. On release 2.2's layout every stage from the PLL pin to the registers
+delayed the falling edge more than the rising one, so the low phase was the
+short one: 452.9 ps at SS at the far leaf in the switch simulation with clk_a
+at 952 ps, and 444.2 ps at the worst register clock pin by the timer (run 023).
+Release 2.2's documents named it the high phase. That left the chip 2.9 ps of
+duty error and jitter together at 1.05 GHz, which no PLL and clock routing
+holds.
+
+Release 2.3 therefore sets a goal of 465 ps for the shortest high and low
+core_clk phase at every register and macro clock pin, at SS and at FF, with
+clk_a at 952 ps and ideal 50% input clocks, through both PLL pins' paths. At
+1.05 GHz that leaves the chip 15 ps, which covers a PLL duty error of 1% of the
+period (9.5 ps) and about 5 ps of half-period jitter. The 450 ps rule of the
+switch simulation stays the limit. The allowance that the integration notes
+give the chip is what the release's layout leaves above 450 ps, and no more,
+and ``make clock-phase`` holds every layout to it. Phases are measured by the
+timer at every register and macro clock pin, and by the switch simulation at
+the mux output, at the tree root and at a register clock pin at the far end of
+the tree. The switch simulation covers ddr8400 to ddr6400 and back as well as
+ddr8000 to ddr6400 and back.
 
 cfg_clk is high for one core_clk high phase and low for one and a half
-core_clk periods. At 952 ps that is 476 ps high (461.6 ps with the distortion
-above) and 1428 ps low, in a period of 1.904 ns. The AXI4-Lite budget of half
+core_clk periods. At 952 ps that is 476 ps high (at least 465 ps under the
+goal above) and 1428 ps low, in a period of 1.904 ns. The AXI4-Lite budget of half
 the cfg_clk period (952 ps) and the ``axi_phase`` budget scale with it.
 
 Latency and throughput are fixed in cycles and do not change. A read with no
@@ -991,6 +1001,9 @@ build applies no patch.
    * - e085dc4
      - release 2.1: register clock gates on the groups of the section Register clock gating, with no change of function
      - run 015's power by kind: flip-flops and the clock tree took 23.8 mW of the first phase's 125.7 mW and 26.4 mW of the held phase's 203.7 mW, with every flip-flop clocked in every cycle, and run 016 found 6,332 flip-flops in groups that keep their value through most edges
+   * - f8216c2
+     - release 2.3: the clock mux wrappers ``lcp_clock_or`` and ``lcp_clock_mux2`` are built of NOR2, inverter and NAND2 cells (SLVT) in place of one OR2 and one AO22 cell (LVT), with no change of function
+     - run 023: the OR2 and AO22 cells delayed core_clk's falling edge 4.2 and 4.4 ps more than its rising one at SS, and with the tree they left 444.2 ps of the low phase at 952 ps; review rows F1 to F4
 
 Targets
 -------
