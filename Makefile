@@ -20,7 +20,7 @@ include tools/proofs.mk
 SIGNOFF ?= signoff
 CI_BUILD = build/ci
 
-.PHONY: all ci function units checks final-checks model vectors signoff power-sources
+.PHONY: all ci function units checks final-checks model vectors signoff power-sources proofs-release20-wrappers
 
 all: backend handoff
 
@@ -126,6 +126,20 @@ SIGNOFF_ARGS ?=
 SIGNOFF_MEMORY_GIB ?= 20
 CHECKS_MEMORY_GIB ?= 2
 export SIGNOFF SIGNOFF_JOBS SIGNOFF_ARGS SIGNOFF_MEMORY_GIB CHECKS_MEMORY_GIB RANDOM_START_JOBS PYTHON
+
+# Release 2.3's clock wrappers against release 2.0's, from their cells' functions, and a copy of
+# the test mux with its clock0 select inverted, which must differ
+WRAPPERS_NEGATIVE = $(PROOFS_BUILD)/wrappers_negative
+proofs-release20-wrappers: $(PROOFS_BUILD)/release20/rtl/lcp.sv
+	WRAPPER_CELL_LIBS="$(FLOW_SLOW_CELL_LIBS)" tests/proofs/same_wrappers.sh $(PROOFS_BUILD)/release20/rtl rtl \
+	  $(PROOFS_RUNS)/wrappers equivalent
+	rm -rf $(WRAPPERS_NEGATIVE) && mkdir -p $(WRAPPERS_NEGATIVE)
+	sed '/u_clock0 (/,/);/s/\.B(select_n)/.B(select)/' rtl/lcp_clock_mux2.sv > $(WRAPPERS_NEGATIVE)/lcp_clock_mux2.sv
+	! cmp -s rtl/lcp_clock_mux2.sv $(WRAPPERS_NEGATIVE)/lcp_clock_mux2.sv
+	WRAPPERS=lcp_clock_mux2 WRAPPER_CELL_LIBS="$(FLOW_SLOW_CELL_LIBS)" tests/proofs/same_wrappers.sh rtl \
+	  $(WRAPPERS_NEGATIVE) $(PROOFS_RUNS)/wrappers_negative different
+
+proofs-release20: proofs-release20-wrappers
 
 # every result from a clean checkout to GDS and the hand-off views, then sign-off and the own checks
 signoff: all

@@ -6,12 +6,14 @@ old=$1
 new=$2
 units="lcp_request lcp_reorder lcp_write_path lcp_decode"
 inside_decode="lcp_correction_unit lcp_channel_lane"
+# proven on their own by same_wrappers.sh
+wrappers="lcp_clock_or lcp_clock_mux2"
 status=0
 
 for path in "$new"/*.sv "$new"/macros/*.sv; do
   file=${path#$new/}
   module=$(basename "$file" .sv)
-  case " $units $inside_decode lcp " in
+  case " $units $inside_decode $wrappers lcp " in
     *" $module "*) continue ;;
   esac
   if ! cmp -s "$old/$file" "$path"; then
@@ -45,7 +47,7 @@ for module in $inside_decode; do
 done
 
 if [ $status = 0 ]; then
-  echo "glue: same apart from the changed units and their test enables"
+  echo "glue: same apart from the changed units, their test enables and the clock wrappers"
 else
   echo "glue: NOT the same"
 fi
