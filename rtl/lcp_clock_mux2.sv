@@ -16,19 +16,19 @@ module lcp_clock_mux2 (
 
   // Two NAND stages pass each edge through one pull-up and one pull-down, where the AO22 cell
   // delayed the falling edge 4.4 ps more than the rising one at SS (run 023).
-  NAND2x2_ASAP7_75t_SL u_clock0 (
+  NAND2x2_ASAP7_75t_L u_clock0 (
     .A(clock0),
     .B(select_n),
     .Y(clock0_n)
   );
 
-  NAND2x2_ASAP7_75t_SL u_clock1 (
+  NAND2x2_ASAP7_75t_L u_clock1 (
     .A(clock1),
     .B(select),
     .Y(clock1_n)
   );
 
-  NAND2x2_ASAP7_75t_SL u_cell (
+  NAND2x2_ASAP7_75t_L u_cell (
     .A(clock0_n),
     .B(clock1_n),
     .Y(clock)

@@ -17,7 +17,7 @@ module ICGx2_ASAP7_75t_L (
 
 endmodule
 
-module NOR2x2_ASAP7_75t_SL (
+module NOR2x2_ASAP7_75t_L (
   input  logic A,
   input  logic B,
   output logic Y
@@ -27,7 +27,7 @@ module NOR2x2_ASAP7_75t_SL (
 
 endmodule
 
-module NAND2x2_ASAP7_75t_SL (
+module NAND2x2_ASAP7_75t_L (
   input  logic A,
   input  logic B,
   output logic Y
@@ -37,7 +37,7 @@ module NAND2x2_ASAP7_75t_SL (
 
 endmodule
 
-module INVx6_ASAP7_75t_SL (
+module INVx6_ASAP7_75t_L (
   input  logic A,
   output logic Y
 );
