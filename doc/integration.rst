@@ -32,19 +32,19 @@ fails on any layout that does not give it.
      - allowance for duty error and jitter
    * - ``ddr8400``
      - 952.0 ps
-     - 468.6 ps
-     - 473.4 ps
-     - 18.6 ps
+     - 469.5 ps
+     - 472.6 ps
+     - 19.5 ps
    * - ``ddr8000``
      - 1000.0 ps
-     - 492.6 ps
-     - 497.4 ps
-     - 42.6 ps
+     - 493.5 ps
+     - 496.6 ps
+     - 43.5 ps
    * - ``ddr6400``
      - 1250.0 ps
-     - 618.4 ps
-     - 621.5 ps
-     - 168.4 ps
+     - 619.2 ps
+     - 621.0 ps
+     - 169.2 ps
 
 Release 2.2
 -----------

@@ -951,8 +951,11 @@ edges carry wires only. *Implementation flow* gives every place and margin.
 The inner corner is about 176 um from every outer corner, so the clock root
 sits there. One tree below the test mux serves core_clk in every rate and
 cfg_clk behind its clock gate, with the SRAM clock gates on the register tree.
-It is built of SLVT buffers, and its trunk is routed on M6 and M7 with double
-spacing.
+It is built of SLVT buffers (BUFx12f, and BUFx6f at the leaves), and its trunk
+is routed on M6 and M7 with double spacing. The glitch-free mux's OR is a NOR2
+and an inverter, and the test mux three NAND2 cells, all LVT, which the layout
+keeps as built. With these cells and the tree, every stage delays the two
+edges of the clock alike within a few ps (run 024).
 
 The 42 register clock gates stand in the register tree as sinks, each near
 its group, and the tree builder builds a subtree of up to three buffer levels
@@ -1002,7 +1005,7 @@ build applies no patch.
      - release 2.1: register clock gates on the groups of the section Register clock gating, with no change of function
      - run 015's power by kind: flip-flops and the clock tree took 23.8 mW of the first phase's 125.7 mW and 26.4 mW of the held phase's 203.7 mW, with every flip-flop clocked in every cycle, and run 016 found 6,332 flip-flops in groups that keep their value through most edges
    * - f8216c2
-     - release 2.3: the clock mux wrappers ``lcp_clock_or`` and ``lcp_clock_mux2`` are built of NOR2, inverter and NAND2 cells (SLVT) in place of one OR2 and one AO22 cell (LVT), with no change of function
+     - release 2.3: the clock mux wrappers ``lcp_clock_or`` and ``lcp_clock_mux2`` are built of NOR2, inverter and NAND2 cells in place of one OR2 and one AO22 cell, all LVT, with no change of function
      - run 023: the OR2 and AO22 cells delayed core_clk's falling edge 4.2 and 4.4 ps more than its rising one at SS, and with the tree they left 444.2 ps of the low phase at 952 ps; review rows F1 to F4
 
 Targets
