@@ -215,3 +215,21 @@ run 020, unless a record says otherwise.
      - 0
      - 0 (sign-off drc and routing)
      - 53,007 cells after synthesis; 10,023.0 um2 of standard cells; layout identical to run 021's C
+   * - 023 release 2.3: core_clk phases on release 2.2's layout
+     - d304e03 (layout), 0121683 (report)
+     - timing of the routed layout, rate switch simulation
+     - not measured; the shortest low phase 444.2 ps at SS (timer)
+     - not measured
+     - not measured
+     - 0
+     - not read
+     - release 2.2's layout, 15,025.7 um2
+   * - 024 release 2.3: layouts A to F of the clock mux and tree
+     - f8216c2 with the tree settings in its record
+     - GDS of A, C, E and F; B and D stopped
+     - +22.4 (E, flow's report)
+     - 0
+     - +12.9 at FF (E, flow's report)
+     - 0
+     - 0 router markers that count
+     - E 14,971.4 um2, 55.72% of the L's core; A 56.004%, C 56.18% and F 56.39% outside the band
