@@ -31,7 +31,7 @@ $(foreach unit,$(RELEASE20_UNITS),proofs-release20-$(unit)): proofs-release20-%:
 
 # the whole block follows from the units, since nothing else changed
 proofs-release20: proofs-release20-glue $(foreach unit,$(RELEASE20_UNITS),proofs-release20-$(unit))
-	@echo "release 2.0 against 2.1, lcp: proved by its units and the unchanged glue"
+	@echo "release 2.0 against 2.1, lcp: proved by its units, the clock wrappers and the unchanged glue"
 
 # each patch on its own copy of the RTL
 $(PROOFS_BUILD)/mutants/%/rtl/lcp.sv: $(PROOFS_MUTANTS)/%.patch
