@@ -91,8 +91,10 @@ By kind of sink, the shortest low phase at SS:
      - 453.5 ps
 
 The 95 cfg_clk pins see one core_clk high phase each, at least 504.5 ps. The
-high phase at SS spreads from 497 to 508 ps over the pins, 13,000 of them
-between 500 and 505 ps.
+high phase at SS spreads from 497 to 508 ps over the pins: 549 pins below 500 ps (the 37
+macro clock pins and the 512 registers of the copied write line),
+12,135 between 500 and 505 ps, and the 32 status registers of one reorder
+line status gate at 507 to 508 ps.
 
 Loss by stage
 -------------
