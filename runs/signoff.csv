@@ -8,19 +8,19 @@ lcp,bench_held_start_ns,6427.53
 lcp,bench_read_latency,13
 lcp,bench_reorder_end_ns,6426.48
 lcp,bench_reorder_start_ns,4486.4
-lcp,cell_area_um2,10023
+lcp,cell_area_um2,10034.9
 lcp,core_area_um2,36544
 lcp,die_area_um2,38698.4
 lcp,excepted_endpoints,217
 lcp,exceptions,15
-lcp,hold_slack_ns,0.011006
+lcp,hold_slack_ns,0.009292
 lcp,max_delays_ns,19.606
 lcp,period_ns,0.952
-lcp,power_mw,199.874
-lcp,setup_slack_ns,0.040967
-lcp,synth_cells,53007
+lcp,power_mw,199.264
+lcp,setup_slack_ns,0.040388
+lcp,synth_cells,53239
 lcp,timed_endpoints,112357
-lcp,wire_length_um,677733
+lcp,wire_length_um,677381
 lcp_eco1,bench_cycles,6782
 lcp_eco1,bench_cycles_per_read,2
 lcp_eco1,bench_cycles_per_read_reordered,2
