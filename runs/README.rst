@@ -233,3 +233,12 @@ run 020, unless a record says otherwise.
      - 0
      - 0 router markers that count
      - E 14,971.4 um2, 55.72% of the L's core; A 56.004%, C 56.18% and F 56.39% outside the band
+   * - 025 release 2.3: clean-checkout make signoff
+     - fe4fe09
+     - GDS, hand-off views, whole sign-off and the own checks; one of 24 rate switch runs failed
+     - +40.4 (sign-off)
+     - 0
+     - +9.3 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 53,239 cells after synthesis; 10,034.9 um2 of standard cells; layout identical to run 024's G
