@@ -46,6 +46,15 @@ fails on any layout that does not give it.
      - 621.0 ps
      - 169.2 ps
 
+At 952 ps the shortest phase lies at the write clock pin of a reorder macro
+(``u_reorder.g_high[3]``, a high phase) at SS and at the line status registers
+behind ``u_reorder.g_status[2]``'s gate (a low phase) at FF, in the release
+layout of run 025. The 19.5 ps at 1.05 GHz covers a PLL duty error of 1% of
+the period (9.5 ps) and 10 ps of half-period jitter. The rate switch simulation
+of the same netlist reads 475.9 ps at SS and 474.3 ps at FF at its far leaf. Release 2.2's layout
+gives 444.2 ps by the same timer, so its ddr8400 grade leaves no allowance
+(run 023), although its switch simulation read 452.9 ps at its far leaf.
+
 Release 2.2
 -----------
 

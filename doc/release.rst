@@ -1,10 +1,86 @@
 Gibbsite-LCP releases
 =====================
 
-Release 2.2 is the shipping block, signed off from a clean checkout in run
-022. Release 2.1 shipped before it, release 2.0 before that, and release 1.1
-before release 2.0. At sign-off's release bars releases 2.1 and 2.2 fail the
-mutants check alone, on the same five survivors (runs 019 and 022).
+Release 2.3 is the shipping block, signed off from a clean checkout in run
+025. Release 2.2 shipped before it, release 2.1 before that, release 2.0
+before that, and release 1.1 before release 2.0. At sign-off's release bars releases 2.1, 2.2 and 2.3 fail
+the mutants check alone (runs 019, 022 and 025).
+
+Release 2.3
+-----------
+
+Release 2.3 removes most of core_clk's duty distortion at its cause in the
+block's own clock path (*Gibbsite-LCP specification*, section Speed grades).
+The glitch-free mux's OR is a NOR2 and an inverter, the test mux three NAND2
+cells, all LVT and kept as built by the layout, and the tree is built of
+BUFx12f with BUFx6f at the leaves (runs 023 and 024). The function, the
+testbench, the outline, the pins and the supply straps are release 2.2's. The
+chip may now give clk_a 19.5 ps of duty error and half-period jitter together
+at 1.05 GHz and 43.5 ps at 1.0 GHz (*Gibbsite-LCP integration notes*, section
+Release 2.3).
+
+Release 2.3 is built and signed off by ``make signoff`` on main, from a clean
+checkout with ``build/`` empty. Its clean run at commit fe4fe09 (run 025)
+gave SIGNOFF PASS, 28 checks passed, with frozen, antenna, rebuilt, levels, faults and record not applicable. Every own check of the routed layout passed except one of the 24 rate switch runs, which saw a reset removal violation at the second stage of clk_b's synchronizer when ``clk_rst_n`` was released, a stage whose D equals its reset value there (run 025, listed in ``tb/pending``). It took
+130 min, with a peak of 17.7 GiB.
+
+.. code-block:: sh
+
+   git checkout fe4fe09
+   make signoff SIGNOFF_ARGS=--record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2 (run 022)
+     - release 2.3 (run 025)
+   * - setup at SS: ddr8400, ddr8000, ddr6400, scan shift
+     - +41.0, +65.0, +113.9, +65.0 ps
+     - +40.4, +64.4, +116.6, +64.4 ps
+   * - hold at FF and SS, every mode
+     - +11.0 ps, +28.9 ps
+     - +9.3 ps, +25.3 ps
+   * - shortest core_clk phase at every clock pin, clk_a at 952 ps, SS and FF
+     - 444.2 and 464.2 ps (run 023)
+     - 469.5 and 472.6 ps
+   * - rate switch, shortest phase at the far leaf at SS and FF, longest switch
+     - 452.9 and 469.0 ps (ddr8400), 476.9 and 493.0 ps (ddr8000), 4.4 cycles
+     - 475.9 and 474.3 ps (ddr8400), 499.9 and 498.3 ps (ddr8000), 4.4 cycles
+   * - core_clk insertion and skew, cfg_clk insertion
+     - 331.1, 28.1 and 317.1 ps
+     - 343.3, 19.1 and 334.9 ps
+   * - workload power at ddr8400, held phase; static drop, VDD and VSS
+     - 199.9 mW; 2.15% and 2.00%
+     - 199.3 mW; 2.15% and 2.00%
+   * - utilization of the L's core; hold buffers
+     - 55.92%; 5,518, 378.9 um2
+     - 55.97%; 5,274, 363.3 um2
+
+Release 2.3 at the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off refuses ``--only`` with ``--release``, so the mutants check was run
+alone without it on the release RTL and testbench (``signoff run --only
+bench,mutants``, 611 s). The clock wrappers changed the RTL, so the draw of 30
+mutants moved. The design's bench alone catches 24 (80.0% against 85%), which
+is what binds at a release, and 100% of the 20 in control logic. The gate
+monitor catches mutants 19 and 25, which hold a register gate open, and the
+new scan mode bench (``tests/scan_mode``, an extra bench from commit 25f4b3e)
+catches mutant 13, scan_mode stuck at 0 at the test mux's clock1 NAND, which
+shows only in scan mode. Survivors 3, 4 and 10 are release 2.2's, which ``make
+proofs-mutants`` proves change no output that the interface specifies; the
+proofs were run again on the release 2.3 RTL and passed. The ``tool:`` row in
+``tb/pending`` stays, with the new draw's figures.
+
+Release 2.2 from its commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is rebuilt from d304e03 as its section below gives. Its layout
+gives 444.2 ps as the shortest core_clk phase at 952 ps by the timer (run
+023), under the 450 ps rule at some register clock pins, where its switch
+simulation had read 452.9 ps at its one far leaf, so its ddr8400 grade leaves
+the chip no duty allowance. Its ddr8000 grade is not affected.
 
 Release 2.2
 -----------
