@@ -163,7 +163,7 @@ the specification's clocking sections, the interface and the change. The last co
    * - E5
      - A read that waits for a correction unit is counted one edge late, and the next read, which does not wait, would be counted at the same edge, so one edge could count two slots.
      - moderate
-     - A wait holds the pipeline for one cycle and delays every later slot with it, so no two slots are counted at one edge (section Error log timing). The RTL already worked so.
+     - A slot that waits holds the pipeline for one cycle, in which the aligner issues nothing. The slot that waits, the slot issued just after it, and every slot that the aligner has ready from that cycle until its first cycle with no slot ready are counted one edge later, so no two slots are counted at one edge (section Error log timing). The RTL already worked so.
      - testbench run ``directed``, CORRECTED step of four in a slot that waits, followed by a slot of one
    * - E6
      - ``cfg_rst_n`` asserts while a counter write is in flight. The response is gated at the port, and the text did not say whether the kept counter is restarted, or restarted in part.

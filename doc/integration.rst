@@ -456,7 +456,7 @@ clock, pipeline and handshake that it clears.
      - it keeps
      - minimum length
    * - ``clk_rst_n``
-     - everything; the region table is then cleared by a 256-cycle walk, during which no port is ready
+     - everything; the region table is then cleared by a 256-cycle walk, during which ``sch_req_ready`` is low
      -
      - 16 cycles of clk_a, with clk_a running
    * - ``core_rst_n``

@@ -271,6 +271,8 @@ Registers
      - RW
      - region entry r (r = 0 to 255), all 32 bits stored
 
+Bits that the table does not name read 0.
+
 Every codeword of a read that its decoding corrects is counted in
 ``CORRECTED``, and every codeword returned uncorrectable in
 ``UNCORRECTABLE``, and either can set ``FIRST_ERROR``, also when the read
@@ -288,9 +290,11 @@ of a lockstep line, or the four half-codewords of one half-line of a mirrored
 read. Counting cycles from the DFI cycle that carries the half-burst's last
 beat on the later channel (cycle 0), the codewords of a slot are counted, and
 the lowest one with an event is captured, at the core_clk edge that starts
-cycle 11. A read that waits for a correction unit holds the pipeline for one
-cycle, which delays its slot and every later one by one edge, so no two slots
-are counted at one edge. With the reorder buffer empty and ``host_rd_ready``
+cycle 11. A slot that waits for a correction unit holds the pipeline for one
+cycle, in which the aligner issues nothing. The slot that waits, the slot
+issued just after it, and every slot that the aligner has ready from that cycle
+until its first cycle with no slot ready are counted one edge later, so no two
+slots are counted at one edge. With the reorder buffer empty and ``host_rd_ready``
 high, the counting edge of a lockstep line is the edge that raises
 ``host_rd_valid`` for it. Waits in the reorder buffer or at the host output do
 not delay the count. A request that disagrees with its region entry or is out
@@ -335,8 +339,9 @@ AXI behaviour
 
 The slave handles one transaction at a time. It takes a write only when
 ``axi_awvalid`` and ``axi_wvalid`` are both high, and then raises
-``axi_awready`` and ``axi_wready`` together for one cycle. When a write and a
-read are offered in the same cycle, the write is taken first. The response
+``axi_awready`` and ``axi_wready`` together for one cycle. When the idle slave
+sees a write and a read offered at a cfg_clk edge, it takes the write first. A
+read whose ``axi_arready`` is already high is taken first. The response
 follows once the register or region table entry has been written or read, and
 is held until the master takes it. Register and region table accesses take a
 variable number of cycles, because the region table port gives lookups

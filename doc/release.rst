@@ -1,10 +1,13 @@
 Gibbsite-LCP releases
 =====================
 
-Release 2.3 is the shipping block, signed off from a clean checkout in run
-025. Release 2.2 shipped before it, release 2.1 before that, release 2.0
-before that, and release 1.1 before release 2.0. At sign-off's release bars releases 2.1, 2.2 and 2.3 fail
-the mutants check alone (runs 019, 022 and 025).
+Release 2.3 is the shipping block, and it is not signed off. Its
+clean-checkout ``make signoff`` in run 025 gave SIGNOFF PASS but ended with
+exit 2, because one of the 24 rate switch runs failed. Release 2.2 shipped
+before it, release 2.1 before that, release 2.0 before that, and release 1.1
+before release 2.0. At sign-off's release bars releases 2.1, 2.2 and 2.3 fail
+the mutants check alone (runs 019, 022 and 025), release 2.3 with 24 of 30
+mutants caught by the design's bench alone (80.0% against 85%).
 
 Release 2.3
 -----------
@@ -19,10 +22,14 @@ chip may now give clk_a 19.5 ps of duty error and half-period jitter together
 at 1.05 GHz and 43.5 ps at 1.0 GHz (*Gibbsite-LCP integration notes*, section
 Release 2.3).
 
-Release 2.3 is built and signed off by ``make signoff`` on main, from a clean
+Release 2.3 is built and checked by ``make signoff`` on main, from a clean
 checkout with ``build/`` empty. Its clean run at commit fe4fe09 (run 025)
-gave SIGNOFF PASS, 28 checks passed, with frozen, antenna, rebuilt, levels, faults and record not applicable. Every own check of the routed layout passed except one of the 24 rate switch runs, which saw a reset removal violation at the second stage of clk_b's synchronizer when ``clk_rst_n`` was released, a stage whose D equals its reset value there (run 025, listed in ``tb/pending``). It took
-130 min, with a peak of 17.7 GiB.
+gave SIGNOFF PASS, 28 checks passed, with frozen, antenna, rebuilt, levels,
+faults and record not applicable. Every own check of the routed layout passed
+except one of the 24 rate switch runs, which saw a reset removal violation at
+the second stage of clk_b's synchronizer when ``clk_rst_n`` was released, a
+stage whose D equals its reset value there (listed in ``tb/pending``).
+``make signoff`` therefore ended with exit 2. The run took 130 min, with a peak of 17.7 GiB.
 
 .. code-block:: sh
 
@@ -246,7 +253,7 @@ passing. Release 2.0 replaced release 1.1 as the shipping release.
 Rebuilding releases 1.0 to 1.2
 ------------------------------
 
-Main builds and signs off release 2.2 alone. Releases 1.0, 1.1 and 1.2 are
+Main builds release 2.3 alone. Releases 1.0, 1.1 and 1.2 are
 built from commit 21f7721, whose make files, configurations and patch build
 all three. The sign-off configurations are ``signoff/lcp.toml`` (release 1.0),
 ``signoff/lcp_eco1.toml`` (release 1.1) and ``signoff/lcp_eco2.toml`` (release

@@ -215,10 +215,10 @@ Fields
 Ready
 ~~~~~
 
-``sch_req_ready`` is high only when all of these hold:
+``sch_req_ready`` is high exactly when all of these hold:
 
-- no reset of the core domain is asserted or being released, and the region
-  table walk has finished;
+- ``clk_rst_n`` and ``core_rst_n`` are high, the synchronized core reset is
+  released, and the region table walk has finished;
 - no AXI access has waited 16 cycles for the region table (the request port is
   then held off for one cycle);
 - for a write: the write queue holds the lines that it needs (two for
@@ -230,7 +230,10 @@ Ready
 
 ``sch_req_ready`` depends on ``sch_req_write``, ``sch_req_mirror`` and
 ``sch_req_chan`` of the same cycle, and on registered state. It never depends on
-``sch_req_valid``, the tag or the region.
+``sch_req_valid``, the tag or the region. The conditions for a read are kept
+in credit and room flags, which are registers cleared by the core reset, so
+after a core reset ``sch_req_ready`` rises one cycle after ``host_wr_ready``,
+in the second cycle after the synchronized reset is released.
 
 Tags
 ~~~~
@@ -280,6 +283,7 @@ last at most 64 core_clk cycles after the cycle in which the read was
 accepted. The two half-bursts of a channel come in consecutive cycles. The two
 channels of a lockstep read may come at different times within that window.
 A half-burst that arrives on a channel with no read outstanding is dropped.
+A read is outstanding from the cycle in which it is accepted.
 
 Write timing
 ~~~~~~~~~~~~
@@ -803,16 +807,17 @@ Every ready output (``sch_req_ready``, ``host_wr_ready``, ``axi_awready``,
 ``axi_bvalid``, ``axi_rvalid``, ``dfi0_wrdata_en``, ``dfi1_wrdata_en``) is
 also gated by its domain's raw reset pins, so no port accepts or offers a
 transfer, even for the rest of the cycle in which reset asserts, while the
-logic behind it is in reset, its synchronizer is releasing, or the walk is
-running. A transfer offered in that cycle may still be acted on inside; every
-such effect is cleared by the synchronized reset before it reaches a port or
-the kept state. The gated output falls within one period of the reset pin
+logic behind it is in reset or its synchronizer is releasing. A transfer
+offered in that cycle may still be acted on inside; every such effect is
+cleared by the synchronized reset before it reaches a port or the kept state. The gated output falls within one period of the reset pin
 (the constraints bound that path to the port clock's period). A reset that
 asserts closer to an edge than the port's outside budget plus that delay can
 therefore leave the partner seeing a transfer at that edge, which is lost like
 any transfer cut by the reset. The divider keeps toggling under ``core_rst_n``
 and ``cfg_rst_n`` alone, and ``core_rst_n`` neither stops nor restarts the
-region table's walk.
+region table's walk. During the walk only ``sch_req_ready`` is held low; host
+write lines and AXI4-Lite accesses are taken, and a region table access is
+served after the walk.
 
 The minimum length of ``core_rst_n`` covers the 64 cycles from a read's
 acceptance to its last ``rddata_valid``, the synchronizer's two cycles, and a

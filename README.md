@@ -13,15 +13,7 @@ and scan shift.
 
 ![release 2.3, routed, run 025, commit fe4fe09](runs/pictures/025-release-2-3-routed.png)
 
-Release 2.3 is the shipping layout. It is signed off by a clean-checkout
-`make signoff` of commit fe4fe09 (run 025): SIGNOFF PASS, 28 checks passed, with frozen, antenna, rebuilt, levels, faults and record not applicable. Every own check of
-the routed layout passed in that run, the new clock phase check among them,
-except one of the 24 runs of the rate switch simulation: at ddr8400 and SS,
-with clk_b started 1047 ps after clk_a, the release of `clk_rst_n` fell in the
-reset removal window of the second stage of clk_b's synchronizer, which the
-test allows only at first stages. That stage's D equals its reset value there,
-every run kept its phases over 450 ps and its switches within 8 cycles, and
-the miss is listed in `tb/pending` (run 025). Release 2.3 removes most of core_clk's duty
+Release 2.3 is the shipping layout. It removes most of core_clk's duty
 distortion at its cause: the glitch-free mux's OR2 and the test mux's AO22
 became a NOR2 with an inverter and three NAND2 cells, and the tree's BUFx12
 became BUFx12f, with BUFx6f at the leaves (runs 023 and 024). The function
@@ -29,12 +21,24 @@ does not change. The shortest core_clk phase at every register and macro clock
 pin is 469.5 ps at SS and 472.6 ps at FF with clk_a at 952 ps, against 444.2
 and 464.2 ps on release 2.2, so the chip's clk_a may have 19.5 ps of duty
 error and half-period jitter together at 1.05 GHz, where release 2.2 left 2.9
-ps by the switch simulation and none by the timer. At sign-off's release bars it is not
-signed off: the RTL change moved the mutant draw, and the design's bench alone
-catches 24 of its 30 mutants (80.0% against 85%). Two of the misses hold a
-register clock gate open and change no output, one shows only in scan mode,
-which the locked bench never enters, and three are proven to change no output
-that the interface specifies. That miss stands as a row of the command in
+ps by the switch simulation and none by the timer.
+
+Release 2.3 is not signed off. The clean-checkout `make signoff` of commit
+fe4fe09 (run 025) gave SIGNOFF PASS, 28 checks passed, with frozen, antenna,
+rebuilt, levels, faults and record not applicable, but ended with exit 2,
+because one of the 24 runs of the rate switch simulation, an own check,
+failed. Every other own check of the routed layout passed, the new clock phase
+check among them. At ddr8400 and SS, with clk_b started 1047 ps after clk_a,
+the release of `clk_rst_n` fell in the reset removal window of the second
+stage of clk_b's synchronizer, which the test allows only at first stages.
+That stage's D equals its reset value there, every run kept its phases over
+450 ps and its switches within 8 cycles, and the miss is listed in
+`tb/pending`. Release 2.3 also misses sign-off's release bar for mutants: the
+RTL change moved the mutant draw, and the design's bench alone catches 24 of
+its 30 mutants (80.0% against 85%). Two of the misses hold a register clock
+gate open and change no output, one shows only in scan mode, which the locked
+bench never enters, and three are proven to change no output that the
+interface specifies. That miss stands as a row of the command in
 `tb/pending`.
 
 Release 2.2 (run 022, commit d304e03) shipped before it, release 2.1 (run
@@ -101,22 +105,22 @@ proofs of the RTL against release 2.0's, now with the clock wrappers proven
 from their cells' functions (`make proofs-release20`), and of the mutant
 survivors (`make proofs-mutants`), both run on the release 2.3 RTL in this
 session; the flow from RTL to GDS with an ECO stage on the routed wires;
-release 2.3 in all four modes on one layout, SIGNOFF PASS from a clean
-checkout with every own check but one rate switch run passing in that run
-(run 025); the clock phase report at
+release 2.3 in all four modes on one layout, built by a clean-checkout
+`make signoff` (run 025); the clock phase report at
 every clock pin (`make clock-phase`) with its negative; the rate switch in
 both grades at SS and FF, now with the high and low phase apart; hand-off
 views of four modes with the view check; releases 2.2, 2.1 and 2.0 signed off
 and rebuildable from their commits, and releases 1.0 and 1.1 from commit
 21f7721.
 
-Open: one of the 24 rate switch runs of run 025 fails the test's rule that
-only a synchronizer's first stage may see a timing violation: the release of
-`clk_rst_n` came 28 ps after a clk_b edge at the second stage of clk_b's
-synchronizer, inside its 38.7 ps reset removal window. The stage's D equals
-its reset value at that release, so it cannot change state; the test stays as
-it is and the miss is listed in `tb/pending`. Release 2.3 fails sign-off's release bar for mutants, 24 of 30 caught by
-the design's bench alone (80.0% against 85%). Two survivors hold a register
+Open: release 2.3 is not signed off. One of the 24 rate switch runs of run
+025 fails the test's rule that only a synchronizer's first stage may see a
+timing violation: the release of `clk_rst_n` came 28 ps after a clk_b edge at
+the second stage of clk_b's synchronizer, inside its 38.7 ps reset removal
+window. The stage's D equals its reset value at that release, so it cannot
+change state; the test stays as it is, the miss is listed in `tb/pending`, and
+`make signoff` ended with exit 2 on it. Release 2.3 fails sign-off's release
+bar for mutants, 24 of 30 caught by the design's bench alone (80.0% against 85%). Two survivors hold a register
 clock gate open, which changes no output, and the design's bench may not look
 inside the design; one (scan_mode stuck at 0 at the test mux) shows only in
 scan mode, which the bench, locked at release 2.2's, never enters; three are
