@@ -74,6 +74,7 @@ package lcp_tb_axi;
     int          data_wait;
     bit          write_outstanding;
     bit          read_outstanding;
+    bit          withdraw_on_reset;
     bit          holding_b;
     bit          holding_r;
     logic [1:0]  held_bresp;
@@ -84,6 +85,7 @@ package lcp_tb_axi;
       op = null;
       stall_percent = 0;
       skew_percent = 0;
+      withdraw_on_reset = 0;
       address_wait = 0;
       data_wait = 0;
       awaddr = '0;
@@ -200,9 +202,10 @@ package lcp_tb_axi;
       rready = $urandom_range(1, 100) > stall_percent;
     endfunction
 
-    // a cfg reset loses a transaction already taken and leaves one still offered
+    // A cfg reset loses a transaction already taken and leaves one still offered, unless the
+    // master is reset with the slave and withdraws its offer.
     function void reset_cut();
-      if (op != null && !op.done() && (op.write_taken || op.read_taken)) begin
+      if (op != null && !op.done() && (op.write_taken || op.read_taken || withdraw_on_reset)) begin
         op.cut = 1;
         awvalid = 0;
         wvalid = 0;

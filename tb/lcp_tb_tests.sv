@@ -13,6 +13,7 @@ package lcp_tb_tests;
   localparam logic [11:0] MISMATCH_ADDRESS = 12'h018;
   localparam logic [11:0] FIRST_ERROR_ADDRESS = 12'h020;
   localparam logic [31:0] ID_VALUE = 32'h4c43_5001;
+  localparam logic [31:0] FIRST_ERROR_FIELDS = 32'h1f7f_f7f3;
   localparam int AXI_LIMIT = 400;
 
   // an error log event of a timed case, by the edge that counts it
@@ -653,6 +654,22 @@ package lcp_tb_tests;
       issue(request);
     endtask
 
+    // one read alone after a clear, with the counts and the capture given exactly
+    task log_alone(request_t request, int corrected, int uncorrectable, int mismatch, logic [31:0] first_error,
+                   string what);
+      logic [31:0] data;
+      log_clear();
+      request.first_error_probe = 1;
+      issue(request);
+      wait_idle(400, what);
+      reg_expect(CORRECTED_ADDRESS, corrected, {what, ", corrected count"});
+      reg_expect(UNCORRECTABLE_ADDRESS, uncorrectable, {what, ", uncorrectable count"});
+      reg_expect(MISMATCH_ADDRESS, mismatch, {what, ", mismatch count"});
+      reg_read(FIRST_ERROR_ADDRESS, data);
+      if ((data & FIRST_ERROR_FIELDS) !== first_error)
+        fail({what, ", first error"}, $sformatf("FIRST_ERROR 0x%08h, expected 0x%08h", data, first_error));
+    endtask
+
     task first_error_single(request_t request, string what);
       first_error_clear();
       request.first_error_probe = 1;
@@ -961,6 +978,7 @@ package lcp_tb_tests;
       int low_before;
       int start;
       int positions [4];
+      int further;
       bit chan;
       start_run();
       board.host_ready_percent = 100;
@@ -1072,6 +1090,21 @@ package lcp_tb_tests;
       request.tag = planned_tag + 9;
       board.spoil(request, 1, 2);
       first_error_single(request, "first error of a read out of sequence");
+
+      // a read out of sequence keeps the decoding of its region's mode
+      request = board.read_request(0, 0, REGION_FAILED_12);
+      request.tag_forced = 1;
+      request.tag = planned_tag + 1;
+      for (int c = 0; c < 8; c++) begin
+        board.pick_positions(1, 20, 12, positions);
+        board.add_error(request, c, 12, board.nonzero());
+        board.add_error(request, c, positions[0], board.nonzero());
+        if (c == 0)
+          further = positions[0];
+      end
+      board.expect_outcome(request, CORRECTED, "failed-device read out of sequence");
+      log_alone(request, 8, 0, 1, {3'b0, 5'(further), 4'b0, 8'(REGION_FAILED_12), 1'b0, 7'(planned_tag), 4'b0001},
+                "failed-device read out of sequence");
 
       // a half-burst with no read outstanding is dropped
       board.phy.spurious_cycle[0] = now + 4;
@@ -1696,6 +1729,68 @@ package lcp_tb_tests;
       issue_mixed(40, 5);
     endtask
 
+    // A write offered at a cfg_clk edge is taken at the next one. cfg_rst_n falls in the cycle
+    // offset after the offer, and the master is reset with the slave and withdraws the write, so
+    // no handshake takes place and the register or region entry must keep its value.
+    task reset_in_offer(bit to_region, int offset, bit late);
+      axi_op op;
+      int region;
+      int reset_edge;
+      logic [11:0] address;
+      logic [31:0] old_value;
+      logic [31:0] data;
+      string what;
+      region = $urandom_range(200, 254);
+      if (to_region) begin
+        region_write(region, $urandom());
+        old_value = board.region_value[region];
+        address = region_address(region);
+        what = $sformatf("REGION[%0d] write", region);
+      end else begin
+        if (board.corrected_low == 0)
+          seed_counter();
+        old_value = board.corrected_low;
+        address = CORRECTED_ADDRESS;
+        what = "CORRECTED write";
+      end
+      wait_idle(400, "traffic before a cfg reset in a write offer");
+      if (!to_region && board.corrected_low != board.corrected_high)
+        give_up("bench case", "CORRECTED not known before a cfg reset in a write offer");
+
+      while (!cfg_edge)
+        @(cycle);
+      op = axi_op::write_op(address, to_region ? ~old_value : 32'h0, 4'hf);
+      axi.submit(op);
+      cycles(1 + offset);
+      reset_edge = now + 1;
+      axi.withdraw_on_reset = 1;
+      reset(0, 0, 1, late ? (core_period - 0.03) / core_period : 0.25);
+      axi.withdraw_on_reset = 0;
+      what = $sformatf("%s with cfg_rst_n %0d cycles after the offer", what, offset);
+      if (late)
+        what = {what, ", 30 ps before the next edge"};
+      else
+        what = {what, ", early in the cycle"};
+      if (op.start_edge != reset_edge - offset)
+        fail("bench case", $sformatf("%s: offered at edge %0d, planned %0d", what, op.start_edge,
+                                     reset_edge - offset));
+      if (op.write_taken)
+        fail("axi write handshake", $sformatf("%s: taken at edge %0d", what, op.write_taken_edge));
+
+      // the next access reads the value back
+      reg_read(address, data);
+      $display("bench: %s: 0x%08h", what, data);
+      if (data !== old_value)
+        fail("write offered across a cfg reset", $sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address,
+                                                           data, old_value));
+      if (to_region)
+        board.region_value[region] = data;
+      else begin
+        board.corrected_low = data;
+        board.corrected_high = data;
+      end
+    endtask
+
     task test_reset_cfg();
       real fractions [3] = '{0.5, 0.97, 0.3};
       int length;
@@ -1734,6 +1829,12 @@ package lcp_tb_tests;
       reset(0, 0, 1, 0.97);
       region_write(211, $urandom());
       region_check(211, "full write after a cfg reset");
+
+      // cfg_rst_n early and late in each cycle from the offer of a write to its handshake edge
+      for (int kind = 0; kind < 2; kind++)
+        for (int offset = 0; offset < 4; offset++)
+          for (int late = 0; late < 2; late++)
+            reset_in_offer(kind, offset, late);
     endtask
 
     task power_check(string what);
