@@ -42,6 +42,7 @@ module lcp_axi (
   typedef enum logic [2:0] {
     IDLE,
     TAKE_WRITE,
+    WRITE_TAKEN,
     TAKE_READ,
     TABLE_ACCESS,
     CLEAR,
@@ -63,6 +64,11 @@ module lcp_axi (
   logic        is_clear;
   logic        is_register;
   logic [31:0] register_data;
+  logic        table_asked;
+  logic        clear_corrected_asked;
+  logic        clear_uncorrectable_asked;
+  logic        clear_mismatch_asked;
+  logic        clear_first_error_asked;
 
   // address decode
   assign is_id = address == 12'h000;
@@ -106,11 +112,11 @@ module lcp_axi (
       axi_arready <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_rvalid <= 1'b0;
-      table_request <= 1'b0;
-      clear_corrected <= 1'b0;
-      clear_uncorrectable <= 1'b0;
-      clear_mismatch <= 1'b0;
-      clear_first_error <= 1'b0;
+      table_asked <= 1'b0;
+      clear_corrected_asked <= 1'b0;
+      clear_uncorrectable_asked <= 1'b0;
+      clear_mismatch_asked <= 1'b0;
+      clear_first_error_asked <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -124,20 +130,23 @@ module lcp_axi (
           end
         end
         TAKE_WRITE: begin
+          state <= WRITE_TAKEN;
           axi_awready <= 1'b0;
           axi_wready <= 1'b0;
+        end
+        WRITE_TAKEN: begin
           if (!full_strobe || !(is_register || is_region)) begin
             state <= WRITE_RESPONSE;
             axi_bvalid <= 1'b1;
           end else if (is_region) begin
             state <= TABLE_ACCESS;
-            table_request <= 1'b1;
+            table_asked <= 1'b1;
           end else if (is_clear) begin
             state <= CLEAR;
-            clear_corrected <= is_corrected;
-            clear_uncorrectable <= is_uncorrectable;
-            clear_mismatch <= is_mismatch;
-            clear_first_error <= is_first_error;
+            clear_corrected_asked <= is_corrected;
+            clear_uncorrectable_asked <= is_uncorrectable;
+            clear_mismatch_asked <= is_mismatch;
+            clear_first_error_asked <= is_first_error;
           end else begin
             state <= WRITE_RESPONSE;
             axi_bvalid <= 1'b1;
@@ -147,7 +156,7 @@ module lcp_axi (
           axi_arready <= 1'b0;
           if (is_region) begin
             state <= TABLE_ACCESS;
-            table_request <= 1'b1;
+            table_asked <= 1'b1;
           end else begin
             state <= READ_RESPONSE;
             axi_rvalid <= 1'b1;
@@ -155,7 +164,7 @@ module lcp_axi (
         end
         TABLE_ACCESS: begin
           if (table_done) begin
-            table_request <= 1'b0;
+            table_asked <= 1'b0;
             if (table_write) begin
               state <= WRITE_RESPONSE;
               axi_bvalid <= 1'b1;
@@ -168,10 +177,10 @@ module lcp_axi (
         CLEAR: begin
           state <= WRITE_RESPONSE;
           axi_bvalid <= 1'b1;
-          clear_corrected <= 1'b0;
-          clear_uncorrectable <= 1'b0;
-          clear_mismatch <= 1'b0;
-          clear_first_error <= 1'b0;
+          clear_corrected_asked <= 1'b0;
+          clear_uncorrectable_asked <= 1'b0;
+          clear_mismatch_asked <= 1'b0;
+          clear_first_error_asked <= 1'b0;
         end
         WRITE_RESPONSE: begin
           if (axi_bready) begin
@@ -215,6 +224,14 @@ module lcp_axi (
       write_data <= axi_wdata;
     end
   end
+
+  // a cfg_rst_n that falls just before a write's handshake edge closes the ports but reaches
+  // rst one edge later, so a write acts one cycle after that edge, with its requests masked by rst
+  assign table_request = table_asked && !rst;
+  assign clear_corrected = clear_corrected_asked && !rst;
+  assign clear_uncorrectable = clear_uncorrectable_asked && !rst;
+  assign clear_mismatch = clear_mismatch_asked && !rst;
+  assign clear_first_error = clear_first_error_asked && !rst;
 
   assign table_index = address[9:2];
   assign table_write_data = write_data;

@@ -81,6 +81,7 @@ module lcp_request (
   logic [7:0]  entry_region;
   logic        region_mirrored;
   logic        region_failed;
+  logic        disagreement;
   logic        mismatch;
 
   logic        push0;
@@ -239,7 +240,9 @@ module lcp_request (
   assign region_mirrored = lookup_entry[1:0] == 2'd2;
   assign region_failed = (lookup_entry[1:0] == 2'd1) && (lookup_entry[12:8] <= 5'd19);
 
-  assign mismatch = (entry_mirror != region_mirrored) || (!entry_write && entry_mirror && (entry_chan != lookup_entry[16])) || (!entry_write && entry_out_of_sequence);
+  // a tag out of sequence marks the read uncorrectable but keeps its region's decoding
+  assign disagreement = (entry_mirror != region_mirrored) || (!entry_write && entry_mirror && (entry_chan != lookup_entry[16]));
+  assign mismatch = disagreement || (!entry_write && entry_out_of_sequence);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -255,7 +258,7 @@ module lcp_request (
 
   always_ff @(posedge clk) begin
     if (entry_valid) begin
-      push_entry <= {entry_mirror, entry_tag, entry_region, region_failed && !entry_mirror && !mismatch, lookup_entry[12:8], mismatch};
+      push_entry <= {entry_mirror, entry_tag, entry_region, region_failed && !entry_mirror && !disagreement, lookup_entry[12:8], mismatch};
     end
   end
 
