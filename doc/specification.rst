@@ -1012,6 +1012,12 @@ build applies no patch.
    * - f8216c2
      - release 2.3: the clock mux wrappers ``lcp_clock_or`` and ``lcp_clock_mux2`` are built of NOR2, inverter and NAND2 cells in place of one OR2 and one AO22 cell, all LVT, with no change of function
      - run 023: the OR2 and AO22 cells delayed core_clk's falling edge 4.2 and 4.4 ps more than its rising one at SS, and with the tree they left 444.2 ps of the low phase at 952 ps; review rows F1 to F4
+   * - fdb8ad0
+     - ``lcp_request`` drops the erasure of a lockstep read only when the read disagrees with its region entry, not when its tag is out of sequence
+     - a failed-device read with a tag out of sequence was decoded as normal, so a codeword with the failed device and one more symbol in error came back uncorrected and was counted uncorrectable (testbench run ``mirror``)
+   * - fdb8ad0
+     - ``lcp_axi`` acts on a write one cfg_clk cycle after its handshake edge, and masks its clear pulses and region table request with the synchronized cfg reset
+     - a write whose handshake ``cfg_rst_n`` stopped at the ports still cleared the counter or wrote the region entry, because the synchronized reset reached the slave one edge after it had acted (testbench run ``reset_cfg``)
 
 Targets
 -------
