@@ -105,7 +105,27 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the macros have a typical view only, so they get twice the cells' derate
+# macro derates by corner role
+set macro_derates {
+  slow    {1.73 0.90 1.73}
+  fast    {1.10 0.62 1.10}
+  typical {1.10 0.90 1.10}
+  both    {1.73 0.62 1.10}
+}
+set macro_role both
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne ""} {
+  set macro_role $::env(SIGNOFF_ROLE)
+}
+lassign [dict get $macro_derates $macro_role] macro_late macro_early macro_hold
 set typical_macros [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64 */fakeram7_256x32}]
-set_timing_derate -early -cell_delay 0.90 $typical_macros
-set_timing_derate -late -cell_delay 1.10 $typical_macros
+
+# The macros have a typical view only (0.7 V, 25 C). Their delays and timing checks are scaled
+# to each corner by the kit register's clock-to-output ratio to typical, with the 5% variation
+# on top (flow/macro_derate.py): late delays and both checks by the largest ratio, early delays
+# by the smallest. Where that is milder than 10% against the view itself, 1.10 and 0.90 stand,
+# as sign-off asks of a typical-only view. A session that holds both corners, as in the flow's
+# repair, takes the slow corner's late values and the fast corner's early ones.
+set_timing_derate -late -cell_delay $macro_late $typical_macros
+set_timing_derate -early -cell_delay $macro_early $typical_macros
+set_timing_derate -late -cell_check $macro_late $typical_macros
+set_timing_derate -early -cell_check $macro_hold $typical_macros

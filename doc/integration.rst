@@ -324,8 +324,12 @@ group alone.
 
 The following are left out of the views or must be added by the chip:
 
-- The SRAM paths rest on the kit's typical-only macro views with a 10% derate,
-  so the slow and fast models are estimates, and say so in their headers.
+- The SRAM paths rest on the kit's typical-only macro views, scaled to each
+  corner by the constraints' macro derates (1.73 late at the slow corner,
+  0.62 early at the fast one), so the slow and fast models are estimates, and
+  say so in their headers. The written constraints look these derates up by
+  ``::lcp_corner``, which the chip sets to ``slow``, ``typical`` or ``fast``
+  before it reads them, and they stop with an error where it is not set.
 - ``cfg_clk`` is not in the models. The chip makes it on the instance's root
   clock pin, as given under cfg_clk at the chip below.
 - The models' delay arcs leave out the constraints' 5% derates, while their

@@ -122,7 +122,7 @@ $(HANDOFF_WORK)/record_$(1)_$(2).txt: $(wildcard $(HANDOFF_CONSTRAINTS)/*.sdc) $
 	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	@echo "constraints of $(1) run at $(2)"
 	@HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) \
-	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) SIGNOFF_ROLE=$(2) \
 	  HANDOFF_MODE_SDC=$(HANDOFF_CONSTRAINTS)/$(1).sdc HANDOFF_RECORD=$$@ \
 	  $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/record_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/record_$(1)_$(2).log; exit 1; }
@@ -147,7 +147,7 @@ $(HANDOFF_REPORTS)/read_$(1)_$(2).txt $(HANDOFF_WORK)/pins_$(1)_$(2).sdc \
 	mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	@echo "constraints $(HANDOFF)/lcp_$(1).sdc read at $(2)$(if $(filter $(1):$(2),$(HANDOFF_MODELS)), with its model)"
 	@HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) \
-	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF)/lcp_$(1).sdc HANDOFF_TOP=$(FLOW_TOP) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF)/lcp_$(1).sdc HANDOFF_TOP=$(FLOW_TOP) HANDOFF_CORNER=$(2) \
 	  HANDOFF_REPORT=$(HANDOFF_REPORTS)/read_$(1)_$(2).txt HANDOFF_PINS_SDC=$(HANDOFF_WORK)/pins_$(1)_$(2).sdc \
 	  HANDOFF_GROUPS="$(HANDOFF_GROUPS)" \
 	  HANDOFF_LIB_OUT=$(if $(filter $(1):$(2),$(HANDOFF_MODELS)),$(HANDOFF)/lcp_$(1)_$(2).lib) \

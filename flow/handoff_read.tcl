@@ -39,6 +39,7 @@ foreach command {create_clock create_generated_clock set_clock_uncertainty set_i
   }]
 }
 
+set ::lcp_corner $::env(HANDOFF_CORNER)
 set read_error ""
 if {[catch {read_sdc $::env(HANDOFF_SDC)} message]} {
   set read_error $message

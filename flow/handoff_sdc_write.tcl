@@ -43,13 +43,24 @@ foreach corner $corners file $records {
   }
 }
 
-# The reference pin is the only word that may differ between corners.
+# The reference pin and a derate's value are the only words that may differ between corners.
+proc derate_at {command words} {
+  if {$command ne "set_timing_derate"} {
+    return -1
+  }
+  lsearch -regexp -index 1 $words {^[0-9.]+$}
+}
+
 proc without_reference {commands} {
   lmap entry $commands {
     lassign $entry command words sites
     set at [lsearch -exact -index 1 $words -reference_pin]
     if {$at >= 0} {
       lset words $at+1 {reference}
+    }
+    set at [derate_at $command $words]
+    if {$at >= 0} {
+      lset words $at {text derate}
     }
     list $command $words $sites
   }
@@ -194,10 +205,16 @@ proc query_text {command names} {
 proc command_text {command words} {
   set text $command
   foreach word $words {
-    if {[lindex $word 0] eq "query"} {
-      append text " " [query_text [lindex $word 1] [lindex $word 2]]
-    } else {
-      append text " " [list [lindex $word 1]]
+    switch -- [lindex $word 0] {
+      query {
+        append text " " [query_text [lindex $word 1] [lindex $word 2]]
+      }
+      by_corner {
+        append text " \[dict get [list [lindex $word 1]] \$::lcp_corner\]"
+      }
+      default {
+        append text " " [list [lindex $word 1]]
+      }
     }
   }
   return $text
@@ -207,8 +224,24 @@ proc command_text {command words} {
 set lines [list "# mode $mode of the block lcp, with times in ps and loads in fF"]
 set shown {}
 set referenced {}
+set by_corner 0
+set index -1
 foreach entry $commands($first) {
+  incr index
   lassign $entry command words sites
+
+  # a derate that differs between corners is looked up by the corner that the reader names
+  set at [derate_at $command $words]
+  if {$at >= 0} {
+    set values {}
+    foreach corner $corners {
+      dict set values $corner [lindex $commands($corner) $index 1 $at 1]
+    }
+    if {[llength [lsort -unique [dict values $values]]] > 1} {
+      lset words $at [list by_corner $values]
+      set by_corner 1
+    }
+  }
 
   set blocks {}
   foreach site $sites {
@@ -243,6 +276,15 @@ foreach entry $commands($first) {
 }
 
 lappend lines "" "# the block's clock tree is built" "set_propagated_clock \[all_clocks\]"
+
+if {$by_corner} {
+  set lines [linsert $lines 1 "" \
+    "# Some derates differ by corner: set ::lcp_corner to [join [lrange $corners 0 end-1] {, }] or [lindex $corners end]" \
+    "# before this file is read." \
+    "if {!\[info exists ::lcp_corner\]} {" \
+    "  error \"::lcp_corner is not set\"" \
+    "}"]
+}
 
 set channel [open $out.tmp w]
 puts $channel [join $lines "\n"]

@@ -2,6 +2,7 @@
 # lengthen, with each group's worst hold slack at the fast corner as built and without them
 source $::env(SCRIPTS_DIR)/util.tcl
 set ::env(CORNERS) fast
+set ::env(SIGNOFF_ROLE) fast
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HOLD_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -1,6 +1,7 @@
 # placed timing of one mode at the slow corner, on estimated wires
 source $::env(SCRIPTS_DIR)/util.tcl
 set ::env(CORNERS) slow
+set ::env(SIGNOFF_ROLE) slow
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FLOW_DB)
 set mode $::env(FLOW_MODE)

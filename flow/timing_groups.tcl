@@ -2,6 +2,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 set timing_corner $::env(BACKEND_CORNER)
 set ::env(CORNERS) $timing_corner
+set ::env(SIGNOFF_ROLE) $timing_corner
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set parasitics $::env(RESULTS_DIR)/6_final.spef
