@@ -242,3 +242,21 @@ run 020, unless a record says otherwise.
      - 0
      - 0 (sign-off drc and routing)
      - 53,239 cells after synthesis; 10,034.9 um2 of standard cells; layout identical to run 024's G
+   * - 026 release 2.4: the macro derate on release 2.3's layout, and layouts A to C
+     - 23221f7 (release 2.3), fdb8ad0 (A), b87abff (C)
+     - timing groups of release 2.3's layout; GDS of A, B and C
+     - -78.4 on release 2.3's layout with the new derates; +26.2 (C, timing groups)
+     - not read
+     - +9.7 at FF (C, timing groups)
+     - 0
+     - 0 router markers that count
+     - C 55.891% of the L's core; A 55.4%, B 55.759%
+   * - 027 release 2.4: clean-checkout make signoff
+     - b87abff
+     - GDS, hand-off views, whole sign-off and every own check
+     - +31.0 (sign-off)
+     - 0
+     - +9.5 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 53,226 cells after synthesis; 10,014.8 um2 of standard cells; layout identical to run 026's C

@@ -1,26 +1,26 @@
 name,figure,value
-lcp,bench_cycles,8822
+lcp,bench_cycles,8880
 lcp,bench_cycles_per_read,2
 lcp,bench_cycles_per_read_held,2
 lcp,bench_cycles_per_read_reordered,2
-lcp,bench_held_end_ns,8368.56
-lcp,bench_held_start_ns,6427.53
+lcp,bench_held_end_ns,8422.82
+lcp,bench_held_start_ns,6475.13
 lcp,bench_read_latency,13
-lcp,bench_reorder_end_ns,6426.48
-lcp,bench_reorder_start_ns,4486.4
-lcp,cell_area_um2,10034.9
+lcp,bench_reorder_end_ns,6474.08
+lcp,bench_reorder_start_ns,4527.34
+lcp,cell_area_um2,10014.8
 lcp,core_area_um2,36544
 lcp,die_area_um2,38698.4
 lcp,excepted_endpoints,217
 lcp,exceptions,15
-lcp,hold_slack_ns,0.009292
+lcp,hold_slack_ns,0.009542
 lcp,max_delays_ns,19.606
 lcp,period_ns,0.952
-lcp,power_mw,199.264
-lcp,setup_slack_ns,0.040388
-lcp,synth_cells,53239
+lcp,power_mw,199.271
+lcp,setup_slack_ns,0.030951
+lcp,synth_cells,53226
 lcp,timed_endpoints,112357
-lcp,wire_length_um,677381
+lcp,wire_length_um,688504
 lcp_eco1,bench_cycles,6782
 lcp_eco1,bench_cycles_per_read,2
 lcp_eco1,bench_cycles_per_read_reordered,2
