@@ -6,21 +6,27 @@ memory controller. Six copies serve the six channel pairs. This note says what
 chip integration receives, how the block is placed and connected, and what it
 assumes of its neighbours and of the chip's supply grid.
 
-Release 2.3
+Release 2.4
 -----------
 
-Release 2.3 removes most of core_clk's duty distortion at its cause, in the
-clock mux's cells and the tree's buffer cell (*Gibbsite-LCP specification*,
-section Speed grades). The function, the outline, the pin table and the supply
-straps are release 2.2's. The netlist, the clock tree and the parasitics
-change, so the chip's timing is run again with the new views.
+Release 2.4 mends two faults of the RTL and times the SRAM macros at each
+corner (*Gibbsite-LCP specification*, section RTL freeze). A lockstep read
+with its tag out of sequence to a failed-device region is now decoded in
+failed-device mode, and an AXI4-Lite write that ``cfg_rst_n`` stopped before
+its handshake no longer restarts a counter or writes a region entry. The
+AXI4-Lite slave answers a write one cfg_clk cycle later than before, which
+the protocol allows. The outline, the pin table and the supply straps are
+release 2.3's. The netlist, the clock tree and the parasitics change, and
+the constraints scale the macros' typical views to each corner, so the chip's
+timing is run again with the new views, and each written constraint file is
+read with ``::lcp_corner`` set (section Views).
 
 The table gives the shortest core_clk phase, high or low, over every register
 and macro clock pin, from the timer with the release's extracted wires and
 ideal 50% input clocks, and the allowance that this leaves the chip's PLL for
 duty error and half-period jitter together against the 450 ps rule. The
-allowance holds at every register and macro clock pin. ``make clock-phase``
-fails on any layout that does not give it.
+allowances are release 2.3's and hold at every register and macro clock pin.
+``make clock-phase`` fails on any layout that does not give them.
 
 .. list-table::
    :header-rows: 1
@@ -32,28 +38,40 @@ fails on any layout that does not give it.
      - allowance for duty error and jitter
    * - ``ddr8400``
      - 952.0 ps
-     - 469.5 ps
-     - 472.6 ps
+     - 471.4 ps
+     - 472.7 ps
      - 19.5 ps
    * - ``ddr8000``
      - 1000.0 ps
-     - 493.5 ps
-     - 496.6 ps
+     - 495.4 ps
+     - 496.7 ps
      - 43.5 ps
    * - ``ddr6400``
      - 1250.0 ps
-     - 619.2 ps
-     - 621.0 ps
+     - 620.4 ps
+     - 621.1 ps
      - 169.2 ps
 
-At 952 ps the shortest phase lies at the write clock pin of a reorder macro
-(``u_reorder.g_high[3]``, a high phase) at SS and at the line status registers
-behind ``u_reorder.g_status[2]``'s gate (a low phase) at FF, in the release
-layout of run 025. The 19.5 ps at 1.05 GHz covers a PLL duty error of 1% of
-the period (9.5 ps) and 10 ps of half-period jitter. The rate switch simulation
-of the same netlist reads 475.9 ps at SS and 474.3 ps at FF at its far leaf. Release 2.2's layout
-gives 444.2 ps by the same timer, so its ddr8400 grade leaves no allowance
-(run 023), although its switch simulation read 452.9 ps at its far leaf.
+At 952 ps the shortest phase lies at the read clock pin of a reorder macro
+(``u_reorder.g_low[0]``, a high phase) at SS and at a syndrome register of
+``u_decode.g_syndrome[1]`` (a low phase) at FF, in the release layout of run
+027. The 19.5 ps at 1.05 GHz covers a PLL duty error of 1% of the period (9.5
+ps) and 10 ps of half-period jitter. The rate switch simulation of the same
+netlist reads 474.1 ps at SS and 474.8 ps at FF at its far leaf.
+
+Release 2.3
+-----------
+
+Release 2.3 removed most of core_clk's duty distortion at its cause, in the
+clock mux's cells and the tree's buffer cell (*Gibbsite-LCP specification*,
+section Speed grades), and set the allowances above. Its layout (run 025)
+gave 469.5 ps at SS and 472.6 ps at FF at 952 ps. Release 2.2's layout gives
+444.2 ps by the same timer, so its ddr8400 grade leaves no allowance (run
+023), although its switch simulation read 452.9 ps at its far leaf. Release
+2.3 and older time the macros with a flat derate of 1.10. With release 2.4's
+derates release 2.3's layout misses setup at SS by 78.4 ps at ddr8400 and by
+30.4 ps at ddr8000 on the paths out of the return buffer macros (run 026).
+Releases 2.2 and older were not timed again.
 
 Release 2.2
 -----------

@@ -311,8 +311,9 @@ edge: 0 when nothing is counted there, up to 4 for ``CORRECTED`` and
 saturated. At the edge of a write to ``FIRST_ERROR`` a slot with an event is
 captured whatever bit 0 held, with bit 0 set and every field taken from its
 lowest codeword with an event. With no event at that edge, bit 0 is cleared and
-the other fields keep their values. A write cut by ``cfg_rst_n`` either takes
-effect at one edge, whole, or not at all.
+the other fields keep their values. A write whose handshake ``cfg_rst_n``
+stops at the ports has no effect. A write cut by ``cfg_rst_n`` after its
+handshake either takes effect at one edge, whole, or not at all.
 
 A write loses no event of its own edge. Events counted after the edge at which
 a read samples a counter and before the edge of the write are in neither value,

@@ -1,13 +1,95 @@
 Gibbsite-LCP releases
 =====================
 
-Release 2.3 is the shipping block, and it is not signed off. Its
-clean-checkout ``make signoff`` in run 025 gave SIGNOFF PASS but ended with
-exit 2, because one of the 24 rate switch runs failed. Release 2.2 shipped
-before it, release 2.1 before that, release 2.0 before that, and release 1.1
-before release 2.0. At sign-off's release bars releases 2.1, 2.2 and 2.3 fail
-the mutants check alone (runs 019, 022 and 025), release 2.3 with 24 of 30
-mutants caught by the design's bench alone (80.0% against 85%).
+Release 2.4 is the shipping block. Its clean-checkout ``make signoff`` in
+run 027 gave SIGNOFF PASS with every own check passing, so it is signed off
+by the requirements' definition. It misses sign-off's release bar for
+mutants, with 24 of 30 caught by the design's bench alone (80.0% against
+85%), which stays open as a ``tool:`` row in ``tb/pending``. Release 2.3
+shipped before it, release 2.2 before that, release 2.1 before that, release
+2.0 before that, and release 1.1 before release 2.0. Release 2.3 is not
+signed off: its ``make signoff`` in run 025 gave SIGNOFF PASS but ended with
+exit 2, because one of the 24 rate switch runs failed. At sign-off's release
+bars releases 2.1, 2.2 and 2.3 fail the mutants check alone (runs 019, 022
+and 025).
+
+Release 2.4
+-----------
+
+Release 2.4 mends two faults of release 2.3's RTL and times the typical-only
+SRAM macros at each corner (*Gibbsite-LCP specification*, section RTL freeze,
+and *Implementation flow*, section Macro derates).
+
+- A lockstep read to a failed-device region whose tag is out of sequence was
+  decoded as normal. Its erasure is now dropped only when the read disagrees
+  with its region entry, so it is decoded in failed-device mode and counted
+  by that decoding, as the interface gives.
+- An AXI4-Lite write whose handshake ``cfg_rst_n`` stopped at the ports still
+  restarted the counter or wrote the region entry. The slave now acts one
+  cfg_clk cycle after the handshake edge, with its clear pulses and region
+  table request masked by the synchronized cfg reset.
+- The macros' delays and checks are scaled by the kit register's
+  clock-to-output ratio of each corner to typical, with the 5% variation on
+  top: 1.73 late at the slow corner and 0.62 early at the fast one, or
+  sign-off's 1.10 and 0.90 where those are milder. Release 2.3's layout
+  misses setup at SS by 78.4 ps at ddr8400 with them (run 026).
+
+The testbench gained a directed case for each fault, which fails on release
+2.3's RTL (runs ``mirror`` and ``reset_cfg``). The outline, the pins and the
+supply straps are release 2.3's, and so are the phase allowances of the
+integration notes.
+
+Release 2.4 is built and signed off by ``make signoff`` on main, from a clean
+checkout with ``build/`` empty. Its clean run at commit b87abff (run 027)
+gave SIGNOFF PASS, 28 checks passed, with frozen, antenna, rebuilt, levels,
+faults and record not applicable, and every own check of the routed layout
+passed, the 24 rate switch runs among them. It took 59.6 min, with a peak of
+16.4 GiB.
+
+.. code-block:: sh
+
+   git checkout b87abff
+   make signoff SIGNOFF_ARGS=--record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.3 (run 025)
+     - release 2.4 (run 027)
+   * - setup at SS: ddr8400, ddr8000, ddr6400, scan shift
+     - +40.4, +64.4, +116.6, +64.4 ps, macros at a flat 1.10
+     - +31.0, +71.1, +119.9, +71.1 ps, macros at 1.73
+   * - hold at FF and SS, every mode
+     - +9.3 ps, +25.3 ps
+     - +9.5 ps, +27.3 ps
+   * - shortest core_clk phase at every clock pin, clk_a at 952 ps, SS and FF
+     - 469.5 and 472.6 ps
+     - 471.4 and 472.7 ps
+   * - rate switch, shortest phase at the far leaf at SS and FF, longest switch
+     - 475.9 and 474.3 ps (ddr8400), 499.9 and 498.3 ps (ddr8000), 4.4 cycles; one of 24 runs failed
+     - 474.1 and 474.8 ps (ddr8400), 498.1 and 498.8 ps (ddr8000), 4.6 cycles; 24 of 24 passed
+   * - core_clk insertion and skew, cfg_clk insertion
+     - 343.3, 19.1 and 334.9 ps
+     - 332.1, 27.8 and 314.9 ps
+   * - workload power at ddr8400, held phase; static drop, VDD and VSS
+     - 199.3 mW; 2.15% and 2.00%
+     - 199.3 mW; 2.15% and 2.00%
+   * - utilization of the L's core; hold buffers
+     - 55.97%; 5,274, 363.3 um2
+     - 55.89%; 5,057, 350.0 um2
+
+Release 2.4 at the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants check of run 027 drew the same 30 mutants as release 2.3's. The
+design's bench alone catches 24 (80.0% against 85%), and 100% of the 20 in
+control logic. The gate monitor catches mutants 19 and 25, the scan mode bench
+mutant 13, and ``make proofs-mutants``, run on the release 2.4 RTL, proves
+survivors 3, 4 and 10. No whole run with ``--release`` was made. ``make
+proofs-release20`` fails on ``lcp_request`` and ``lcp_axi``, which this
+release changes on purpose, and still proves the other units and the clock
+wrappers equal to release 2.0's.
 
 Release 2.3
 -----------
@@ -22,8 +104,8 @@ chip may now give clk_a 19.5 ps of duty error and half-period jitter together
 at 1.05 GHz and 43.5 ps at 1.0 GHz (*Gibbsite-LCP integration notes*, section
 Release 2.3).
 
-Release 2.3 is built and checked by ``make signoff`` on main, from a clean
-checkout with ``build/`` empty. Its clean run at commit fe4fe09 (run 025)
+Release 2.3 was built and checked by ``make signoff`` from a clean checkout
+with ``build/`` empty. Its clean run at commit fe4fe09 (run 025)
 gave SIGNOFF PASS, 28 checks passed, with frozen, antenna, rebuilt, levels,
 faults and record not applicable. Every own check of the routed layout passed
 except one of the 24 rate switch runs, which saw a reset removal violation at
@@ -101,7 +183,7 @@ cells are freed for hold, so that no port buffer is a delay cell, and repairs
 that setup to zero margin (run 021). The outline, the pins and the supply
 straps are release 2.1's.
 
-Release 2.2 is built and signed off by ``make signoff`` on main, from a clean
+Release 2.2 was built and signed off by ``make signoff`` from a clean
 checkout with ``build/`` empty. Its clean run at commit d304e03 (run 022)
 gave SIGNOFF PASS, 28 checks passed, with frozen, antenna, rebuilt, levels, faults and record not applicable, and every own check of the routed layout passing. It took 124 min.
 
@@ -253,7 +335,7 @@ passing. Release 2.0 replaced release 1.1 as the shipping release.
 Rebuilding releases 1.0 to 1.2
 ------------------------------
 
-Main builds release 2.3 alone. Releases 1.0, 1.1 and 1.2 are
+Main builds release 2.4 alone. Releases 1.0, 1.1 and 1.2 are
 built from commit 21f7721, whose make files, configurations and patch build
 all three. The sign-off configurations are ``signoff/lcp.toml`` (release 1.0),
 ``signoff/lcp_eco1.toml`` (release 1.1) and ``signoff/lcp_eco2.toml`` (release

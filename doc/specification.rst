@@ -825,8 +825,9 @@ margin. While the synchronized core reset is asserted the return buffers
 ignore ``rddata_valid``, and after it each buffer takes a half-burst only
 while one is still expected from a read accepted since, so no return of a read
 accepted before the reset reaches the pipeline after it. A write whose burst is cut by the reset is
-lost. An AXI transaction cut by ``cfg_rst_n`` is lost; a region table write
-that it carried either takes effect whole or not at all. Error log counts of
+lost. An AXI write whose handshake ``cfg_rst_n`` stops at the ports has no
+effect. An AXI transaction cut by ``cfg_rst_n`` after its handshake is lost; a
+region table write that it carried either takes effect whole or not at all. Error log counts of
 reads cut by ``core_rst_n`` may or may not be counted.
 
 Memories
