@@ -86,7 +86,9 @@ The mutants check of run 027 drew the same 30 mutants as release 2.3's. The
 design's bench alone catches 24 (80.0% against 85%), and 100% of the 20 in
 control logic. The gate monitor catches mutants 19 and 25, the scan mode bench
 mutant 13, and ``make proofs-mutants``, run on the release 2.4 RTL, proves
-survivors 3, 4 and 10. No whole run with ``--release`` was made. ``make
+survivors 3, 4 and 10. A whole ``signoff run signoff/lcp.toml --release`` on
+run 027's build took 43.5 min and gave SIGNOFF FAIL, 28 checks passed and the
+mutants check failed at 80%. ``make
 proofs-release20`` fails on ``lcp_request`` and ``lcp_axi``, which this
 release changes on purpose, and still proves the other units and the clock
 wrappers equal to release 2.0's.

@@ -67,9 +67,14 @@ alone catches 24 (80.0%), under the release bar of 85%. The gate monitor
 catches 19 and 25 and the scan mode bench 13, and ``make proofs-mutants``,
 run again on the release 2.4 RTL, proves survivors 3, 4 and 10. The
 command's analysis of differences that no output uses did not run ("the
-design is too large"), so the ``tool:`` row stays in ``tb/pending``. Sign-off
-refuses ``--only`` with ``--release``, and no whole ``--release`` run was
-made.
+design is too large"), so the ``tool:`` row stays in ``tb/pending``. A whole
+``signoff run signoff/lcp.toml --release -j 4`` on the same build, with its
+own output folder, took 43.5 min::
+
+   FAIL  mutants      1 of 2 items passed, 2393 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF FAIL lcp (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``make proofs-release20`` now fails on ``lcp_request`` (base case) and on the
 glue, where ``lcp_axi.sv`` differs, because release 2.4 changes both on

@@ -119,9 +119,9 @@ did not run ("the design is too large"); one (scan_mode stuck at 0 at the test
 mux) shows only in scan mode, which the design's bench never enters; three are
 proven to change no output (`make proofs-mutants`). The gate monitor and the
 scan mode bench (`tests/scan_mode`) catch the first three as extra benches,
-which do not count at a release (`tb/pending`, a row of the command). No
-whole `--release` run was made, since sign-off refuses `--only` with
-`--release`. `make proofs-release20` now fails on `lcp_request` and `lcp_axi`,
+which do not count at a release (`tb/pending`, a row of the command). A
+whole `signoff run --release` on run 027's build gave SIGNOFF FAIL on the
+mutants check alone, with every other check passing (run 027). `make proofs-release20` now fails on `lcp_request` and `lcp_axi`,
 whose function release 2.4 changes on purpose; it still proves the reorder
 buffer, the write path, the decoder and the clock wrappers equal to release
 2.0's. Releases 2.2 and older were not timed with the corner derates, and
