@@ -1113,6 +1113,81 @@ package lcp_tb_tests;
       issue(board.read_request(0, 0, board.normal_region()));
       issue(board.read_request(1, 1, REGION_MIRROR_1));
       wait_idle(400, "reads after a stray half-burst");
+
+      // return buffer credits at their limit on each channel
+      board.host_ready_percent = 100;
+      for (int channel = 0; channel < 2; channel++) begin
+        credit_limit(channel, 0, "reads back to back");
+        credit_limit(channel, 32, "the last read after a free cycle");
+        credit_limit(channel, 26, "a free cycle before each read from the 26th");
+      end
+    endtask
+
+    // a lockstep read whose other channel returns last keeps the aligner off this channel, so
+    // exactly 32 reads fit, each taken when offered, and the 33rd needs both slots of that read;
+    // reads from gap_from on wait for the one before, which leaves a cycle without a reservation
+    task credit_limit(int channel, int gap_from, string what);
+      request_t request;
+      int accepted_before;
+      int low_before;
+      int low_at_limit;
+      int arrival;
+      int last_offer;
+      int held;
+      int taken_after;
+      string case_name;
+      case_name = $sformatf("%s on channel %0d", what, channel);
+      wait_idle(1000, case_name);
+      accepted_before = board.reads_accepted;
+      low_before = board.ready_low_with_valid;
+      low_at_limit = -1;
+      for (int k = 1; k <= 33; k++) begin
+        if (k == 1) begin
+          request = board.read_request(0, 0, board.normal_region());
+          request.delay[1 - channel] = 63;
+        end else begin
+          request = board.read_request(1, channel, board.mirrored_region(channel));
+        end
+        request.delay[channel] = 8;
+        if (k > 1 && gap_from != 0 && k >= gap_from) begin
+          wait_reads(accepted_before + k - 1, 100, case_name);
+          if (k == 33)
+            low_at_limit = board.ready_low_with_valid;
+          cycles(1);
+        end
+        if (k == 32)
+          last_offer = now;
+        issue(request);
+        if (k == 1) begin
+          wait_reads(accepted_before + 1, 100, case_name);
+          arrival = board.read_accept_edges[accepted_before] + 63;
+        end
+      end
+      if (low_at_limit < 0) begin
+        wait_reads(accepted_before + 32, 100, case_name);
+        low_at_limit = board.ready_low_with_valid;
+      end
+      if (last_offer > arrival - 8)
+        fail("bench case", $sformatf("%s: the 32nd read was offered only %0d cycles before the return", case_name,
+                                     arrival - last_offer));
+      wait_reads(accepted_before + 33, 150, case_name);
+      held = 0;
+      for (int i = accepted_before; i < accepted_before + 33; i++)
+        if (board.read_accept_edges[i] <= arrival)
+          held++;
+      taken_after = board.read_accept_edges[accepted_before + 32] - arrival;
+      $display("bench: credits with %s, %0d reads accepted before the return, the next %0d cycles after it", case_name,
+               held, taken_after);
+      if (held != 32)
+        fail("return buffer credits", $sformatf("%s: %0d reads accepted before the return, expected 32", case_name,
+                                                held));
+      if (low_at_limit != low_before)
+        fail("return buffer credits", $sformatf("%s: one of the first 32 reads offered and not taken in %0d cycles",
+                                                case_name, low_at_limit - low_before));
+      if (taken_after != 4)
+        fail("return buffer credits", $sformatf("%s: the 33rd read accepted %0d cycles after the return, expected 4",
+                                                case_name, taken_after));
+      wait_idle(1000, case_name);
     endtask
 
     task test_writes();
