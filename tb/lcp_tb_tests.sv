@@ -1393,21 +1393,31 @@ package lcp_tb_tests;
         issue(board.read_request(planned_tag == 127, 0, planned_tag == 127 ? 8'(REGION_MIRROR_0) :
                                                                              board.normal_region()));
       wait_idle(1000, "lines up to tag 127");
-      reorder_room(64, 0, "LL", 65, "a read that reuses tag 0 behind a failed-device read");
-      reorder_room(0, 128, "MMM", 130, "mirrored reads until every line is busy");
-      reorder_room(63, 0, "MMMMM", 67, "mirrored reads on the last four lines");
-      reorder_room(63, 0, "MLMM", 66, "mirrored, lockstep and mirrored reads on the last four lines");
-      reorder_room(63, 0, "MMLM", 66, "a lockstep read on the last two lines");
-      reorder_room(63, 0, "MMMLM", 66, "a lockstep read with one line left");
-      reorder_room(0, 126, "LMML", 129, "a lockstep read behind mirrored reads");
+      for (int spaced = 0; spaced < 2; spaced++) begin
+        reorder_room(64, 0, "LL", 65, "a read that reuses tag 0 behind a failed-device read", spaced);
+        reorder_room(0, 128, "MMM", 130, "mirrored reads until every line is busy", spaced);
+        reorder_room(63, 0, "MMMMM", 67, "mirrored reads on the last four lines", spaced);
+        reorder_room(63, 0, "MLMM", 66, "mirrored, lockstep and mirrored reads on the last four lines", spaced);
+        reorder_room(63, 0, "MMLM", 66, "a lockstep read on the last two lines", spaced);
+        reorder_room(63, 0, "MMMLM", 66, "a lockstep read with one line left", spaced);
+        reorder_room(63, 0, "LLL", 65, "two lockstep reads on the last four lines", spaced);
+        reorder_room(0, 126, "LMML", 129, "a lockstep read behind mirrored reads", spaced);
+      end
     endtask
 
     // fill reads: lockstep (the first to a failed-device region) or mirrored on alternate
-    // channels; burst: L lockstep, M mirrored on alternate channels
-    task reorder_room(int lockstep_fill, int mirrored_fill, string burst, int expected, string what);
+    // channels; burst: L lockstep, M mirrored on alternate channels, each read that fits taken
+    // when offered; spaced: each read of the burst waits for the one before, which leaves a
+    // cycle without an acceptance ahead of it
+    task reorder_room(int lockstep_fill, int mirrored_fill, string burst, int expected, string case_name, bit spaced);
       int accepted_before;
       int waited;
+      int fits;
+      int low_before;
+      int low_at_limit;
+      string what;
       request_t request;
+      what = spaced ? {case_name, ", spaced"} : case_name;
       board.host_stall_until = 32'h7fff_ffff;
       accepted_before = board.reads_accepted;
       for (int i = 0; i < lockstep_fill; i++)
@@ -1424,13 +1434,39 @@ package lcp_tb_tests;
       cycles(30);
       if (!host_valid)
         fail("host output", $sformatf("%s: no line offered to a host that is not ready", what));
+      fits = expected - lockstep_fill - mirrored_fill;
+      low_before = board.ready_low_with_valid;
+      low_at_limit = -1;
       for (int k = 0; k < burst.len(); k++) begin
+        if (spaced && k > 0) begin
+          waited = 0;
+          while (board.reads_accepted < accepted_before + lockstep_fill + mirrored_fill + k && waited < 20) begin
+            @(cycle);
+            waited++;
+          end
+          if (k == fits)
+            low_at_limit = board.ready_low_with_valid;
+          cycles(1);
+        end
         if (burst[k] == "L")
           request = board.read_request(0, 0, board.normal_region());
         else
           request = board.read_request(1, k % 2, board.mirrored_region(k % 2));
+        request.delay[0] = 8;
+        request.delay[1] = 8;
         issue(request);
       end
+      if (low_at_limit < 0) begin
+        waited = 0;
+        while (board.reads_accepted < accepted_before + expected && waited < 20) begin
+          @(cycle);
+          waited++;
+        end
+        low_at_limit = board.ready_low_with_valid;
+      end
+      if (low_at_limit != low_before)
+        fail("reorder room", $sformatf("%s: one of the %0d reads that fit offered and not taken in %0d cycles", what,
+                                       fits, low_at_limit - low_before));
       cycles(80);
       $display("bench: %s, %0d reads accepted while the host stalled", what, board.reads_accepted - accepted_before);
       if (board.reads_accepted - accepted_before != expected)
