@@ -35,9 +35,12 @@ and *Implementation flow*, section Macro derates).
   misses setup at SS by 78.4 ps at ddr8400 with them (run 026).
 
 The testbench gained a directed case for each fault, which fails on release
-2.3's RTL (runs ``mirror`` and ``reset_cfg``). The outline, the pins and the
-supply straps are release 2.3's, and so are the phase allowances of the
-integration notes.
+2.3's RTL (runs ``mirror`` and ``reset_cfg``). It later gained cases that fill
+the return buffer credits and the reorder room to their limits and check in
+which cycle each read is taken. The clean run of commit adade3b (run 028)
+gave the same sign-off and the same recorded figures on the same layout.
+The outline, the pins and the supply straps are release 2.3's, and so are the
+phase allowances of the integration notes.
 
 Release 2.4 is built and signed off by ``make signoff`` on main, from a clean
 checkout with ``build/`` empty. Its clean run at commit b87abff (run 027)

@@ -260,3 +260,12 @@ run 020, unless a record says otherwise.
      - 0
      - 0 (sign-off drc and routing)
      - 53,226 cells after synthesis; 10,014.8 um2 of standard cells; layout identical to run 026's C
+   * - 028 release 2.4: bench with credit and room limits, clean-checkout make signoff
+     - adade3b
+     - GDS, hand-off views, whole sign-off and every own check
+     - +31.0 (sign-off)
+     - 0
+     - +9.5 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing)
+     - every recorded figure equal to run 027's

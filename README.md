@@ -11,7 +11,7 @@ about 53,000 cells and 19 SRAM macros, and runs in four modes on one layout:
 ddr8400 (1.05 GHz, the DDR5-8400 grade), ddr8000 (1.0 GHz), ddr6400 (800 MHz)
 and scan shift.
 
-![release 2.4, routed, run 027, commit b87abff](runs/pictures/027-release-2-4-routed.png)
+![release 2.4, routed, run 028, commit adade3b](runs/pictures/028-release-2-4-routed.png)
 
 Release 2.4 is the shipping layout. It mends two faults of release 2.3's RTL
 and times the typical-only SRAM macros at each corner. A lockstep read to a
@@ -34,7 +34,11 @@ Two of the misses hold a register clock gate open and change no output, and
 sign-off's analysis that would judge them did not run on a design of this
 size, one shows only in scan mode, which the design's bench never enters, and
 three are proven to change no output that the interface specifies. That miss
-stands as a `tool:` row in `tb/pending`.
+stands as a `tool:` row in `tb/pending`. The clean-checkout `make signoff` of
+commit adade3b (run 028), whose testbench also checks in which cycle each
+read is taken with the return buffer credits and the reorder room at their
+limits, gave the same verdict and the same recorded figures on the same
+layout.
 
 Release 2.3 (run 025, commit fe4fe09) shipped before it and is not signed
 off, because one of its 24 rate switch runs failed the test's timing-check
@@ -89,16 +93,18 @@ simulation reads its far leaf from the same timer's delays.
 ## Status
 
 The figures above come from run 027 at commit b87abff for release 2.4 (hold
-buffers from `make hold-buffers` on the same layout, rebuilt byte for byte)
-and from run 025 at commit fe4fe09 for release 2.3.
+buffers from `make hold-buffers` on the same layout, rebuilt byte for byte),
+which run 028 at commit adade3b repeated with equal recorded figures, and from
+run 025 at commit fe4fe09 for release 2.3.
 
 Closed: the specification with its section Speed grades, the interface and
 the review table; both ordering models; the reference model; the RTL with
 `CORRECTION_UNITS` = 2, frozen at commit 9d0c9c3, with seven changes since, all
 in the specification's freeze table, the last two release 2.4's fixes of the
 tag-sequence decoding and of the AXI write under `cfg_rst_n`; the
-self-checking testbench with its three workload phases and the directed cases
-of both faults, coverage, mutants and a random-start loop of every reset run;
+self-checking testbench with its three workload phases, the directed cases
+of both faults, and the return buffer credits and reorder room at their
+limits, coverage, mutants and a random-start loop of every reset run;
 the own test of the register gates (`tests/gating`) with three negative cases;
 the proofs of the mutant survivors (`make proofs-mutants`), run on the release
 2.4 RTL; the flow from RTL to GDS with an ECO stage on the routed wires; the
